@@ -1,0 +1,485 @@
+// =============================================================================
+// evr_lookup.sv
+// Event lookup, delay adders and 2x8 crossbar
+// =============================================================================
+
+module evr_lookup #(
+    parameter int FIFO_DEPTH = 8
+) (
+    input  logic            clk,
+    input  logic            rst_n,
+
+    input  logic            fifo_valid,
+    input  logic [7:0]      fifo_code,
+    input  logic [23:0]     fifo_time,
+    output logic            fifo_pop,
+
+    input  logic [8*5-1:0]  credits,
+    output logic [7:0]      push_valid,
+    output logic [8*24-1:0] push_time,
+    output logic [8*8-1:0]  push_width,
+    output logic            busy,
+
+    input  logic            table_req,
+    input  logic            table_wr,
+    input  logic [9:0]      table_addr,
+    input  logic [31:0]     table_wdata,
+    output logic            table_ack,
+    output logic [31:0]     table_rdata
+);
+
+    // -------------------------------------------------------------------------
+    // Host table access
+    // -------------------------------------------------------------------------
+
+    logic        host_grant;
+    logic        host_map;
+    logic        host_action;
+    logic        host_issued;
+    logic        host_read;
+    logic [31:0] write_data;
+    logic [1:0]  write_half;
+
+    assign host_grant  = table_req & ~host_issued & ~host_read & ~table_ack;
+    assign host_map    = host_grant & ~table_addr[9];
+    assign host_action = host_grant & table_addr[9];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_issued <= 1'b0;
+            host_read   <= 1'b0;
+            table_ack   <= 1'b0;
+        end else begin
+            host_issued <= host_grant;
+            host_read   <= host_issued;
+            table_ack   <= host_read;
+        end
+    end
+
+    // SRAM data and mask flops carry no reset, so that a reset arriving
+    // inside a write cannot move it to another word or mix in other data.
+    always_ff @(posedge clk) begin
+        if (host_grant) begin
+            write_data <= table_wdata;
+            write_half <= {table_addr[0], ~table_addr[0]};
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Map read
+    // -------------------------------------------------------------------------
+
+    logic        map_issue;
+    logic        map_enable;
+    logic        map_write;
+    logic [7:0]  map_addr;
+    logic [15:0] map_dout;
+    logic [15:0] map_word;
+
+    logic        map_sent_valid;
+    logic        map_read_valid;
+    logic        map_out_valid;
+    logic [23:0] map_sent_time;
+    logic [23:0] map_read_time;
+    logic [23:0] map_out_time;
+
+    assign fifo_pop = map_issue;
+
+    always_ff @(posedge clk) begin
+        if (host_map) begin
+            map_addr <= table_addr[7:0];
+        end else if (map_issue) begin
+            map_addr <= fifo_code;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_enable <= 1'b0;
+            map_write  <= 1'b0;
+        end else begin
+            map_enable <= host_map | map_issue;
+            map_write  <= host_map & table_wr;
+        end
+    end
+
+    evr_sram_map u_map_ram (
+        .clk   (clk),
+        .enable(map_enable),
+        .write (map_write),
+        .addr  (map_addr),
+        .wdata (write_data[15:0]),
+        .rdata (map_dout)
+    );
+
+    always_ff @(posedge clk) begin
+        map_word <= map_dout;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_sent_valid <= 1'b0;
+            map_read_valid <= 1'b0;
+            map_out_valid  <= 1'b0;
+        end else begin
+            map_sent_valid <= map_issue;
+            map_read_valid <= map_sent_valid;
+            map_out_valid  <= map_read_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        map_sent_time <= fifo_time;
+        map_read_time <= map_sent_time;
+        map_out_time  <= map_read_time;
+    end
+
+    // -------------------------------------------------------------------------
+    // Event queue
+    // -------------------------------------------------------------------------
+
+    // Four entries hold every map read in flight when the word issue stops,
+    // because the SRAM and its capture register cannot hold. The fourth lets
+    // the map issue follow registered counts alone, which keeps fifo_pop off
+    // the dispatch path.
+    logic [2:0]  event_count_q;
+    logic [2:0]  event_count_next;
+    logic [2:0]  event_write_slot;
+    logic [2:0]  event_in_flight;
+    logic [39:0] event_entry [4];
+    logic        event_enqueue;
+    logic        event_dequeue;
+    logic        event_pending;
+    logic        event_take;
+    logic [39:0] event_head;
+    logic [23:0] event_time;
+    logic [7:0]  event_words;
+    logic [7:0]  event_start;
+
+    assign event_pending = (event_count_q != 3'd0) | map_out_valid;
+    assign event_head    = (event_count_q != 3'd0) ? event_entry[0] : {map_out_time, map_word};
+    assign event_time    = event_head[39:16];
+    assign event_words   = event_head[15:8];
+    assign event_start   = event_head[7:0];
+
+    assign event_dequeue    = (event_count_q != 3'd0) & event_take;
+    assign event_enqueue    = map_out_valid & ~((event_count_q == 3'd0) & event_take);
+    assign event_write_slot = event_count_q - {2'b0, event_dequeue};
+    assign event_count_next = event_count_q + {2'b0, event_enqueue} - {2'b0, event_dequeue};
+    assign event_in_flight  = {2'b0, map_sent_valid} + {2'b0, map_read_valid} + {2'b0, map_out_valid};
+
+    assign map_issue = fifo_valid & ~host_map & (event_count_q + event_in_flight <= 3'd3);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_count_q <= 3'd0;
+        end else begin
+            event_count_q <= event_count_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (event_enqueue && event_write_slot == 3'(i)) begin
+                event_entry[i] <= {map_out_time, map_word};
+            end else if (event_dequeue && i < 3) begin
+                event_entry[i] <= event_entry[(i + 1) % 4];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Word issue
+    // -------------------------------------------------------------------------
+
+    logic        word_more;
+    logic        word_room;
+    logic        action_issue;
+    logic [7:0]  issue_addr;
+    logic [23:0] issue_time;
+    logic [7:0]  word_addr;
+    logic [7:0]  word_remaining;
+    logic [7:0]  word_remaining_next;
+    logic [23:0] word_time;
+
+    logic        action_enable;
+    logic        action_write;
+    logic [7:0]  action_addr;
+    logic [63:0] action_dout;
+    logic [63:0] action_word;
+
+    logic        word_sent_valid;
+    logic        word_read_valid;
+    logic        word_out_valid;
+    logic        word_sent_first;
+    logic        word_read_first;
+    logic        word_out_first;
+    logic [23:0] word_sent_time;
+    logic [23:0] word_read_time;
+    logic [23:0] word_out_time;
+
+    logic [1:0]  queue_count_next;
+
+    assign word_more  = word_remaining != 8'd0;
+    assign word_room  = {1'b0, queue_count_next} + {2'b0, word_sent_valid} + {2'b0, word_read_valid} <= 3'd2;
+    assign issue_addr = word_more ? word_addr : event_start;
+    assign issue_time = word_more ? word_time : event_time;
+
+    // An event of zero words is taken without an SRAM slot
+    assign event_take   = ~word_more
+                        & event_pending
+                        & ((event_words == 8'd0) | (word_room & ~host_action));
+    assign action_issue = word_more ? (word_room & ~host_action) : (event_take & (event_words != 8'd0));
+
+    always_comb begin
+        word_remaining_next = word_remaining;
+        if (word_more && action_issue) begin
+            word_remaining_next = word_remaining - 8'd1;
+        end else if (action_issue) begin
+            word_remaining_next = event_words - 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_remaining <= 8'd0;
+        end else begin
+            word_remaining <= word_remaining_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (action_issue) begin
+            word_addr <= issue_addr + 8'd1;
+            word_time <= issue_time;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (host_action) begin
+            action_addr <= table_addr[8:1];
+        end else if (action_issue) begin
+            action_addr <= issue_addr;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            action_enable <= 1'b0;
+            action_write  <= 1'b0;
+        end else begin
+            action_enable <= host_action | action_issue;
+            action_write  <= host_action & table_wr;
+        end
+    end
+
+    evr_sram_action u_action_ram (
+        .clk       (clk),
+        .enable    (action_enable),
+        .write     (action_write),
+        .write_half(write_half),
+        .addr      (action_addr),
+        .wdata     ({write_data, write_data}),
+        .rdata     (action_dout)
+    );
+
+    always_ff @(posedge clk) begin
+        action_word <= action_dout;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_sent_valid <= 1'b0;
+            word_read_valid <= 1'b0;
+            word_out_valid  <= 1'b0;
+        end else begin
+            word_sent_valid <= action_issue;
+            word_read_valid <= word_sent_valid;
+            word_out_valid  <= word_read_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        word_sent_first <= ~word_more;
+        word_sent_time  <= issue_time;
+        word_read_first <= word_sent_first;
+        word_read_time  <= word_sent_time;
+        word_out_first  <= word_read_first;
+        word_out_time   <= word_read_time;
+    end
+
+    assign table_rdata = !table_addr[9] ? {16'h0000, map_word}
+                       : table_addr[0]  ? action_word[63:32]
+                       :                  action_word[31:0];
+
+    // -------------------------------------------------------------------------
+    // Last flag, null actions and delay add
+    // -------------------------------------------------------------------------
+
+    // Words are read ahead up to the count, so those after a last flag are
+    // dropped here until the first word of the next event arrives.
+    logic        skip;
+    logic        word_drop;
+    logic        live0;
+    logic        live1;
+    logic        new_pend0;
+    logic        new_pend1;
+    logic [69:0] new_entry;
+
+    assign word_drop = skip & ~word_out_first;
+    assign live0     = word_out_valid & ~word_drop;
+    assign live1     = live0 & ~action_word[31];
+    assign new_pend0 = live0 & (action_word[27:20] != 8'd0);
+    assign new_pend1 = live1 & (action_word[59:52] != 8'd0);
+
+    // entry fields: time1, time0, width1, width0, channel1, channel0
+    assign new_entry[69:46] = word_out_time + {4'h0, action_word[51:32]};
+    assign new_entry[45:22] = word_out_time + {4'h0, action_word[19:0]};
+    assign new_entry[21:14] = action_word[59:52];
+    assign new_entry[13:6]  = action_word[27:20];
+    assign new_entry[5:3]   = action_word[62:60];
+    assign new_entry[2:0]   = action_word[30:28];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip <= 1'b0;
+        end else if (word_out_valid) begin
+            skip <= word_drop | (live0 & action_word[31]) | (live1 & action_word[63]);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Action queue and dispatch
+    // -------------------------------------------------------------------------
+
+    logic [1:0]  queue_count;
+    logic [1:0]  queue_write_slot;
+    logic [69:0] queue_entry [3];
+    logic [1:0]  queue_pend  [3];
+    logic        queue_busy;
+    logic        queue_enqueue;
+    logic        queue_dequeue;
+    logic [1:0]  enqueue_pend;
+
+    logic [69:0] head;
+    logic        head_pend0;
+    logic        head_pend1;
+    logic [2:0]  head_channel0;
+    logic [2:0]  head_channel1;
+    logic        head_done;
+    logic [7:0]  credit_ok;
+    logic        go0;
+    logic        go1;
+
+    assign queue_busy    = queue_count != 2'd0;
+    assign head          = queue_busy ? queue_entry[0] : new_entry;
+    assign head_pend0    = queue_busy ? queue_pend[0][0] : new_pend0;
+    assign head_pend1    = queue_busy ? queue_pend[0][1] : new_pend1;
+    assign head_channel0 = head[2:0];
+    assign head_channel1 = head[5:3];
+
+    // The credit counter lags a push by one cycle, so the push still on
+    // push_valid is counted against it here.
+    for (genvar k = 0; k < 8; k++) begin : gen_credit_ok
+        assign credit_ok[k] = credits[5*k +: 5] > {4'h0, push_valid[k]};
+    end
+
+    // Two actions for one channel go in successive cycles, action 0 first
+    assign go0       = head_pend0 & credit_ok[head_channel0];
+    assign go1       = head_pend1 & credit_ok[head_channel1] & ~(head_pend0 & (head_channel0 == head_channel1));
+    assign head_done = (~head_pend0 | go0) & (~head_pend1 | go1);
+
+    assign queue_dequeue    = queue_busy & head_done;
+    assign queue_enqueue    = queue_busy ? (new_pend0 | new_pend1) : ~head_done;
+    assign enqueue_pend     = queue_busy ? {new_pend1, new_pend0} : {new_pend1 & ~go1, new_pend0 & ~go0};
+    assign queue_write_slot = queue_count - {1'b0, queue_dequeue};
+    assign queue_count_next = queue_count + {1'b0, queue_enqueue} - {1'b0, queue_dequeue};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+            for (int i = 0; i < 3; i++) begin
+                queue_pend[i] <= 2'b00;
+            end
+        end else begin
+            queue_count <= queue_count_next;
+            for (int i = 0; i < 3; i++) begin
+                if (queue_enqueue && queue_write_slot == 2'(i)) begin
+                    queue_pend[i] <= enqueue_pend;
+                end else if (queue_dequeue && i < 2) begin
+                    queue_pend[i] <= queue_pend[(i + 1) % 3];
+                end else if (i == 0 && queue_busy) begin
+                    queue_pend[i] <= {head_pend1 & ~go1, head_pend0 & ~go0};
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 3; i++) begin
+            if (queue_enqueue && queue_write_slot == 2'(i)) begin
+                queue_entry[i] <= new_entry;
+            end else if (queue_dequeue && i < 2) begin
+                queue_entry[i] <= queue_entry[(i + 1) % 3];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Crossbar registers
+    // -------------------------------------------------------------------------
+
+    // These drive the channels across the block and the gate enables of the
+    // channel regions, so nothing follows them inside this module.
+    logic [7:0] select0;
+    logic [7:0] select1;
+
+    for (genvar k = 0; k < 8; k++) begin : gen_crossbar
+        assign select0[k] = go0 & (head_channel0 == 3'(k));
+        assign select1[k] = go1 & (head_channel1 == 3'(k));
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                push_valid[k] <= 1'b0;
+            end else begin
+                push_valid[k] <= select0[k] | select1[k];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (select0[k]) begin
+                push_time[24*k +: 24] <= head[45:22];
+                push_width[8*k +: 8]  <= head[13:6];
+            end else if (select1[k]) begin
+                push_time[24*k +: 24] <= head[69:46];
+                push_width[8*k +: 8]  <= head[21:14];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Gate request
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= map_issue
+                  | map_sent_valid
+                  | map_read_valid
+                  | (event_count_next != 3'd0)
+                  | (word_remaining_next != 8'd0)
+                  | action_issue
+                  | word_sent_valid
+                  | word_read_valid
+                  | (queue_count_next != 2'd0)
+                  | (|select0)
+                  | (|select1)
+                  | host_grant
+                  | host_issued
+                  | host_read;
+        end
+    end
+
+endmodule
