@@ -19,8 +19,10 @@ module evr_event_fifo (
 );
 
     localparam int DEPTH = 16;
+    localparam int STORE = DEPTH - 1;
 
-    logic [31:0] entries [DEPTH];
+    logic [31:0] head;
+    logic [31:0] entries [STORE];
     logic [3:0]  write_index;
     logic [3:0]  read_index;
     logic [4:0]  count;
@@ -28,6 +30,8 @@ module evr_event_fifo (
     logic        full;
     logic        accept;
     logic        take;
+    logic        head_from_push;
+    logic        head_from_store;
 
     // -------------------------------------------------------------------------
     // Occupancy
@@ -40,6 +44,12 @@ module evr_event_fifo (
     assign take       = pop & busy;
     assign count_next = count + {4'd0, accept} - {4'd0, take};
 
+    // The oldest entry sits in its own register, so the code leaves this unit
+    // from a flop and can drive the map SRAM address directly. The store
+    // behind it holds the other 15 entries.
+    assign head_from_push  = accept & (count[4:1] == 4'd0) & (~count[0] | take);
+    assign head_from_store = take & (count[4:1] != 4'd0);
+
     // The push arrives in the cycle that opens the lookup gate, so every
     // register here is captured on that first gated edge.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -50,11 +60,11 @@ module evr_event_fifo (
             busy        <= 1'b0;
             overflow    <= 1'b0;
         end else begin
-            if (accept) begin
-                write_index <= write_index + 4'd1;
+            if (accept && !head_from_push) begin
+                write_index <= (write_index == 4'(STORE - 1)) ? 4'd0 : write_index + 4'd1;
             end
-            if (take) begin
-                read_index <= read_index + 4'd1;
+            if (head_from_store) begin
+                read_index <= (read_index == 4'(STORE - 1)) ? 4'd0 : read_index + 4'd1;
             end
             count <= count_next;
             busy  <= count_next != 5'd0;
@@ -71,13 +81,21 @@ module evr_event_fifo (
     // -------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (accept && !head_from_push) begin
             entries[write_index] <= {push_code, push_time};
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (head_from_push) begin
+            head <= {push_code, push_time};
+        end else if (head_from_store) begin
+            head <= entries[read_index];
+        end
+    end
+
     assign valid      = busy;
-    assign code       = entries[read_index][31:24];
-    assign time_stamp = entries[read_index][23:0];
+    assign code       = head[31:24];
+    assign time_stamp = head[23:0];
 
 endmodule

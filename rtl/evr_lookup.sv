@@ -33,16 +33,14 @@ module evr_lookup #(
     // -------------------------------------------------------------------------
 
     logic        host_grant;
-    logic        host_map;
-    logic        host_action;
     logic        host_issued;
     logic        host_read;
+    logic        host_select;
+    logic        host_write;
+    logic [9:0]  host_addr;
     logic [31:0] write_data;
-    logic [1:0]  write_half;
 
-    assign host_grant  = table_req & ~host_issued & ~host_read & ~table_ack;
-    assign host_map    = host_grant & ~table_addr[9];
-    assign host_action = host_grant & table_addr[9];
+    assign host_grant = table_req & ~host_issued & ~host_read & ~table_ack;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -56,12 +54,15 @@ module evr_lookup #(
         end
     end
 
-    // SRAM data and mask flops carry no reset, so that a reset arriving
-    // inside a write cannot move it to another word or mix in other data.
+    // The SRAM address select, address, data and mask come from flops without
+    // reset. A reset inside a host write then only drops its enables, and
+    // cannot move the write to another word or mix in other data.
     always_ff @(posedge clk) begin
+        host_select <= host_grant;
         if (host_grant) begin
+            host_write <= table_wr;
+            host_addr  <= table_addr;
             write_data <= table_wdata;
-            write_half <= {table_addr[0], ~table_addr[0]};
         end
     end
 
@@ -69,6 +70,8 @@ module evr_lookup #(
     // Map read
     // -------------------------------------------------------------------------
 
+    logic        map_room;
+    logic        map_host;
     logic        map_issue;
     logic        map_enable;
     logic        map_write;
@@ -76,32 +79,19 @@ module evr_lookup #(
     logic [15:0] map_dout;
     logic [15:0] map_word;
 
-    logic        map_sent_valid;
     logic        map_read_valid;
     logic        map_out_valid;
-    logic [23:0] map_sent_time;
     logic [23:0] map_read_time;
     logic [23:0] map_out_time;
 
-    assign fifo_pop = map_issue;
-
-    always_ff @(posedge clk) begin
-        if (host_map) begin
-            map_addr <= table_addr[7:0];
-        end else if (map_issue) begin
-            map_addr <= fifo_code;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            map_enable <= 1'b0;
-            map_write  <= 1'b0;
-        end else begin
-            map_enable <= host_map | map_issue;
-            map_write  <= host_map & table_wr;
-        end
-    end
+    // The event code goes to the SRAM straight from the event FIFO's head
+    // register. The host takes the SRAM in the cycle after its grant.
+    assign map_host   = host_select & ~host_addr[9];
+    assign map_issue  = fifo_valid & map_room & ~map_host;
+    assign map_enable = map_issue | (host_issued & ~host_addr[9]);
+    assign map_write  = host_issued & ~host_addr[9] & host_write;
+    assign map_addr   = map_host ? host_addr[7:0] : fifo_code;
+    assign fifo_pop   = map_issue;
 
     evr_sram_map u_map_ram (
         .clk   (clk),
@@ -118,19 +108,16 @@ module evr_lookup #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            map_sent_valid <= 1'b0;
             map_read_valid <= 1'b0;
             map_out_valid  <= 1'b0;
         end else begin
-            map_sent_valid <= map_issue;
-            map_read_valid <= map_sent_valid;
+            map_read_valid <= map_issue;
             map_out_valid  <= map_read_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        map_sent_time <= fifo_time;
-        map_read_time <= map_sent_time;
+        map_read_time <= fifo_time;
         map_out_time  <= map_read_time;
     end
 
@@ -138,64 +125,74 @@ module evr_lookup #(
     // Event queue
     // -------------------------------------------------------------------------
 
-    // Four entries hold every map read in flight when the word issue stops,
-    // because the SRAM and its capture register cannot hold. The fourth lets
-    // the map issue follow registered counts alone, which keeps fifo_pop off
-    // the dispatch path.
-    logic [2:0]  event_count_q;
-    logic [2:0]  event_count_next;
-    logic [2:0]  event_write_slot;
-    logic [2:0]  event_in_flight;
-    logic [39:0] event_entry [4];
+    // Neither the SRAM nor its capture register can hold, so a map read is
+    // issued only when the queue has room for it and every read in flight.
+    // The room flag is registered to keep it off the SRAM enable path.
+    logic [1:0]  event_count;
+    logic [1:0]  event_count_next;
+    logic [1:0]  event_write_slot;
+    logic [39:0] event_entry [3];
+    logic        event_queued;
+    logic        event_held;
+    logic        event_pending;
     logic        event_enqueue;
     logic        event_dequeue;
-    logic        event_pending;
     logic        event_take;
     logic [39:0] event_head;
     logic [23:0] event_time;
     logic [7:0]  event_words;
     logic [7:0]  event_start;
 
-    assign event_pending = (event_count_q != 3'd0) | map_out_valid;
-    assign event_head    = (event_count_q != 3'd0) ? event_entry[0] : {map_out_time, map_word};
+    // The start field, which feeds the action-list address, is selected by
+    // its own flag, so the wide time and count selects do not load it.
+    assign event_held    = event_count != 2'd0;
+    assign event_pending = event_queued | map_out_valid;
+    assign event_head    = event_held ? event_entry[0] : {map_out_time, map_word};
     assign event_time    = event_head[39:16];
     assign event_words   = event_head[15:8];
-    assign event_start   = event_head[7:0];
+    assign event_start   = event_queued ? event_entry[0][7:0] : map_word[7:0];
 
-    assign event_dequeue    = (event_count_q != 3'd0) & event_take;
-    assign event_enqueue    = map_out_valid & ~((event_count_q == 3'd0) & event_take);
-    assign event_write_slot = event_count_q - {2'b0, event_dequeue};
-    assign event_count_next = event_count_q + {2'b0, event_enqueue} - {2'b0, event_dequeue};
-    assign event_in_flight  = {2'b0, map_sent_valid} + {2'b0, map_read_valid} + {2'b0, map_out_valid};
-
-    assign map_issue = fifo_valid & ~host_map & (event_count_q + event_in_flight <= 3'd3);
+    assign event_dequeue    = event_held & event_take;
+    assign event_enqueue    = map_out_valid & (event_held | ~event_take);
+    assign event_write_slot = event_count - {1'b0, event_dequeue};
+    assign event_count_next = event_count + {1'b0, event_enqueue} - {1'b0, event_dequeue};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            event_count_q <= 3'd0;
+            event_count  <= 2'd0;
+            event_queued <= 1'b0;
+            map_room     <= 1'b1;
         end else begin
-            event_count_q <= event_count_next;
+            event_count  <= event_count_next;
+            event_queued <= event_count_next != 2'd0;
+            map_room     <= {1'b0, event_count_next} + {2'b0, map_issue} + {2'b0, map_read_valid} <= 3'd2;
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 4; i++) begin
-            if (event_enqueue && event_write_slot == 3'(i)) begin
+        for (int i = 0; i < 3; i++) begin
+            if (event_enqueue && event_write_slot == 2'(i)) begin
                 event_entry[i] <= {map_out_time, map_word};
-            end else if (event_dequeue && i < 3) begin
-                event_entry[i] <= event_entry[(i + 1) % 4];
+            end else if (event_dequeue && i < 2) begin
+                event_entry[i] <= event_entry[(i + 1) % 3];
             end
         end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(event_enqueue && !event_dequeue && event_count == 2'd3));
 
     // -------------------------------------------------------------------------
     // Word issue
     // -------------------------------------------------------------------------
 
+    logic        action_room;
+    logic        action_host;
+    logic        word_go;
     logic        word_more;
-    logic        word_room;
     logic        action_issue;
     logic [7:0]  issue_addr;
+    logic [7:0]  issue_words;
     logic [23:0] issue_time;
     logic [7:0]  word_addr;
     logic [7:0]  word_remaining;
@@ -208,43 +205,34 @@ module evr_lookup #(
     logic [63:0] action_dout;
     logic [63:0] action_word;
 
-    logic        word_sent_valid;
     logic        word_read_valid;
     logic        word_out_valid;
-    logic        word_sent_first;
     logic        word_read_first;
     logic        word_out_first;
-    logic [23:0] word_sent_time;
     logic [23:0] word_read_time;
     logic [23:0] word_out_time;
 
     logic [1:0]  queue_count_next;
 
-    assign word_more  = word_remaining != 8'd0;
-    assign word_room  = {1'b0, queue_count_next} + {2'b0, word_sent_valid} + {2'b0, word_read_valid} <= 3'd2;
-    assign issue_addr = word_more ? word_addr : event_start;
-    assign issue_time = word_more ? word_time : event_time;
+    assign action_host = host_select & host_addr[9];
+    assign word_go     = action_room & ~action_host;
+    assign issue_addr  = word_more ? word_addr : event_start;
+    assign issue_words = word_more ? word_remaining : event_words;
+    assign issue_time  = word_more ? word_time : event_time;
 
     // An event of zero words is taken without an SRAM slot
-    assign event_take   = ~word_more
-                        & event_pending
-                        & ((event_words == 8'd0) | (word_room & ~host_action));
-    assign action_issue = word_more ? (word_room & ~host_action) : (event_take & (event_words != 8'd0));
+    assign event_take   = ~word_more & event_pending & ((event_words == 8'd0) | word_go);
+    assign action_issue = word_go & (word_more | (event_pending & (event_words != 8'd0)));
 
-    always_comb begin
-        word_remaining_next = word_remaining;
-        if (word_more && action_issue) begin
-            word_remaining_next = word_remaining - 8'd1;
-        end else if (action_issue) begin
-            word_remaining_next = event_words - 8'd1;
-        end
-    end
+    assign word_remaining_next = action_issue ? issue_words - 8'd1 : word_remaining;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_remaining <= 8'd0;
+            word_more      <= 1'b0;
         end else begin
             word_remaining <= word_remaining_next;
+            word_more      <= word_remaining_next != 8'd0;
         end
     end
 
@@ -255,29 +243,19 @@ module evr_lookup #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (host_action) begin
-            action_addr <= table_addr[8:1];
-        end else if (action_issue) begin
-            action_addr <= issue_addr;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            action_enable <= 1'b0;
-            action_write  <= 1'b0;
-        end else begin
-            action_enable <= host_action | action_issue;
-            action_write  <= host_action & table_wr;
-        end
-    end
+    // The first word's address comes from the map capture register or the
+    // event queue, and later words from the word address register. The
+    // enable leaves out the word count, to keep its compare off the SRAM
+    // pin, so an event of zero words reads its start word and ignores it.
+    assign action_enable = (word_go & (word_more | event_pending)) | (host_issued & host_addr[9]);
+    assign action_write  = host_issued & host_addr[9] & host_write;
+    assign action_addr   = action_host ? host_addr[8:1] : issue_addr;
 
     evr_sram_action u_action_ram (
         .clk       (clk),
         .enable    (action_enable),
         .write     (action_write),
-        .write_half(write_half),
+        .write_half({host_addr[0], ~host_addr[0]}),
         .addr      (action_addr),
         .wdata     ({write_data, write_data}),
         .rdata     (action_dout)
@@ -289,28 +267,26 @@ module evr_lookup #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_sent_valid <= 1'b0;
             word_read_valid <= 1'b0;
             word_out_valid  <= 1'b0;
+            action_room     <= 1'b1;
         end else begin
-            word_sent_valid <= action_issue;
-            word_read_valid <= word_sent_valid;
+            word_read_valid <= action_issue;
             word_out_valid  <= word_read_valid;
+            action_room     <= {1'b0, queue_count_next} + {2'b0, action_issue} + {2'b0, word_read_valid} <= 3'd2;
         end
     end
 
     always_ff @(posedge clk) begin
-        word_sent_first <= ~word_more;
-        word_sent_time  <= issue_time;
-        word_read_first <= word_sent_first;
-        word_read_time  <= word_sent_time;
+        word_read_first <= ~word_more;
+        word_read_time  <= issue_time;
         word_out_first  <= word_read_first;
         word_out_time   <= word_read_time;
     end
 
-    assign table_rdata = !table_addr[9] ? {16'h0000, map_word}
-                       : table_addr[0]  ? action_word[63:32]
-                       :                  action_word[31:0];
+    assign table_rdata = !host_addr[9] ? {16'h0000, map_word}
+                       : host_addr[0]  ? action_word[63:32]
+                       :                 action_word[31:0];
 
     // -------------------------------------------------------------------------
     // Last flag, null actions and delay add
@@ -430,13 +406,18 @@ module evr_lookup #(
     // -------------------------------------------------------------------------
 
     // These drive the channels across the block and the gate enables of the
-    // channel regions, so nothing follows them inside this module.
+    // channel regions, so nothing follows them inside this module. The data
+    // registers load in every cycle and are read only with push_valid. A
+    // channel takes action 0 whenever it is pending there, which keeps the
+    // credit check off the data select.
     logic [7:0] select0;
     logic [7:0] select1;
+    logic [7:0] second;
 
     for (genvar k = 0; k < 8; k++) begin : gen_crossbar
         assign select0[k] = go0 & (head_channel0 == 3'(k));
         assign select1[k] = go1 & (head_channel1 == 3'(k));
+        assign second[k]  = ~(head_pend0 & (head_channel0 == 3'(k)));
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -447,12 +428,12 @@ module evr_lookup #(
         end
 
         always_ff @(posedge clk) begin
-            if (select0[k]) begin
-                push_time[24*k +: 24] <= head[45:22];
-                push_width[8*k +: 8]  <= head[13:6];
-            end else if (select1[k]) begin
+            if (second[k]) begin
                 push_time[24*k +: 24] <= head[69:46];
                 push_width[8*k +: 8]  <= head[21:14];
+            end else begin
+                push_time[24*k +: 24] <= head[45:22];
+                push_width[8*k +: 8]  <= head[13:6];
             end
         end
     end
@@ -466,12 +447,10 @@ module evr_lookup #(
             busy <= 1'b0;
         end else begin
             busy <= map_issue
-                  | map_sent_valid
                   | map_read_valid
-                  | (event_count_next != 3'd0)
+                  | (event_count_next != 2'd0)
                   | (word_remaining_next != 8'd0)
                   | action_issue
-                  | word_sent_valid
                   | word_read_valid
                   | (queue_count_next != 2'd0)
                   | (|select0)

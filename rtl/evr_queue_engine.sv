@@ -42,6 +42,13 @@ module evr_queue_engine (
     } phase_t;
 
     typedef enum logic [1:0] {
+        SOURCE_FIRST   = 2'd0,
+        SOURCE_SECOND  = 2'd1,
+        SOURCE_PENDING = 2'd2,
+        SOURCE_LANDING = 2'd3
+    } source_t;
+
+    typedef enum logic [1:0] {
         PROBE_ISSUE   = 2'd0,
         PROBE_WAIT    = 2'd1,
         PROBE_COMPARE = 2'd2
@@ -142,71 +149,152 @@ module evr_queue_engine (
     // Time compares
     // -------------------------------------------------------------------------
 
-    // Times are ordered by the sign of their 24-bit difference
+    // Times are ordered by the sign of their 24-bit difference. The sign is
+    // the top bit pair against an unsigned compare of the low 23 bits, built
+    // as a tree for the compares that lie in front of an SRAM address.
+    function automatic logic [1:0] time_order(input logic [23:0] a, input logic [23:0] b);
+        logic [31:0] below;
+        logic [31:0] same;
+        logic        top_same;
+        for (int i = 0; i < 32; i++) begin
+            below[i] = (i < 23) ? (!a[i % 23] && b[i % 23]) : 1'b0;
+            same[i]  = (i < 23) ? (a[i % 23] ~^ b[i % 23]) : 1'b1;
+        end
+        for (int width = 1; width < 32; width = width * 2) begin
+            for (int i = 0; i < 32; i = i + 2 * width) begin
+                below[i] = below[i + width] || (same[i + width] && below[i]);
+                same[i]  = same[i + width] && same[i];
+            end
+        end
+        top_same = (a[23] ~^ b[23]);
+        return {top_same ? below[0] : !below[0], top_same && same[0]};
+    endfunction
+
     logic [23:0] pending_time;
     logic [23:0] ram_time;
-    logic [23:0] diff_now;
-    logic [23:0] diff_tail;
-    logic [23:0] diff_head;
-    logic [23:0] diff_second;
-    logic [23:0] diff_fire;
-    logic [23:0] diff_ram;
+    logic [23:0] head_time;
+    logic [31:0] landing_word;
+    logic [23:0] landing_time;
 
     assign pending_time = pending_word[31:8];
     assign ram_time     = ram_word[31:8];
+    assign head_time    = action_word[31:8];
+    assign landing_word = stage2_bypass ? bypass_word[1] : ram_word;
+    assign landing_time = landing_word[31:8];
 
-    assign diff_now    = pending_time - now_time;
-    assign diff_tail   = tail_time - pending_time;
-    assign diff_head   = pending_time - window_word[0][31:8];
-    assign diff_second = pending_time - window_word[1][31:8];
-    assign diff_fire   = window_word[0][31:8] - now_time;
-    assign diff_ram    = ram_time - pending_time;
-
-    logic pending_ahead;
-    logic equal_tail;
-    logic before_head;
-    logic equal_head;
-    logic before_second;
-    logic equal_second;
+    // The read word against the pending action, for the search and for a
+    // refill during an insert. A bypassed refill never meets an insert, so
+    // this compare takes the read register alone.
     logic ram_before;
     logic ram_equal;
 
-    assign pending_ahead = !diff_now[23] && (diff_now != '0);
-    assign equal_tail    = (diff_tail == '0);
-    assign before_head   = diff_head[23];
-    assign equal_head    = (diff_head == '0);
-    assign before_second = diff_second[23];
-    assign equal_second  = (diff_second == '0);
-    assign ram_before    = diff_ram[23];
-    assign ram_equal     = (diff_ram == '0);
+    assign {ram_before, ram_equal} = time_order(ram_time, pending_time);
+
+    // Any landing word against a waiting action, for its window flags
+    logic [23:0] diff_landing;
+    logic        landing_before;
+    logic        landing_equal;
+
+    assign diff_landing   = landing_time - pending_time;
+    assign landing_before = diff_landing[23];
+    assign landing_equal  = (landing_time == pending_time);
+
+    // The pending action is examined against flags registered one cycle
+    // earlier, so no 24-bit compare lies between the pending register and
+    // the count, base and window updates. Each flag is computed for the
+    // action held in the next cycle against the value its source register
+    // will hold then, including the tail and window entries written by the
+    // action that leaves in the same cycle.
+    logic        pending_ahead;
+    logic        tail_before;
+    logic        tail_equal;
+    logic [1:0]  slot_before;
+    logic [1:0]  slot_equal;
+
+    logic        equal_tail;
+    logic        before_head;
+    logic        equal_head;
+    logic        before_second;
+    logic        equal_second;
+
+    assign equal_tail    = tail_equal;
+    assign before_head   = !slot_before[0] && !slot_equal[0];
+    assign equal_head    = slot_equal[0];
+    assign before_second = !slot_before[1] && !slot_equal[1];
+    assign equal_second  = slot_equal[1];
+
+    // Ahead of the local time in the next cycle, when it has stepped by one
+    logic [23:0] head_lead;
+    logic [23:0] pending_lead;
+    logic        head_ahead_next;
+    logic        pending_ahead_next;
+
+    assign head_lead          = head_time - now_time;
+    assign pending_lead       = pending_time - now_time;
+    assign head_ahead_next    = !head_lead[23] && (head_lead[22:1] != '0);
+    assign pending_ahead_next = !pending_lead[23] && (pending_lead[22:1] != '0);
+
+    // Due and behind in the next cycle for every entry a window slot can take
+    logic [23:0] first_lead;
+    logic [23:0] second_lead;
+    logic [23:0] landing_lead;
+    logic [1:0]  due_first;
+    logic [1:0]  due_second;
+    logic [1:0]  due_pending;
+    logic [1:0]  due_landing;
+
+    assign first_lead   = window_word[0][31:8] - now_time;
+    assign second_lead  = window_word[1][31:8] - now_time;
+    assign landing_lead = landing_time - now_time;
+    assign due_first    = {first_lead[23] || (first_lead[22:1] == '0),
+                           first_lead[23] || (first_lead == '0)};
+    assign due_second   = {second_lead[23] || (second_lead[22:1] == '0),
+                           second_lead[23] || (second_lead == '0)};
+    assign due_pending  = {pending_lead[23] || (pending_lead[22:1] == '0),
+                           pending_lead[23] || (pending_lead == '0)};
+    assign due_landing  = {landing_lead[23] || (landing_lead[22:1] == '0),
+                           landing_lead[23] || (landing_lead == '0)};
+
+    // Every entry that can be held in the next cycle against the FIFO head
+    logic [23:0] diff_head_tail;
+    logic [23:0] diff_head_pending;
+    logic [23:0] diff_head_first;
+    logic [23:0] diff_head_second;
+    logic [23:0] diff_head_landing;
+
+    assign diff_head_tail    = tail_time - head_time;
+    assign diff_head_pending = pending_time - head_time;
+    assign diff_head_first   = window_word[0][31:8] - head_time;
+    assign diff_head_second  = window_word[1][31:8] - head_time;
+    assign diff_head_landing = landing_time - head_time;
 
     // -------------------------------------------------------------------------
     // Firing
     // -------------------------------------------------------------------------
 
-    logic fire_late;
+    // Each window slot carries registered due and behind flags, computed
+    // against the local time of the next cycle, so the fire decision starts
+    // at a register
+    logic       fire_late;
+    logic [1:0] slot_due;
+    logic [1:0] slot_behind;
 
-    assign fire       = window_valid[0] && (diff_fire[23] || diff_fire == '0);
-    assign fire_late  = window_valid[0] && diff_fire[23];
+    assign fire       = window_valid[0] && slot_due[0];
+    assign fire_late  = window_valid[0] && slot_behind[0];
     assign fire_width = window_word[0][7:0];
 
     // Window after the fire, before anything is added
     logic [1:0]  kept_valid;
-    logic [31:0] kept_word [2];
     logic [1:0]  kept_count;
     logic [1:0]  free_slots;
 
     always_comb begin
-        if (fire) begin
-            kept_valid  = {1'b0, window_valid[1]};
-            kept_word[0] = window_word[1];
-        end else begin
-            kept_valid  = window_valid;
-            kept_word[0] = window_word[0];
-        end
-        kept_word[1] = window_word[1];
-        kept_count   = {1'b0, kept_valid[0]} + {1'b0, kept_valid[1]};
-        free_slots   = 2'd2 - kept_count;
+        if (fire)
+            kept_valid = {1'b0, window_valid[1]};
+        else
+            kept_valid = window_valid;
+        kept_count = {1'b0, kept_valid[0]} + {1'b0, kept_valid[1]};
+        free_slots = 2'd2 - kept_count;
     end
 
     // -------------------------------------------------------------------------
@@ -311,24 +399,27 @@ module evr_queue_engine (
     // -------------------------------------------------------------------------
 
     logic        landing;
-    logic [31:0] landing_word;
     logic        action_held;
     logic        pending_done;
     logic        insert_end;
     logic        void_other;
     logic [1:0]  add_count;
-    logic [31:0] add_word [2];
+    source_t     add_source;
     logic        window_direct;
-    logic [31:0] window_direct_word [2];
+    source_t     direct_source [2];
+    logic        tail_from_pending;
     logic        compare_done;
     logic        move_load;
     logic        release_first;
     logic        refill_counted;
     logic        final_ready;
+    logic        moves_nonzero;
 
     assign landing      = stage2_refill && !stage2_void;
-    assign landing_word = stage2_bypass ? bypass_word[1] : ram_word;
     assign action_held  = inserting && (phase != PHASE_ABANDON);
+
+    // Moves left by the last search step, tested before the compare settles
+    assign moves_nonzero = ram_before ? (shift_start != probe + 8'd1) : (shift_start != probe);
     assign final_ready  = inserting && (phase == PHASE_SHIFT) && (loads_done == moves)
                         && (refills == '0) && !refill_issue;
 
@@ -337,11 +428,11 @@ module evr_queue_engine (
         insert_end            = 1'b0;
         void_other            = 1'b0;
         add_count             = 2'd0;
-        add_word[0]           = landing_word;
-        add_word[1]           = landing_word;
+        add_source            = SOURCE_LANDING;
         window_direct         = 1'b0;
-        window_direct_word[0] = window_word[0];
-        window_direct_word[1] = window_word[1];
+        direct_source[0]      = SOURCE_FIRST;
+        direct_source[1]      = SOURCE_SECOND;
+        tail_from_pending     = 1'b0;
         compare_done          = 1'b0;
         move_load             = 1'b0;
         release_first         = 1'b0;
@@ -384,8 +475,7 @@ module evr_queue_engine (
             if (action_held && !ram_before && !ram_equal && pending_ahead) begin
                 // The pending action is earlier and takes the window slot
                 insert_end  = 1'b1;
-                add_word[0] = pending_word;
-                add_word[1] = landing_word;
+                add_source  = SOURCE_PENDING;
                 if (free_slots == 2'd2) begin
                     add_count  = 2'd2;
                     void_other = 1'b1;
@@ -471,7 +561,7 @@ module evr_queue_engine (
 
         if (compare_done && first_move_held && !insert_end) begin
             first_move_held_next = 1'b0;
-            if (moves_next != 8'd0)
+            if (moves_nonzero)
                 release_first = 1'b1;
         end
 
@@ -503,7 +593,8 @@ module evr_queue_engine (
             pending_done       = 1'b1;
             if (full_insert && moves == 8'd0) begin
                 overflow_set   = 1'b1;
-                tail_time_next = pending_time;
+                tail_time_next    = pending_time;
+                tail_from_pending = 1'b1;
             end else begin
                 count_delta = count_delta + 3'sd1;
             end
@@ -557,13 +648,14 @@ module evr_queue_engine (
                          || (has_entries && equal_tail)) begin
                 conflict_set = 1'b1;
                 pending_done = 1'b1;
-            end else if (!has_entries || diff_tail[23]) begin
+            end else if (!has_entries || tail_before) begin
                 if (count == '0 && refills == '0 && window_count != 2'd2) begin
                     // Latest entry and the SRAM part empty: straight into the window
-                    add_count      = 2'd1;
-                    add_word[0]    = pending_word;
-                    tail_time_next = pending_time;
-                    pending_done   = 1'b1;
+                    add_count         = 2'd1;
+                    add_source        = SOURCE_PENDING;
+                    tail_time_next    = pending_time;
+                    tail_from_pending = 1'b1;
+                    pending_done      = 1'b1;
                 end else if (count == 9'd256) begin
                     overflow_set = 1'b1;
                     pending_done = 1'b1;
@@ -573,6 +665,7 @@ module evr_queue_engine (
                     write_data_next   = pending_word;
                     count_delta       = count_delta + 3'sd1;
                     tail_time_next    = pending_time;
+                    tail_from_pending = 1'b1;
                     pending_done      = 1'b1;
                 end
             end else if (window_count == 2'd2 && before_second) begin
@@ -581,10 +674,10 @@ module evr_queue_engine (
                     window_direct = 1'b1;
                     pending_done  = 1'b1;
                     if (before_head) begin
-                        window_direct_word[0] = pending_word;
-                        window_direct_word[1] = window_word[0];
+                        direct_source[0] = SOURCE_PENDING;
+                        direct_source[1] = SOURCE_FIRST;
                     end else begin
-                        window_direct_word[1] = pending_word;
+                        direct_source[1] = SOURCE_PENDING;
                     end
                     if (count == 9'd256) begin
                         overflow_set = 1'b1;
@@ -615,10 +708,10 @@ module evr_queue_engine (
                 last_write_valid_next = 1'b0;
             end else if (count == '0 && refills == '0 && !fire) begin
                 // One entry in the window, which is the tail
-                window_direct         = 1'b1;
-                pending_done          = 1'b1;
-                window_direct_word[0] = pending_word;
-                window_direct_word[1] = window_word[0];
+                window_direct    = 1'b1;
+                pending_done     = 1'b1;
+                direct_source[0] = SOURCE_PENDING;
+                direct_source[1] = SOURCE_FIRST;
             end
         end
 
@@ -626,22 +719,133 @@ module evr_queue_engine (
             last_write_valid_next = 1'b1;
     end
 
-    // Every change of base and count is a step of one, summed before one adder
-    assign base_next  = base + {{5{base_delta[2]}}, base_delta};
-    assign count_next = count + {{6{count_delta[2]}}, count_delta};
+    // Every change of base and count is a step of one. The steps are summed
+    // into a small delta that selects among sums formed from the registers,
+    // which keeps the adders off the decision path.
+    always_comb begin
+        case (base_delta)
+            -3'sd3:  base_next = base - 8'd3;
+            -3'sd2:  base_next = base - 8'd2;
+            -3'sd1:  base_next = base - 8'd1;
+            3'sd1:   base_next = base + 8'd1;
+            3'sd2:   base_next = base + 8'd2;
+            3'sd3:   base_next = base + 8'd3;
+            -3'sd4:  base_next = base - 8'd4;
+            default: base_next = base;
+        endcase
+    end
+
+    always_comb begin
+        case (count_delta)
+            -3'sd3:  count_next = count - 9'd3;
+            -3'sd2:  count_next = count - 9'd2;
+            -3'sd1:  count_next = count - 9'd1;
+            3'sd1:   count_next = count + 9'd1;
+            3'sd2:   count_next = count + 9'd2;
+            3'sd3:   count_next = count + 9'd3;
+            -3'sd4:  count_next = count - 9'd4;
+            default: count_next = count;
+        endcase
+    end
 
     // Window update: the fire removes entry 0, additions fill from the front
+    source_t slot_source [2];
+
     always_comb begin
         if (window_direct) begin
-            window_valid_next   = 2'b11;
-            window_word_next[0] = window_direct_word[0];
-            window_word_next[1] = window_direct_word[1];
+            window_valid_next = 2'b11;
+            slot_source[0]    = direct_source[0];
+            slot_source[1]    = direct_source[1];
         end else begin
-            window_word_next[0] = kept_valid[0] ? kept_word[0] : add_word[0];
-            window_word_next[1] = kept_valid[1] ? kept_word[1]
-                                : (kept_valid[0] ? add_word[0] : add_word[1]);
-            window_valid_next   = (kept_count + add_count >= 2'd2) ? 2'b11
-                                : ((kept_count + add_count == 2'd1) ? 2'b01 : 2'b00);
+            slot_source[0]    = kept_valid[0] ? (fire ? SOURCE_SECOND : SOURCE_FIRST) : add_source;
+            slot_source[1]    = kept_valid[1] ? SOURCE_SECOND
+                              : (kept_valid[0] ? add_source : SOURCE_LANDING);
+            window_valid_next = (kept_count + add_count >= 2'd2) ? 2'b11
+                              : ((kept_count + add_count == 2'd1) ? 2'b01 : 2'b00);
+        end
+    end
+
+    // Compare flags of the action held in the next cycle
+    logic [1:0] source_before;
+    logic [1:0] source_equal;
+    logic [1:0] source_before_first;
+    logic [1:0] source_before_second;
+    logic [1:0] source_before_pending;
+    logic [1:0] source_before_landing;
+    logic [1:0] slot_before_next;
+    logic [1:0] slot_equal_next;
+    logic [1:0] slot_due_next;
+    logic [1:0] slot_behind_next;
+
+    always_comb begin
+        if (action_pop) begin
+            source_before_first   = {diff_head_first[23], window_word[0][31:8] == head_time};
+            source_before_second  = {diff_head_second[23], window_word[1][31:8] == head_time};
+            source_before_landing = {diff_head_landing[23], landing_time == head_time};
+        end else begin
+            source_before_first   = {slot_before[0], slot_equal[0]};
+            source_before_second  = {slot_before[1], slot_equal[1]};
+            source_before_landing = {landing_before, landing_equal};
+        end
+        source_before_pending = {diff_head_pending[23], pending_time == head_time};
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : gen_slot
+        always_comb begin
+            case (slot_source[i])
+                SOURCE_FIRST: begin
+                    window_word_next[i] = window_word[0];
+                    source_before[i]    = source_before_first[1];
+                    source_equal[i]     = source_before_first[0];
+                    slot_due_next[i]    = due_first[1];
+                    slot_behind_next[i] = due_first[0];
+                end
+                SOURCE_SECOND: begin
+                    window_word_next[i] = window_word[1];
+                    source_before[i]    = source_before_second[1];
+                    source_equal[i]     = source_before_second[0];
+                    slot_due_next[i]    = due_second[1];
+                    slot_behind_next[i] = due_second[0];
+                end
+                SOURCE_PENDING: begin
+                    window_word_next[i] = pending_word;
+                    source_before[i]    = source_before_pending[1];
+                    source_equal[i]     = source_before_pending[0];
+                    slot_due_next[i]    = due_pending[1];
+                    slot_behind_next[i] = due_pending[0];
+                end
+                default: begin
+                    window_word_next[i] = landing_word;
+                    source_before[i]    = source_before_landing[1];
+                    source_equal[i]     = source_before_landing[0];
+                    slot_due_next[i]    = due_landing[1];
+                    slot_behind_next[i] = due_landing[0];
+                end
+            endcase
+        end
+    end
+
+    assign slot_before_next = source_before;
+    assign slot_equal_next  = source_equal;
+
+    // The tail changes under a waiting action only through that action
+    logic tail_before_next;
+    logic tail_equal_next;
+    logic pending_ahead_flag_next;
+
+    always_comb begin
+        tail_before_next        = tail_before;
+        tail_equal_next         = tail_equal;
+        pending_ahead_flag_next = pending_ahead_next;
+        if (action_pop) begin
+            pending_ahead_flag_next = head_ahead_next;
+            if (tail_from_pending) begin
+                tail_before_next = diff_head_pending[23];
+                tail_equal_next  = (pending_time == head_time);
+            end else begin
+                tail_before_next = diff_head_tail[23];
+                tail_equal_next  = (tail_time == head_time);
+            end
         end
     end
 
@@ -735,6 +939,13 @@ module evr_queue_engine (
         loads_done      <= loads_done_next;
         if (action_pop)
             pending_word <= action_word;
+        pending_ahead   <= pending_ahead_flag_next;
+        tail_before     <= tail_before_next;
+        tail_equal      <= tail_equal_next;
+        slot_before     <= slot_before_next;
+        slot_equal      <= slot_equal_next;
+        slot_due        <= slot_due_next;
+        slot_behind     <= slot_behind_next;
         if (refill_issue && refill_bypass)
             bypass_word[0] <= write_data_q;
         bypass_word[1] <= bypass_word[0];
@@ -753,6 +964,14 @@ module evr_queue_engine (
     assert property (@(posedge clk) disable iff (!rst_n)
         !(read_enable && write_enable_q && read_addr == write_addr_q))
         else $error("queue SRAM read and write of one address in one cycle");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(pending_valid && !inserting && !pending_done && tail_time_next != tail_time))
+        else $error("tail changed under a waiting action");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(action_pop && !tail_from_pending && tail_time_next != tail_time))
+        else $error("tail changed by a move while the FIFO head is taken");
 
     assert property (@(posedge clk) disable iff (!rst_n)
         !(landing && action_held && stage2_bypass))

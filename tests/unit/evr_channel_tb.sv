@@ -464,6 +464,43 @@ module evr_channel_tb;
         push(base_time + 45, 3, 1'b1);
         check_done("falls due during a long shift", 1'b0, 1'b0, 1'b0);
 
+        // Back-to-back actions are examined against flags forwarded from the
+        // action ahead of them: window entries, prepends and equal times
+        for (int offset = 0; offset < 6; offset++) begin
+            reset_dut();
+            base_time = int'(seq_time) + 200;
+            push(base_time, 1, 1'b1);
+            push(base_time + 100, 1, 1'b1);
+            for (int i = 0; i < 10; i++)
+                push(base_time + 300 + 10 * i, 1, 1'b1);
+            wait_entries(12);
+            wait_time(base_time - 80 + 3 * offset);
+            push(base_time + 90, 2, 1'b1);
+            push(base_time + 80, 2, 1'b1);
+            push(base_time + 80, 3, 1'b0);
+            push(base_time + 85, 2, 1'b1);
+            push(base_time + 395, 1, 1'b1);
+            push(base_time + 395, 2, 1'b0);
+            push(base_time + 400, 1, 1'b1);
+            check_done($sformatf("back-to-back forwarding +%0d", offset), 1'b0, 1'b1, 1'b0);
+        end
+
+        // Actions taken in the cycles around a refill landing
+        for (int offset = 0; offset < 10; offset++) begin
+            reset_dut();
+            base_time = int'(seq_time) + 60;
+            push(base_time, 1, 1'b1);
+            push(base_time + 4, 1, 1'b1);
+            push(base_time + 30, 1, 1'b1);
+            push(base_time + 40, 1, 1'b1);
+            wait_entries(4);
+            wait_time(base_time - 6 + offset);
+            push(base_time + 35, 1, 1'b1);
+            push(base_time + 30, 2, 1'b0);
+            push(base_time + 20, 1, 1'b1);
+            check_done($sformatf("pops around a landing +%0d", offset), 1'b0, 1'b1, 1'b0);
+        end
+
         // Late at insertion and conflicts
         reset_dut();
         base_time = int'(seq_time) + 400;

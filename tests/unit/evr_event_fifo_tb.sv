@@ -135,6 +135,15 @@ module evr_event_fifo_tb;
         drive(0, 1, 0);
         repeat (5) drive(0, 0, 0);
 
+        // Pop and push together at one entry and at two entries
+        drive(1, 0, 0);
+        drive(1, 1, 0);
+        drive(1, 1, 0);
+        drive(1, 0, 0);
+        drive(1, 1, 0);
+        repeat (3) drive(0, 1, 0);
+        drive(0, 0, 0);
+
         // Fill past full, then pop while pushing at full, then clear
         repeat (20) drive(1, 0, 0);
         drive(1, 1, 0);

@@ -7,9 +7,10 @@
 
 module evr_lookup_tb;
 
-    localparam int  FIFO_DEPTH = 8;
+    parameter  int  FIFO_DEPTH = 8;
     localparam real PERIOD     = 7.142;
     localparam int  EVENTS     = 4096;
+    localparam int  LATENCY    = 5;
 
     // -------------------------------------------------------------------------
     // Clock, gate and reset
@@ -385,6 +386,34 @@ module evr_lookup_tb;
         check_drained("same-channel pair");
     endtask
 
+    // An isolated one-word event, counted in edges from its pop to its push
+    task automatic latency();
+        int pop_cycle;
+        int push_cycle;
+        wait_idle();
+        @(negedge clk);
+        send_event(8'd1, 24'h000200);
+        pop_cycle  = -1;
+        push_cycle = -1;
+        for (int i = 0; i < 20 && push_cycle < 0; i++) begin
+            #1;
+            if (fifo_pop && pop_cycle < 0) begin
+                pop_cycle = cycle;
+            end
+            if (push_valid != 8'h00) begin
+                push_cycle = cycle;
+            end
+            @(negedge clk);
+        end
+        $display("latency: %0d edges from fifo_pop to push_valid", push_cycle - pop_cycle);
+        if (pop_cycle < 0 || push_cycle - pop_cycle != LATENCY) begin
+            $display("ERROR latency: %0d edges, expected %0d", push_cycle - pop_cycle, LATENCY);
+            errors++;
+        end
+        wait_idle();
+        check_drained("latency");
+    endtask
+
     task automatic random_traffic(string label, int count, bit stall_pops, bit host_writes);
         logic [31:0] unused;
         int          sent;
@@ -515,6 +544,7 @@ module evr_lookup_tb;
         throughput("throughput, eight channels", 1, 64, 512);
         throughput("throughput, two channels every cycle", 200, 1, 512);
         same_channel_pair();
+        latency();
         random_traffic("random events", 2000, 1'b0, 1'b0);
         random_traffic("random events, pop stalls", 2000, 1'b1, 1'b0);
         credit_stall();
