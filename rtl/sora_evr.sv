@@ -5,7 +5,7 @@
 
 module sora_evr #(
     parameter int FIFO_DEPTH  = 8,
-    parameter int SCAN_CHAINS = 14
+    parameter int SCAN_CHAINS = 16
 ) (
     // link, west edge
     input  logic                   rx_clk,

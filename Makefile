@@ -1,0 +1,71 @@
+# ==============================================================================
+# Makefile
+# Implementation flow of the sora_evr block
+# ==============================================================================
+
+THREADS   := 8
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+WORK    := $(abspath $(BUILD))
+STAMPS  := $(WORK)/stamps
+RESULTS := $(WORK)/results/ihp-sg13g2/sora_evr/base
+ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk \
+                   flow/clock_cells.tcl
+INPUTS_floorplan = flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
+INPUTS_place     = flow/scan_stitch.tcl flow/supply_connect.tcl
+
+# A stage reruns when the content of its inputs changes. The checksum file is
+# rewritten only then, so that its date moves with the content alone.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place check test clean FORCE
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sum
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
+	$(ORFS) clean_place
+	$(ORFS) place
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check: $(STAMPS)/place.done
+	$(ORFS) RESULT_ODB=$(RESULTS)/3_place.odb FACTS=$(WORK)/placed_facts.json \
+	    RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run
+	python3 flow/check_floorplan.py $(WORK)/placed_facts.json flow/config.mk
+
+test:
+	tests/check_floorplan.sh
+
+clean:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

@@ -1,0 +1,78 @@
+# ==============================================================================
+# config.mk
+# ORFS settings for the sora_evr block
+# ==============================================================================
+
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME     = sora_evr
+export DESIGN_NICKNAME = sora_evr
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES      ?= 8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# The platform's lef folder lacks the 256x16 and 2P views, so every SRAM view
+# comes from the kit's own folder.
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(REPO_DIR)/constraints/func.sdc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 1
+export POST_SYNTH_TCL     = $(REPO_DIR)/flow/clock_cells.tcl
+
+# The flow sources the SDC again after the clock tree, when SDC_FILE is unset.
+export FLOW_SDC       = $(REPO_DIR)/constraints/func.sdc
+export FLOW_SCAN_FREE = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The stock step needs an outline to start from. floorplan.tcl replaces it with
+# the one derived from the netlist.
+export CORE_UTILIZATION   = 53
+export CORE_ASPECT_RATIO  = 0.25
+export CORE_MARGIN        = 12
+
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL  = $(REPO_DIR)/flow/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/floorplan.tcl
+export MAKE_TRACKS        = $(REPO_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL      = $(REPO_DIR)/flow/fastroute.tcl
+export TAPCELL_TCL        = $(REPO_DIR)/flow/tapcell.tcl
+export PDN_TCL            = $(REPO_DIR)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(REPO_DIR)/flow/supply_connect.tcl
+
+export SCAN_CHAINS    = 16
+export SCAN_MAX_FLOPS = 600

@@ -1,0 +1,180 @@
+# =============================================================================
+# cts_repair.tcl
+# Branch balance, scan clock delay line, constraints and repair
+# =============================================================================
+
+source [file join [file dirname [info script]] clock_network.tcl]
+
+proc mean_arrival {sinks} {
+  set sum 0.0
+  foreach iterm $sinks {
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [[$iterm getInst] getName]"
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  expr {$sum / [llength $sinks]}
+}
+
+proc stage_delay {inst} {
+  expr {[get_property [sta_pin [$inst findITerm X]] arrival_max_rise]
+        - [get_property [sta_pin [$inst findITerm A]] arrival_max_rise]}
+}
+
+# Net on the mux input that scan_clk reaches through the delay line
+proc scan_input {mux} {
+  foreach pin {A0 A1} {
+    set net  [[$mux findITerm $pin] getNet]
+    set walk $net
+    while {$walk ne "NULL"} {
+      set bterm [$walk get1stBTerm]
+      if {$bterm ne "NULL"} {
+        if {[$bterm getName] eq "scan_clk"} {
+          return $net
+        }
+        break
+      }
+      set driver [net_driver $walk]
+      if {$driver eq "NULL" || [clock_cell_class [$driver getInst]] ne "buffer"} {
+        break
+      }
+      set walk [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  error "scan_clk does not reach [$mux getName]"
+}
+
+# Both balances weigh clock wires at Metal5 values, as the trunk's own
+# balance did, and restore the flow's values afterwards.
+set block   [ord::get_db_block]
+set regions [ev_clk_regions $block]
+set_wire_rc -clock -layer Metal5
+
+# -----------------------------------------------------------------------------
+# Always-on branch
+# -----------------------------------------------------------------------------
+
+# The regional gates drive their leaf trees more slowly than the always-on
+# branch's buffer does, so that branch gets further stages until its sinks'
+# mean arrival meets the channels'.
+set_propagated_clock [get_clocks ev_clk]
+set_case_analysis 0 [get_ports scan_mode]
+
+set always_on_root  [$block findInst ev_clk_always_on]
+if {$always_on_root eq "NULL"} {
+  error "the always-on branch has no root buffer; cts_trunk.tcl must run first"
+}
+set always_on_sinks [dict get $regions always_on sinks]
+set channel_labels  [lsearch -all -inline [dict keys $regions] channel*]
+set stage_probe     [[net_driver [[[dict get $regions channel0 gate] findITerm CLK] getNet]] getInst]
+set buffer_master   [$always_on_root getMaster]
+
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set channel_sum 0.0
+  foreach label $channel_labels {
+    set channel_sum [expr {$channel_sum + [mean_arrival [dict get $regions $label sinks]]}]
+  }
+  set channel_mean [expr {$channel_sum / [llength $channel_labels]}]
+  set always_on_mean [mean_arrival $always_on_sinks]
+  set stage [stage_delay $stage_probe]
+  set count [expr {int(round(($channel_mean - $always_on_mean) / $stage))}]
+  puts [format "always-on branch: round %d, channel sinks %.3f ns, always-on sinks %.3f ns, stage %.3f ns" \
+          $round $channel_mean $always_on_mean $stage]
+  if {$count <= 0 || $round == 3} {
+    break
+  }
+  set net [[$always_on_root findITerm A] getNet]
+  for {set i 1} {$i <= $count} {incr i} {
+    set inst [insert_stage $net $buffer_master ev_clk_trunk_always_on_pad_b${round}_$i]
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+  }
+}
+unset_case_analysis [get_ports scan_mode]
+
+# -----------------------------------------------------------------------------
+# Scan clock delay line
+# -----------------------------------------------------------------------------
+
+# The rx_clk and reg_clk trees take scan_clk through the delay line, so that
+# their port registers shift near the ev_clk mean. A probe clock on scan_clk,
+# with the muxes on their test inputs, measures all three trees.
+set ev_sinks  [clock_sinks [clock_root_net $block ev_clk] 1]
+set line_nets [dict create]
+foreach port {rx_clk reg_clk} {
+  dict lappend line_nets [[scan_input [clock_mux $block $port]] getName] $port
+}
+
+create_clock -name scan_clk_probe -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk_probe]
+set_case_analysis 1 [get_ports scan_mode]
+
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set ev_mean [mean_arrival $ev_sinks]
+  set changed 0
+  dict for {net_name ports} $line_nets {
+    set net    [$block findNet $net_name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+      error "no delay line ahead of the $ports muxes"
+    }
+    set stage [stage_delay [$driver getInst]]
+    set means [lmap port $ports {mean_arrival [clock_sinks [clock_root_net $block $port]]}]
+    set count [expr {int(round(($ev_mean - [tcl::mathfunc::max {*}$means]) / $stage))}]
+    puts [format "scan_clk delay line: round %d, ev_clk trees %.3f ns, %s trees %s ns, stage %.3f ns" \
+            $round $ev_mean [join $ports " and "] [join [lmap mean $means {format %.3f $mean}] " and "] $stage]
+    if {$count == 0 || $round == 3} {
+      continue
+    }
+    set changed 1
+
+    # Stages are added or taken at the end of the line nearest the muxes
+    for {set i 0} {$i < $count} {incr i} {
+      set inst [insert_stage $net $delay_master scan_clk_delay_extra_[incr added]]
+      set net  [[$inst findITerm X] getNet]
+    }
+    for {set i 0} {$i < -$count} {incr i} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [remove_stage [$driver getInst]]
+    }
+    dict unset line_nets $net_name
+    dict set line_nets [$net getName] $ports
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+delete_clock [get_clocks scan_clk_probe]
+unset_case_analysis [get_ports scan_mode]
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# -----------------------------------------------------------------------------
+# Constraints with the tree built
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the port registers, which
+# the SDC reads once the tree exists.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

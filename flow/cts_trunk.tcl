@@ -1,0 +1,530 @@
+# =============================================================================
+# cts_trunk.tcl
+# ev_clk trunk and regional gates ahead of the leaf trees
+# =============================================================================
+
+source [file join [file dirname [info script]] clock_network.tcl]
+
+# -----------------------------------------------------------------------------
+# Placement helpers
+# -----------------------------------------------------------------------------
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Macros and hard placement blockages, grown by a small margin, in um
+proc obstacles {} {
+  set margin 2.0
+  set block  [ord::get_db_block]
+  set boxes  {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  lmap box $boxes {
+    list [expr {[um [$box xMin]] - $margin}] [expr {[um [$box yMin]] - $margin}] \
+         [expr {[um [$box xMax]] + $margin}] [expr {[um [$box yMax]] + $margin}]
+  }
+}
+
+proc obstacle_at {x y} {
+  foreach box $::obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# Nearest point outside every obstacle, moving along x, along y, or either way
+proc clear_of_macros {x y axis} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set box [obstacle_at $x $y]
+    if {$box eq ""} {
+      break
+    }
+    lassign $box x0 y0 x1 y1
+    set moves {}
+    if {$axis ne "y"} {
+      lappend moves [list $x0 $y] [list $x1 $y]
+    }
+    if {$axis ne "x"} {
+      lappend moves [list $x $y0] [list $x $y1]
+    }
+    set best {}
+    foreach move $moves {
+      set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance {*}$move]
+      }
+    }
+    lassign $best -> x y
+  }
+  list $x $y
+}
+
+# Buffer positions along the spine from x_from to x_to, at most one pitch
+# apart. A run that meets an obstacle crosses it on one span and restarts
+# from its far side.
+proc run_positions {x_from x_to} {
+  set count [expr {max(1, int(ceil(abs($x_to - $x_from) / $::trunk_pitch - 1e-6)))}]
+  set positions {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x_from + ($x_to - $x_from) * $i / double($count)}]
+    set box [obstacle_at $x $::spine_y]
+    if {$box ne "" && $i < $count} {
+      set far [expr {$x_to > $x_from ? [lindex $box 2] : [lindex $box 0]}]
+      if {($x_to - $far) * ($x_to - $x_from) > 0} {
+        return [concat $positions [list $far] [run_positions $far $x_to]]
+      }
+    }
+    lappend positions [lindex [clear_of_macros $x $::spine_y x] 0]
+  }
+  return $positions
+}
+
+proc place_centred {inst x y} {
+  set master [$inst getMaster]
+  $inst setOrient R0
+  $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2.0}]] \
+                    [dbu [expr {$y - [um [$master getHeight]] / 2.0}]]
+  $inst setPlacementStatus PLACED
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Trunk cells
+# -----------------------------------------------------------------------------
+
+set ::trunk_master  [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_cells   {}
+set ::trunk_nets    {}
+set ::trunk_nodes   [dict create]
+
+# One trunk buffer at (x, y) on the given input net; its output net takes its name
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block $::trunk_master $name]
+  set net   [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  place_centred $inst $x $y
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets  $net
+  set depth 1
+  if {[dict exists $::trunk_nodes [$input getName]]} {
+    set depth [expr {[dict get $::trunk_nodes [$input getName] depth] + 1}]
+  }
+  dict set ::trunk_nodes $name [dict create net $net x $x y $y depth $depth]
+  return $net
+}
+
+# Buffers at most one trunk pitch apart along the spine, the last at x_to
+proc trunk_run {input name x_from x_to} {
+  set net $input
+  set i   0
+  foreach x [run_positions $x_from $x_to] {
+    set net [trunk_buffer ${name}_[incr i] $x $::spine_y $net]
+  }
+  return $net
+}
+
+# Binary tree from x_from over columns of {x gates}, so that every column
+# tap sees the same number of buffers and the same wire length.
+proc trunk_tree {input name x_from columns} {
+  if {[llength $columns] == 1} {
+    lassign [lindex $columns 0] x gates
+    set net $input
+    if {abs($x - $x_from) > 1.0} {
+      set net [trunk_run $input $name $x_from $x]
+    }
+    foreach gate $gates {
+      dict set ::gate_nets [$gate getName] $net
+    }
+    return
+  }
+  set half [expr {[llength $columns] / 2}]
+  foreach part [list [lrange $columns 0 $half-1] [lrange $columns $half end]] side {west east} {
+    set xs     [lmap column $part {lindex $column 0}]
+    set x_node [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set net    [trunk_run $input ${name}_$side $x_from $x_node]
+    trunk_tree $net ${name}_$side $x_node $part
+  }
+}
+
+# Padding chain from a stem node to (x, y), one buffer per missing stage
+proc pad_chain {name node stages x y} {
+  set net [dict get $::trunk_nodes $node net]
+  set x0  [dict get $::trunk_nodes $node x]
+  set y0  [dict get $::trunk_nodes $node y]
+  for {set i 1} {$i <= $stages} {incr i} {
+    set xi [expr {$x0 + ($x - $x0) * $i / double($stages)}]
+    set yi [expr {$y0 + ($y - $y0) * $i / double($stages)}]
+    lassign [clear_of_macros $xi $yi both] xi yi
+    set net [trunk_buffer ${name}_$i $xi $yi $net]
+  }
+  return $net
+}
+
+# Stem node nearest to x that still leaves room for padding
+proc stem_tap {x max_depth} {
+  set best ""
+  dict for {name node} $::trunk_nodes {
+    if {![string match ev_clk_trunk_stem_* $name] && $name ne "ev_clk_trunk_root"} {
+      continue
+    }
+    if {[dict get $node depth] > $max_depth} {
+      continue
+    }
+    set distance [expr {abs([dict get $node x] - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best          $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc pin_arrival {iterm} {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no clock arrival at [[$iterm getInst] getName]"
+  }
+  return $arrival
+}
+
+proc pad_insert {net name} {
+  set inst [insert_stage $net $::trunk_master $name]
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets  [[$inst findITerm X] getNet]
+}
+
+proc pad_remove {inst} {
+  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+  set ::trunk_nets  [lsearch -all -inline -not -exact $::trunk_nets [[$inst findITerm X] getNet]]
+  remove_stage $inst
+}
+
+# -----------------------------------------------------------------------------
+# Root and regions
+# -----------------------------------------------------------------------------
+
+set block    [ord::get_db_block]
+set core     [$block getCoreArea]
+set ::obstacles [obstacles]
+set root_net [clock_root_net $block ev_clk]
+
+# Synthesis marks the clock cells dont_touch, which also bars moving their
+# pins to new nets. The mark is lifted here and set again once the trunk stands.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[clock_cell_class $inst] in {gate mux} && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held_cells $inst
+  }
+}
+
+# Placement repair may have buffered the root; those buffers go so that
+# every gate and always-on sink hangs on the root itself.
+set stripped 0
+set pending  [list $root_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[clock_cell_class $inst] ne "buffer"} {
+      continue
+    }
+    set output [[output_iterm $inst] getNet]
+    move_loads [net_loads $output] $root_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr stripped
+    lappend pending $root_net
+  }
+}
+puts "ev_clk trunk: $stripped buffers removed from [$root_net getName]"
+
+set regions [ev_clk_regions $block]
+set labels  [lsort [dict keys $regions]]
+puts "ev_clk trunk: regions $labels"
+if {[llength [lsearch -all $labels channel*]] != 8 || "lookup" ni $labels} {
+  error "expected eight channel gates and one lookup gate on ev_clk, found $labels"
+}
+
+# -----------------------------------------------------------------------------
+# Spine and columns
+# -----------------------------------------------------------------------------
+
+# The spine runs midway between the pin edges of the two queue SRAM rows
+set core_middle [expr {([um [$core yMin]] + [um [$core yMax]]) / 2.0}]
+set north_edges {}
+set south_edges {}
+set taps        {}
+foreach label [lsearch -all -inline $labels channel*] {
+  set macros [lsort -unique [lmap iterm [dict get $regions $label sinks] {
+    if {![is_macro_sink $iterm]} continue
+    $iterm getInst
+  }]]
+  if {[llength $macros] != 1} {
+    error "$label clocks [llength $macros] macros, expected its queue SRAM"
+  }
+  set box [[lindex $macros 0] getBBox]
+  set x   [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  if {([um [$box yMin]] + [um [$box yMax]]) / 2.0 > $core_middle} {
+    lappend north_edges [um [$box yMin]]
+    set side north
+  } else {
+    lappend south_edges [um [$box yMax]]
+    set side south
+  }
+  lappend taps [list $x $side [dict get $regions $label gate]]
+}
+if {[llength $north_edges] == 0 || [llength $south_edges] == 0} {
+  error "queue SRAMs do not form a north and a south row"
+}
+set ::spine_y [expr {([tcl::mathfunc::min {*}$north_edges] + [tcl::mathfunc::max {*}$south_edges]) / 2.0}]
+
+# North and south SRAMs of one column share a tap
+set columns {}
+foreach tap [lsort -real -index 0 $taps] {
+  lassign $tap x side gate
+  if {[llength $columns] > 0 && abs($x - [lindex $columns end 0]) < 100.0} {
+    lassign [lindex $columns end] x_column gates
+    lset columns end [list [expr {($x_column + $x) / 2.0}] [concat $gates $gate]]
+  } else {
+    lappend columns [list $x [list $gate]]
+  }
+  dict set gate_sides [$gate getName] $side
+}
+if {[llength $columns] & ([llength $columns] - 1)} {
+  error "[llength $columns] channel columns cannot form a binary tree"
+}
+set column_xs   [lmap column $columns {lindex $column 0}]
+set x_middle    [expr {([tcl::mathfunc::min {*}$column_xs] + [tcl::mathfunc::max {*}$column_xs]) / 2.0}]
+puts [format "ev_clk trunk: spine at y %.1f, %d columns, tree root at x %.1f" \
+        $::spine_y [llength $columns] $x_middle]
+
+# -----------------------------------------------------------------------------
+# Scan mux and root buffer
+# -----------------------------------------------------------------------------
+
+set pin_box [[$block findBTerm ev_clk] getBBox]
+set pin_y   [expr {([um [$pin_box yMin]] + [um [$pin_box yMax]]) / 2.0}]
+set x_root  [expr {[um [$core xMin]] + 6.0}]
+lassign [clear_of_macros $x_root $pin_y y] x_root pin_y
+
+# Any port buffer and the mux go to the pin, so that the trunk starts there
+set net [[$block findBTerm ev_clk] getNet]
+while {1} {
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    error "ev_clk reaches [llength $loads] pins ahead of its scan mux"
+  }
+  set inst [[lindex $loads 0] getInst]
+  place_centred $inst $x_root $pin_y
+  if {[clock_cell_class $inst] ne "buffer"} {
+    break
+  }
+  set net [[output_iterm $inst] getNet]
+}
+set mux $inst
+
+set ::trunk_pitch 500.0
+set root_out [trunk_buffer ev_clk_trunk_root [expr {$x_root + 12.0}] $pin_y $root_net]
+
+# -----------------------------------------------------------------------------
+# Stem and channel tree
+# -----------------------------------------------------------------------------
+
+set stem_end [trunk_run $root_out ev_clk_trunk_stem [expr {$x_root + 12.0}] $x_middle]
+set ::gate_nets [dict create]
+trunk_tree $stem_end ev_clk_trunk_tree $x_middle $columns
+
+set gate_offset 6.0
+set channel_depth {}
+foreach label [lsearch -all -inline $labels channel*] {
+  set gate [dict get $regions $label gate]
+  set net  [dict get $::gate_nets [$gate getName]]
+  set node [dict get $::trunk_nodes [$net getName]]
+  set y    [expr {[dict get $gate_sides [$gate getName]] eq "north" ? $::spine_y + $gate_offset : $::spine_y - $gate_offset}]
+  place_centred $gate [dict get $node x] $y
+  move_loads [list [$gate findITerm CLK]] $net
+  lappend channel_depth [dict get $node depth]
+}
+if {[llength [lsort -unique $channel_depth]] != 1} {
+  error "channel gates sit at unequal tree depths $channel_depth"
+}
+set depth [lindex $channel_depth 0]
+
+# -----------------------------------------------------------------------------
+# Lookup and always-on branches
+# -----------------------------------------------------------------------------
+
+# The lookup gate sits on the spine at its region's centroid and is padded
+# to the channel gates' depth. The always-on branch gets one stage more,
+# which stands in for the regional gate that it lacks.
+set lookup_gate [dict get $regions lookup gate]
+lassign [sink_centroid [dict get $regions lookup sinks]] x y
+lassign [clear_of_macros [um $x] $::spine_y both] x y
+set tap         [stem_tap $x [expr {$depth - 1}]]
+set tap_depth   [dict get $::trunk_nodes $tap depth]
+set lookup_net  [pad_chain ev_clk_trunk_lookup_pad $tap [expr {$depth - $tap_depth}] $x $y]
+place_centred $lookup_gate [expr {$x + 8.0}] $y
+move_loads [list [$lookup_gate findITerm CLK]] $lookup_net
+
+set always_on_sinks [dict get $regions always_on sinks]
+lassign [sink_centroid $always_on_sinks] x y
+lassign [clear_of_macros [um $x] [um $y] both] x y
+set tap       [stem_tap $x [expr {$depth - 1}]]
+set tap_depth [dict get $::trunk_nodes $tap depth]
+set pad_net   [pad_chain ev_clk_trunk_always_on_pad $tap [expr {$depth - $tap_depth}] $x $y]
+set always_on_net [trunk_buffer ev_clk_always_on [expr {$x + 8.0}] $y $pad_net]
+move_loads $always_on_sinks $always_on_net
+set always_on_root [lindex $::trunk_cells end]
+
+# -----------------------------------------------------------------------------
+# Legalize and balance
+# -----------------------------------------------------------------------------
+
+# Arrivals are balanced with clock wires at Metal5 values, because the trunk
+# is routed there; the flow's own values would weigh its long runs as if on
+# Metal2 and Metal3.
+set channel_clocks [lmap label [lsearch -all -inline $labels channel*] {
+  [dict get $regions $label gate] findITerm CLK
+}]
+set lookup_clock    [$lookup_gate findITerm CLK]
+set stage_probe     [[net_driver [[lindex $channel_clocks 0] getNet]] getInst]
+set always_on_clock [$always_on_root findITerm A]
+set ev_clock        [get_clocks ev_clk]
+set_propagated_clock $ev_clock
+set_wire_rc -clock -layer Metal5
+
+# The flow leaves scan_mode free, and its input delay would otherwise reach
+# the clock pins through the mux select.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Each round legalizes, measures and moves each branch by at most one stage
+for {set round 1} {$round <= 5} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [lmap iterm $channel_clocks {pin_arrival $iterm}]
+  set low      [tcl::mathfunc::min {*}$arrivals]
+  set high     [tcl::mathfunc::max {*}$arrivals]
+  set target   [expr {($low + $high) / 2.0}]
+  set stage    [expr {[pin_arrival [$stage_probe findITerm X]] - [pin_arrival [$stage_probe findITerm A]]}]
+  puts [format "ev_clk trunk: round %d, channel gates %.3f to %.3f ns, stage %.3f ns" \
+          $round $low $high $stage]
+  set changed 0
+  foreach branch {lookup always_on} clock [list $lookup_clock $always_on_clock] {
+    set early [expr {$target - [pin_arrival $clock]}]
+    puts [format "ev_clk trunk: round %d, %s branch %+.3f ns from the channel gates" \
+            $round $branch [expr {-$early}]]
+    if {$round == 5} {
+      continue
+    }
+    set net [$clock getNet]
+    if {$early > 0.6 * $stage} {
+      pad_insert $net ev_clk_trunk_${branch}_pad_r$round
+      set changed 1
+    } elseif {$early < -0.6 * $stage} {
+      set driver [[net_driver $net] getInst]
+      if {[string match "ev_clk_trunk_${branch}_pad_*" [$driver getName]]} {
+        pad_remove $driver
+        set changed 1
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+unset_propagated_clock $ev_clock
+unset_case_analysis [get_ports scan_mode]
+
+# -----------------------------------------------------------------------------
+# Lock, route rule and leaf trees
+# -----------------------------------------------------------------------------
+
+set trunk_rule [$block findNonDefaultRule ev_clk_trunk]
+if {$trunk_rule eq "NULL"} {
+  create_ndr -name ev_clk_trunk \
+             -width   {Metal1:TopMetal2 *1 Metal4:Metal5 *2} \
+             -spacing {Metal1:TopMetal2 *1 Metal4:Metal5 *2}
+  set trunk_rule [$block findNonDefaultRule ev_clk_trunk]
+}
+
+# Clock nets above the leaves (the trunk and the upper levels of each leaf
+# tree) route on Metal4 and Metal5, and the block keeps that range for the
+# router.
+set_routing_layers -clock Metal4-Metal5
+
+set gates [lmap label $labels {
+  if {$label eq "always_on"} continue
+  dict get $regions $label gate
+}]
+foreach inst [concat $::trunk_cells $gates [list $mux]] {
+  $inst setPlacementStatus FIRM
+}
+foreach inst [concat $::trunk_cells $gates $held_cells] {
+  $inst setDoNotTouch 1
+}
+foreach net [concat [list $root_net] $::trunk_nets] {
+  if {$net eq $always_on_net} {
+    continue
+  }
+  $net setNonDefaultRule $trunk_rule
+  $net setDoNotTouch 1
+}
+
+set leaf_nets [lmap gate $gates {[[output_iterm $gate] getNet] getName}]
+lappend leaf_nets [$always_on_net getName]
+lappend leaf_nets [[clock_root_net $block rx_clk] getName]
+lappend leaf_nets [[clock_root_net $block reg_clk] getName]
+
+# Liberty's fanout limit of 8 binds the leaf trees as well
+set cluster_size [expr {[env_var_exists_and_non_empty CTS_CLUSTER_SIZE] ? $::env(CTS_CLUSTER_SIZE) : 8}]
+set buffer_gap   [expr {[env_var_exists_and_non_empty CTS_BUF_DISTANCE] ? $::env(CTS_BUF_DISTANCE) : 100}]
+if {$cluster_size > 8} {
+  error "CTS_CLUSTER_SIZE $cluster_size exceeds the fanout limit of 8"
+}
+set cts_args [list -clk_nets [join $leaf_nets " "] \
+                   -sink_clustering_enable \
+                   -sink_clustering_size $cluster_size \
+                   -distance_between_buffers $buffer_gap \
+                   -apply_ndr none]
+if {[env_var_exists_and_non_empty CTS_CLUSTER_DIAMETER]} {
+  lappend cts_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+if {[env_var_exists_and_non_empty CTS_BUF_LIST]} {
+  lappend cts_args -buf_list $::env(CTS_BUF_LIST)
+}
+set ::env(CTS_ARGS) $cts_args
+
+puts "ev_clk trunk: [llength $::trunk_cells] buffers, channel gates at depth $depth"
+puts "ev_clk trunk: leaf trees on $leaf_nets"

@@ -1,0 +1,42 @@
+#!/bin/sh
+# ==============================================================================
+# check_trunk_report.sh
+# The trunk report must fail on its bad case
+# ==============================================================================
+
+cd "$(dirname "$0")/.." || exit 1
+
+output=$(python3 flow/trunk_report.py --figures tests/cases/trunk_figures_bad.txt)
+status=$?
+echo "$output"
+
+if [ $status -ne 1 ]; then
+    echo "check_trunk_report.sh: the report returned $status on the bad case, 1 expected"
+    exit 1
+fi
+
+# Each planted fault must be reported.
+missing=0
+for expected in \
+    "slow corner, func mode: gate arrival spread 0.360" \
+    "slow corner, shift mode: insertion delay, worst 3.211" \
+    "typ corner, func mode: gate arrivals missing for ['channel5']" \
+    "typ corner, shift mode: gate line malformed" \
+    "fast corner, func mode: flops behind a gate 0.700" \
+    "fast corner, shift mode: derated insertion delay is not above the plain one"
+do
+    if ! echo "$output" | grep -qF "FAIL: $expected"; then
+        echo "check_trunk_report.sh: no report of '$expected'"
+        missing=1
+    fi
+done
+if [ $missing -ne 0 ]; then
+    exit 1
+fi
+
+# The same figures without the faults pass.
+if ! python3 flow/trunk_report.py --figures tests/cases/trunk_figures_good.txt >/dev/null; then
+    echo "check_trunk_report.sh: the report fails on its good case"
+    exit 1
+fi
+echo "check_trunk_report.sh: passed"
