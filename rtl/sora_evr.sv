@@ -4,7 +4,7 @@
 // =============================================================================
 
 module sora_evr #(
-    parameter int FIFO_DEPTH  = 8,
+    parameter int FIFO_DEPTH  = 5,
     parameter int SCAN_CHAINS = 16
 ) (
     // link, west edge

@@ -1,0 +1,974 @@
+// =============================================================================
+// sora_evr_tb_cases.svh
+// Test cases of the top-level testbench
+// =============================================================================
+
+    // -------------------------------------------------------------------------
+    // Scheduled events
+    // -------------------------------------------------------------------------
+
+    typedef struct {
+        longint     send;
+        logic [7:0] code;
+    } plan_t;
+
+    plan_t plan [$];
+
+    function automatic void plan_event(longint send, logic [7:0] code);
+        plan_t entry;
+        entry.send = send;
+        entry.code = code;
+        plan.push_back(entry);
+    endfunction
+
+    // Events go out in cycle order, one a cycle, a clash moving one later
+    task automatic run_plan();
+        longint last;
+        plan.sort() with (item.send);
+        last = 0;
+        foreach (plan[i]) begin
+            if (plan[i].send <= last)
+                plan[i].send = last + 1;
+            last = plan[i].send;
+            send_event(plan[i].code, 8'(i), plan[i].send);
+        end
+        plan.delete();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Background traffic
+    // -------------------------------------------------------------------------
+
+    bit         traffic_on;
+    logic [7:0] traffic_codes [$];
+    int         traffic_gap_min;
+    int         traffic_gap_max;
+
+    task automatic traffic_loop();
+        forever begin
+            if (traffic_on && link_queue.size() == 0) begin
+                send_event(traffic_codes[$urandom_range(traffic_codes.size() - 1)],
+                           8'($urandom()));
+                wait_cycles($urandom_range(traffic_gap_max, traffic_gap_min));
+            end else begin
+                @(negedge ev_clk);
+            end
+        end
+    endtask
+
+    task automatic traffic_pause();
+        traffic_on = 1'b0;
+        link_drain();
+    endtask
+
+    // Codes 1 to 3 each own their channels with fixed delays, so every
+    // action appends and no two actions can meet on one time.
+    task automatic write_steady_tables();
+        write_action(8'h31, 0, make_action(1'b0, 1, 2, 64));
+        write_action(8'h31, 1, make_action(1'b1, 2, 1, 64));
+        write_map(1, 1, 8'h31);
+        write_action(8'h32, 0, make_action(1'b0, 3, 3, 80));
+        write_action(8'h32, 1, make_action(1'b1, 4, 1, 96));
+        write_map(2, 1, 8'h32);
+        write_action(8'h33, 0, make_action(1'b0, 5, 2, 72));
+        write_action(8'h33, 1, make_action(1'b0, 6, 0, 99));
+        write_action(8'h34, 0, make_action(1'b0, 6, 4, 88));
+        write_action(8'h34, 1, make_action(1'b1, 7, 1, 90));
+        write_map(3, 2, 8'h33);
+        traffic_codes = '{8'd1, 8'd2, 8'd3};
+    endtask
+
+    task automatic start_traffic(int gap_min, int gap_max);
+        traffic_gap_min = gap_min;
+        traffic_gap_max = gap_max;
+        traffic_on      = 1'b1;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Common start
+    // -------------------------------------------------------------------------
+
+    task automatic bring_up();
+        startup();
+        write_common_tables();
+        reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        reg_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after reset");
+        set_run(1'b1);
+        wait_cycles(16);
+        reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.LINK_RUNNING");
+        calibrate(0);
+    endtask
+
+    task automatic finish_run();
+        traffic_pause();
+        wait_quiet();
+        check_flags("end of run");
+        check_idle_registers("end of run");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ordinary traffic
+    // -------------------------------------------------------------------------
+
+    task automatic case_traffic();
+        logic [31:0] seconds_value;
+        logic [31:0] data;
+        logic [31:0] tick_value;
+        longint      seconds_sent;
+        longint      read_start;
+        longint      read_end;
+        longint      time_first;
+        longint      time_first_start;
+        longint      time_first_end;
+
+        bring_up();
+
+        // Register map
+        reg_expect(16'h0009, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0009");
+        reg_write(16'h0009, 32'hFFFF_FFFF);
+        reg_expect(16'h0009, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0009 after a write");
+        reg_write(ADDR_IRQ_ENABLE, 32'hA5C3_0002);
+        reg_expect(ADDR_IRQ_ENABLE, 32'hA5C3_0002, 32'hFFFF_FF03, "IRQ_ENABLE");
+        reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+        // Random action lists on codes 1 to 11, code 12 without actions
+        for (int code = 1; code <= 11; code++) begin
+            int start;
+            int count;
+            int stop;
+            start = (code == 11) ? 255 : 16 * code;
+            count = $urandom_range(3, 1);
+            stop  = $urandom_range(2 * count + 1, 1);
+            for (int w = 0; w < count; w++)
+                for (int half = 0; half < 2; half++) begin
+                    int n;
+                    n = 2 * w + half + 1;
+                    write_action((start + w) % 256, half,
+                                 make_action(n == stop, $urandom_range(7, 1),
+                                             ($urandom_range(6) == 0) ? 0 : $urandom_range(12, 1),
+                                             $urandom_range(400, 64)));
+                end
+            write_map(code, count, start);
+        end
+        write_map(12, 0, 0);
+
+        for (int n = 0; n < 260; n++) begin
+            case ($urandom_range(9))
+                0: send_word({2'b10, 8'($urandom_range(12, 1)), 8'($urandom())});
+                1: send_word({2'b00, 8'h00, 8'($urandom())});
+                2: send_word({2'b01, 8'($urandom_range(12, 1)), 8'($urandom())});
+                default: send_event(8'($urandom_range(12, 1)), 8'($urandom()));
+            endcase
+            link_drain();
+            wait_cycles($urandom_range(16, 4));
+        end
+        send_event(8'd12, 8'h5A);
+        link_drain();
+        reg_expect(ADDR_DATA_BYTE, {24'h0, last_data_byte}, 32'hFFFF_FFFF, "DATA_BYTE");
+
+        // Seconds and tick
+        seconds_value = $urandom();
+        for (int b = 31; b >= 0; b--)
+            send_event(seconds_value[b] ? CODE_SHIFT_1 : CODE_SHIFT_0);
+        send_event(CODE_SECONDS);
+        link_drain();
+        seconds_sent = cycle - 2;
+        wait_cycles(40);
+        read_start = cycle;
+        reg_expect(ADDR_SECONDS, seconds_value, 32'hFFFF_FFFF, "SECONDS");
+        read_end = cycle;
+        reg_read(ADDR_TICK, tick_value);
+        if (tick_value < read_start - seconds_sent - 40 || tick_value > read_end - seconds_sent)
+            fail($sformatf("TICK %0d outside %0d..%0d", tick_value,
+                           read_start - seconds_sent - 40, read_end - seconds_sent));
+        wait_cycles(30);
+        reg_expect(ADDR_TICK, tick_value, 32'hFFFF_FFFF, "TICK held until the next SECONDS read");
+
+        // Sequencer time runs with ev_clk
+        time_first_start = cycle;
+        reg_read(ADDR_SEQ_TIME, data);
+        time_first_end = cycle;
+        time_first     = data[23:0];
+        wait_cycles(100);
+        read_start = cycle;
+        reg_read(ADDR_SEQ_TIME, data);
+        read_end = cycle;
+        if (data[23:0] - time_first < read_start - time_first_end
+            || data[23:0] - time_first > read_end - time_first_start)
+            fail($sformatf("SEQ_TIME advanced by %0d", data[23:0] - time_first));
+
+        wait_quiet();
+        check_flags("after random traffic");
+
+        // Interrupt on a late action and on a conflict
+        write_single(13, 13 * 16, 3, 2, 0);
+        write_action(14 * 16, 0, make_action(1'b0, 4, 2, 100));
+        write_action(14 * 16, 1, make_action(1'b1, 4, 5, 100));
+        write_map(14, 1, 14 * 16);
+        reg_write(ADDR_IRQ_ENABLE, 32'(1) << (FLAG_LATE + 3));
+        send_event(8'd14);
+        wait_quiet();
+        if (reg_irq !== 1'b0)
+            fail("reg_irq high on a flag that is not enabled");
+        send_event(8'd13);
+        link_drain();
+        wait_cycles(40);
+        if (reg_irq !== 1'b1)
+            fail("reg_irq low on an enabled LATE flag");
+        check_flags("interrupt");
+        wait_cycles(40);
+        if (reg_irq !== 1'b0)
+            fail("reg_irq high after FLAGS was cleared");
+        reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Out-of-order inserts, refills and shifts
+    // -------------------------------------------------------------------------
+
+    // Per channel k: code 0x40 + k fills with a delay of 300, and codes
+    // 0x48 + 8d + k insert with the delays below.
+    int insert_delay [4] = '{40, 56, 72, 88};
+
+    task automatic write_insert_tables();
+        for (int k = 0; k < 8; k++) begin
+            write_single(8'h40 + k, 8'h40 + k, k, 2, 300);
+            for (int d = 0; d < 4; d++)
+                write_single(8'h48 + 8 * d + k, 8'h48 + 8 * d + k, k, 3, insert_delay[d]);
+        end
+    endtask
+
+    // Entries at base + fill[i], then one action at base + target
+    function automatic void plan_trial(int channel, longint base, int fill[$], int target,
+                                       int delay_index);
+        foreach (fill[i])
+            plan_event(base + fill[i] - 300, 8'h40 + channel);
+        plan_event(base + target - insert_delay[delay_index], 8'h48 + 8 * delay_index + channel);
+    endfunction
+
+    // Trials follow one another on the eight channels in turn, and the
+    // ones with long fills are spaced wider to keep the event rate well
+    // below one a cycle.
+    task automatic case_order();
+        longint base;
+        longint start;
+        int     trial;
+        int     fill [$];
+
+        bring_up();
+        write_insert_tables();
+        base  = cycle + 400;
+        start = base;
+        trial = 0;
+
+        // Pop in each cycle around a fire, behind a full window
+        for (int x = 0; x < 24; x++) begin
+            plan_trial(trial % 8, start, '{0, 4, 8, 12}, 32 + x, 1);
+            trial++;
+            start += 121;
+        end
+
+        // Same-address write and refill, SRAM part empty or one entry
+        for (int x = 0; x < 12; x++) begin
+            plan_trial(trial % 8, start, '{0, 4}, 40 + x, 1);
+            trial++;
+            start += 121;
+            plan_trial(trial % 8, start, '{0, 4, 8}, 40 + x, 1);
+            trial++;
+            start += 121;
+        end
+
+        // Window, search and prepend cases with a refill in flight
+        for (int d = 0; d < 3; d++)
+            foreach (insert_delay[t])
+                if (t < 3) begin
+                    plan_trial(trial % 8, start, '{0, 30, 40, 50}, 25 + 10 * t, d);
+                    trial++;
+                    start += 121;
+                end
+
+        // Insert position at base while the head fires
+        fill = '{0, 30};
+        for (int i = 0; i < 21; i++)
+            fill.push_back(60 + 4 * i);
+        for (int d = 0; d < 4; d++) begin
+            plan_trial(trial % 8, start, fill, 45, d);
+            trial++;
+            start += 121;
+        end
+
+        // Same, with a shift too long to finish before the action is due,
+        // so only the window slot lets it fire on time
+        fill = '{0, 30};
+        for (int i = 0; i < 100; i++)
+            fill.push_back(60 + 4 * i);
+        for (int d = 0; d < 4; d++) begin
+            plan_trial(trial % 8, start, fill, 40, d);
+            trial++;
+            start += 480;
+        end
+
+        // Refill handing the window slot to the action while the shift runs
+        fill = '{0, 25, 40};
+        for (int i = 0; i < 61; i++)
+            fill.push_back(200 + 4 * i);
+        for (int d = 0; d < 4; d++) begin
+            plan_trial(trial % 8, start, fill, 60, d);
+            trial++;
+            start += 300;
+        end
+
+        run_plan();
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Conflict, late and overflow
+    // -------------------------------------------------------------------------
+
+    task automatic case_limits();
+        longint base;
+
+        bring_up();
+
+        // Conflicts with the other action, the window, the SRAM and the tail
+        write_action(8'h30, 0, make_action(1'b0, 1, 2, 100));
+        write_action(8'h30, 1, make_action(1'b1, 1, 4, 100));
+        write_map(8'h30, 1, 8'h30);
+        write_single(8'h31, 8'h31, 2, 2, 300);
+        write_single(8'h32, 8'h32, 2, 5, 200);
+
+        // Late on insertion
+        write_single(8'h33, 8'h33, 3, 2, 0);
+        write_single(8'h34, 8'h34, 3, 2, 1);
+
+        // Consecutive ticks, narrow and merged
+        write_single(8'h35, 8'h35, 4, 1, 200);
+        write_single(8'h36, 8'h36, 5, 8, 200);
+
+        // Fill far ahead, a long shift, and an action due during it
+        write_action(8'h37, 0, make_action(1'b0, 6, 1, 1200));
+        write_action(8'h37, 1, make_action(1'b1, 6, 1, 1204));
+        write_map(8'h37, 1, 8'h37);
+        write_single(8'h38, 8'h38, 6, 2, 396);
+        write_single(8'h39, 8'h39, 6, 2, 60);
+
+        base = cycle + 40;
+        plan_event(base + 1, 8'h30);
+        for (int i = 0; i < 4; i++)
+            plan_event(base + 11 + 10 * i, 8'h31);
+        plan_event(base + 111, 8'h32);
+        plan_event(base + 131, 8'h32);
+        plan_event(base + 141, 8'h32);
+        plan_event(base + 151, 8'h33);
+        plan_event(base + 153, 8'h34);
+        plan_event(base + 161, 8'h35);
+        plan_event(base + 162, 8'h35);
+        plan_event(base + 163, 8'h35);
+        plan_event(base + 181, 8'h35);
+        plan_event(base + 185, 8'h35);
+        plan_event(base + 191, 8'h36);
+        plan_event(base + 192, 8'h36);
+        plan_event(base + 193, 8'h36);
+        plan_event(base + 233, 8'h36);
+        run_plan();
+        wait_quiet();
+        check_flags("conflict and late");
+
+        base = cycle + 40;
+        for (int i = 0; i < 100; i++)
+            plan_event(base + 8 * i, 8'h37);
+        plan_event(base + 810, 8'h38);
+        plan_event(base + 811, 8'h39);
+        run_plan();
+        wait_quiet();
+        check_flags("long shift");
+        finish_run();
+    endtask
+
+    // Fill one queue, then add at the tail, in the middle and at the window
+    task automatic case_overflow();
+        longint base;
+        logic [31:0] data;
+
+        bring_up();
+        write_action(8'h3A, 0, make_action(1'b0, 7, 1, 1500));
+        write_action(8'h3A, 1, make_action(1'b1, 7, 1, 1504));
+        write_map(8'h3A, 1, 8'h3A);
+        write_single(8'h3B, 8'h3B, 7, 2, 952);
+        write_single(8'h3C, 8'h3C, 7, 2, 440);
+        write_single(8'h3D, 8'h3D, 7, 3, 440);
+
+        base = cycle + 40;
+        for (int i = 0; i < 129; i++)
+            plan_event(base + 4 + 8 * i, 8'h3A);
+        plan_event(base + 1044, 8'h3A);
+        plan_event(base + 1050, 8'h3B);
+        plan_event(base + 1060, 8'h3C);
+        plan_event(base + 1062, 8'h3D);
+        run_plan();
+        link_drain();
+        wait_until(base + 1300);
+        reg_read(ADDR_CH_STATUS + 16'd7, data);
+        if (data[8:0] != 9'd258)
+            fail($sformatf("CH_STATUS 7 reads %0d entries on a full queue", data[8:0]));
+        reg_expect(ADDR_STATUS, 32'h0000_8001, 32'h0000_FF01, "STATUS with a full queue");
+        wait_quiet();
+        check_flags("overflow");
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Credits and stalls
+    // -------------------------------------------------------------------------
+
+    task automatic case_stall();
+        longint base;
+
+        bring_up();
+
+        // Sparse and late single actions, then a burst through the credits
+        write_single(8'h50, 8'h50, 7, 1, 64);
+        write_single(8'h51, 8'h51, 7, 1, 0);
+        for (int w = 0; w < 18; w++) begin
+            write_action(8'h60 + w, 0, make_action(1'b0, 7, 1, 200 + 8 * w));
+            write_action(8'h60 + w, 1, make_action(w == 17, 7, 2, 204 + 8 * w));
+        end
+        write_map(8'h52, 18, 8'h60);
+        write_single(8'h56, 8'h56, 6, 1, 300);
+
+        base = cycle + 20;
+        for (int i = 0; i < 12; i++)
+            plan_event(base + 60 * i, 8'h50);
+        for (int i = 0; i < 12; i++)
+            plan_event(base + 30 + 60 * i, 8'h51);
+        plan_event(base + 800, 8'h52);
+        for (int i = 0; i < 20; i++)
+            plan_event(base + 801 + 4 * i, 8'h56);
+        plan_event(base + 1000, 8'h52);
+        run_plan();
+        wait_quiet();
+        check_flags("credits");
+
+        // A channel held by long inserts stalls the lookup, and the event
+        // FIFO then drops whole events.
+        write_action(8'h53, 0, make_action(1'b0, 3, 1, 1800));
+        write_action(8'h53, 1, make_action(1'b1, 3, 1, 1804));
+        write_map(8'h53, 1, 8'h53);
+        write_single(8'h54, 8'h54, 3, 2, 1400);
+        write_action(8'h55, 0, make_action(1'b0, 2, 1, 1200));
+        write_action(8'h55, 1, make_action(1'b1, 5, 1, 1300));
+        write_map(8'h55, 1, 8'h55);
+
+        base = cycle + 20;
+        for (int i = 0; i < 30; i++)
+            plan_event(base + 8 * i, 8'h53);
+        for (int j = 0; j < 14; j++)
+            plan_event(base + 260 + 4 * j, 8'h54);
+        run_plan();
+        wait_until(base + 318);
+        link_mode = LINK_OPTIONAL;
+        for (int i = 0; i < 50; i++)
+            plan_event(base + 320 + 2 * i, 8'h55);
+        run_plan();
+        link_drain();
+        link_mode = LINK_MUST;
+        model.set_flags(32'(1) << FLAG_EVENT_OVERFLOW);
+        expect_dropped = 1'b1;
+        wait_quiet();
+        check_flags("event FIFO overflow");
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Host access
+    // -------------------------------------------------------------------------
+
+    task automatic case_host();
+        logic [31:0] first;
+        logic [31:0] second;
+        logic [15:0] map_value [16];
+        logic [31:0] action_value [16][2];
+
+        bring_up();
+        write_steady_tables();
+        fork
+            traffic_loop();
+        join_none
+        start_traffic(3, 9);
+
+        // Table words that no event uses, written and read during traffic
+        for (int i = 0; i < 16; i++) begin
+            map_value[i] = 16'($urandom());
+            reg_write(ADDR_MAP + 16'(8'h80 + i), {16'hFFFF, map_value[i]});
+            for (int half = 0; half < 2; half++) begin
+                action_value[i][half] = $urandom();
+                reg_write(ADDR_ACTION + 16'(2 * (8'h80 + i) + half), action_value[i][half]);
+            end
+        end
+        for (int i = 0; i < 16; i++) begin
+            reg_expect(ADDR_MAP + 16'(8'h80 + i), {16'h0, map_value[i]}, 32'hFFFF_FFFF, "MAP");
+            for (int half = 0; half < 2; half++)
+                reg_expect(ADDR_ACTION + 16'(2 * (8'h80 + i) + half), action_value[i][half],
+                           32'hFFFF_FFFF, "ACTION");
+        end
+
+        // Half-word writes leave the other action alone
+        first  = $urandom();
+        second = $urandom();
+        reg_write(ADDR_ACTION + 16'(2 * 8'h90 + 1), second);
+        reg_write(ADDR_ACTION + 16'(2 * 8'h90), first);
+        reg_expect(ADDR_ACTION + 16'(2 * 8'h90 + 1), second, 32'hFFFF_FFFF,
+                   "action 1 after action 0");
+        first = ~first;
+        reg_write(ADDR_ACTION + 16'(2 * 8'h90), first);
+        reg_expect(ADDR_ACTION + 16'(2 * 8'h90 + 1), second, 32'hFFFF_FFFF, "action 1 kept");
+        reg_expect(ADDR_ACTION + 16'(2 * 8'h90), first, 32'hFFFF_FFFF, "action 0 written");
+        second = ~second;
+        reg_write(ADDR_ACTION + 16'(2 * 8'h90 + 1), second);
+        reg_expect(ADDR_ACTION + 16'(2 * 8'h90), first, 32'hFFFF_FFFF, "action 0 kept");
+        reg_expect(ADDR_ACTION + 16'(2 * 8'h90 + 1), second, 32'hFFFF_FFFF, "action 1 written");
+
+        // A word in use changes between events: traffic on code 2 stops
+        // while the write is in flight.
+        for (int round = 0; round < 4; round++) begin
+            traffic_codes = '{8'd1, 8'd3};
+            wait_cycles(60);
+            write_action(8'h32, round % 2,
+                         make_action(round % 2, 3 + round % 2, round + 1, 80 + 16 * (round % 2)));
+            traffic_codes = '{8'd1, 8'd2, 8'd3};
+            wait_cycles(200);
+        end
+
+        // Read-only and unmapped registers ignore writes
+        reg_write(ADDR_ID, 32'h0);
+        reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+        reg_write(16'h0018, 32'hFFFF_FFFF);
+        reg_expect(16'h0018, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0018");
+        reg_expect(16'h0400, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0400");
+        reg_expect(16'hFFFF, 32'h0, 32'hFFFF_FFFF, "unmapped 0xFFFF");
+        reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+        reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FF03, 32'hFFFF_FF03, "IRQ_ENABLE all");
+        reg_write(ADDR_IRQ_ENABLE, 32'h0);
+        reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE cleared");
+
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Table words around a reset
+    // -------------------------------------------------------------------------
+
+    // The target may hold its old or new value. Word 0 and the words one
+    // address bit away must keep theirs.
+    task automatic check_table_word(int word, int half, logic [31:0] old_value,
+                                    logic [31:0] new_value, string where);
+        logic [31:0] data;
+        reg_read(ADDR_ACTION + 16'(2 * word + half), data);
+        if (data !== old_value && data !== new_value)
+            fail($sformatf("%s: action %0d.%0d reads 0x%08h, neither 0x%08h nor 0x%08h", where,
+                           word, half, data, old_value, new_value));
+        else
+            model.write_action(word, half, data);
+    endtask
+
+    task automatic check_neighbours(int word, int half, string where);
+        int neighbour [$];
+        neighbour = '{0, word ^ 1, word ^ 2, word ^ 128};
+        foreach (neighbour[n])
+            if (neighbour[n] != word)
+                reg_expect(ADDR_ACTION + 16'(2 * neighbour[n] + half),
+                           model.action_table[neighbour[n]][half], 32'hFFFF_FFFF,
+                           {where, " neighbour word"});
+        reg_expect(ADDR_ACTION + 16'(2 * word + (1 - half)), model.action_table[word][1 - half],
+                   32'hFFFF_FFFF, {where, " other half"});
+    endtask
+
+    task automatic check_map_word(int code, logic [15:0] old_value, logic [15:0] new_value,
+                                  string where);
+        logic [31:0] data;
+        reg_read(ADDR_MAP + 16'(code), data);
+        if (data[15:0] !== old_value && data[15:0] !== new_value)
+            fail($sformatf("%s: map 0x%02h reads 0x%04h, neither 0x%04h nor 0x%04h", where, code,
+                           data[15:0], old_value, new_value));
+        else
+            model.write_map(code, data[15:0]);
+    endtask
+
+    task automatic check_map_neighbours(int code, string where);
+        int neighbour [$];
+        neighbour = '{8'h00, code ^ 1, code ^ 2, code ^ 128};
+        foreach (neighbour[n])
+            reg_expect(ADDR_MAP + 16'(neighbour[n]), {16'h0, model.map_table[neighbour[n]]},
+                       32'hFFFF_FFFF, {where, " neighbour code"});
+    endtask
+
+    // Words and codes that no event uses, around the reset targets
+    task automatic write_fill_words();
+        int words [$];
+        words = '{0, 4, 5, 7, 132, 133, 135};
+        foreach (words[i])
+            for (int half = 0; half < 2; half++)
+                write_action(words[i], half, $urandom());
+        words = '{8'h00, 8'h05, 8'h84, 8'h85, 8'h87};
+        foreach (words[i])
+            write_map(words[i], $urandom_range(255), $urandom_range(255));
+    endtask
+
+    // An access in flight when a reset asserts: a read of ID, a write of
+    // one action or a write of one map word
+    task automatic table_access(int kind, int step, logic [31:0] value,
+                                output logic [31:0] data, output bit done);
+        int word;
+        int half;
+        word = (step % 2) ? 133 : 5;
+        half = (step / 2) % 2;
+        case (kind)
+            1:       reg_access(1'b1, ADDR_ACTION + 16'(2 * word + half), value, data, done);
+            2:       reg_access(1'b1, ADDR_MAP + 16'h85, value, data, done);
+            default: reg_access(1'b0, ADDR_ID, 32'h0, data, done);
+        endcase
+    endtask
+
+    task automatic table_check(int kind, int step, logic [31:0] old_value,
+                               logic [31:0] new_value, string where);
+        int word;
+        int half;
+        word = (step % 2) ? 133 : 5;
+        half = (step / 2) % 2;
+        case (kind)
+            1: begin
+                check_table_word(word, half, old_value, new_value, where);
+                check_neighbours(word, half, where);
+            end
+            2: begin
+                check_map_word(8'h85, old_value[15:0], new_value[15:0], where);
+                check_map_neighbours(8'h85, where);
+            end
+            default: ;
+        endcase
+    endtask
+
+    function automatic logic [31:0] table_value(int kind, int step);
+        int word;
+        int half;
+        word = (step % 2) ? 133 : 5;
+        half = (step / 2) % 2;
+        case (kind)
+            1:       return model.action_table[word][half];
+            2:       return {16'h0, model.map_table[8'h85]};
+            default: return 32'h0;
+        endcase
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Link reset
+    // -------------------------------------------------------------------------
+
+    task automatic case_reset_rx();
+        bring_up();
+        write_steady_tables();
+        fork
+            traffic_loop();
+        join_none
+        start_traffic(4, 10);
+        wait_cycles(300);
+
+        // In each rx_clk cycle of a word's way through the elastic buffer
+        // Background traffic pauses so that no event lands next to the
+        // marked one, which would leave no cycle that tells them apart.
+        for (int offset = 0; offset < 8; offset++) begin
+            link_mode = LINK_OPTIONAL;
+            wait_cycles(12);
+            traffic_pause();
+            wait_cycles(4);
+            send_event(8'd1);
+            while (link_queue.size() > 0)
+                @(negedge rx_clk);
+            repeat (offset) @(posedge rx_clk);
+            #(period * (0.1 + 0.2 * (offset % 4)));
+            link_mode = LINK_DROPPED;
+            rx_rst_n  = 1'b0;
+            #(RX_RESET_MIN);
+            rx_rst_n  = 1'b1;
+            link_mode = LINK_OPTIONAL;
+
+            // First cycle after the reset
+            reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after rx_rst_n");
+            wait_cycles(40);
+            model.allow_flags(32'(1) << FLAG_LINK_ERROR);
+            traffic_pause();
+            restart(0);
+            traffic_on = 1'b1;
+            wait_cycles(150 + 13 * offset);
+        end
+
+        // A long link reset in mid-traffic, with pending actions firing on
+        link_mode = LINK_OPTIONAL;
+        wait_cycles(12);
+        link_mode = LINK_DROPPED;
+        rx_rst_n  = 1'b0;
+        wait_cycles(200);
+        reg_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS.LINK_RUNNING in rx_rst_n");
+        rx_rst_n  = 1'b1;
+        link_mode = LINK_OPTIONAL;
+        wait_cycles(40);
+        model.allow_flags(32'(1) << FLAG_LINK_ERROR);
+        traffic_pause();
+        restart(0);
+        reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.LINK_RUNNING after rx_rst_n");
+        traffic_on = 1'b1;
+        wait_cycles(300);
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Event clock reset
+    // -------------------------------------------------------------------------
+
+    task automatic case_reset_ev();
+        logic [31:0] data;
+        bit          done;
+        logic [31:0] value;
+
+        bring_up();
+        write_steady_tables();
+        write_fill_words();
+        fork
+            traffic_loop();
+        join_none
+        start_traffic(4, 10);
+        wait_cycles(300);
+
+        // In each cycle of a word's way through the elastic buffer
+        for (int offset = 0; offset < 10; offset++) begin
+            traffic_pause();
+            wait_cycles(4);
+            send_event(8'd2);
+            while (link_queue.size() > 0)
+                @(negedge rx_clk);
+            repeat (offset) @(posedge ev_clk);
+            #(period * (0.1 + 0.2 * (offset % 4)));
+            pulse_ev_reset();
+
+            // First cycle after the reset
+            reg_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after ev_rst_n");
+            model.allow_flags(32'(1) << FLAG_LINK_ERROR);
+            traffic_pause();
+            restart(0);
+            traffic_on = 1'b1;
+            wait_cycles(150 + 11 * offset);
+        end
+
+        // In each cycle of a register access and of a table write
+        traffic_pause();
+        for (int step = 0; step < 72; step++) begin
+            int kind;
+            int offset;
+            kind   = step % 3;
+            offset = step / 3;
+            value  = $urandom();
+            fork
+                begin
+                    table_access(kind, step, value, data, done);
+                    if (!done)
+                        fail("access abandoned in ev_rst_n");
+                    else if (kind == 0 && data !== ID_VALUE)
+                        fail($sformatf("ID read across ev_rst_n returns 0x%08h", data));
+                end
+                begin
+                    wait (reg_req === 1'b1);
+                    repeat (offset) @(posedge ev_clk);
+                    #(period * 0.3);
+                    pulse_ev_reset();
+                end
+            join
+
+            // The host still holds the request, so the write lands
+            table_check(kind, step, value, value, "ev_rst_n in a table write");
+        end
+        model.allow_flags(32'(1) << FLAG_LINK_ERROR);
+        restart(0);
+        traffic_on = 1'b1;
+        wait_cycles(300);
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Register clock reset
+    // -------------------------------------------------------------------------
+
+    task automatic case_reset_reg();
+        logic [31:0] data;
+        bit          done;
+        logic [31:0] value;
+
+        bring_up();
+        write_steady_tables();
+        write_fill_words();
+        fork
+            traffic_loop();
+        join_none
+        start_traffic(4, 10);
+        wait_cycles(200);
+
+        // In mid-traffic, then an access in its first cycle after
+        pulse_reg_reset();
+        reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after reg_rst_n");
+        reg_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL kept over reg_rst_n");
+
+        // In each reg_clk cycle of a read and of a table write
+        for (int step = 0; step < 36; step++) begin
+            logic [31:0] old_value;
+            int          kind;
+            int          offset;
+            kind      = step % 3;
+            offset    = step / 3;
+            old_value = table_value(kind, step);
+            value     = $urandom();
+            fork
+                table_access(kind, step, value, data, done);
+                begin
+                    wait (reg_req === 1'b1);
+                    repeat (offset) @(posedge reg_clk);
+                    #(REG_PERIOD * (0.1 + 0.3 * (step % 2)));
+                    pulse_reg_reset();
+                end
+            join
+            reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after reg_rst_n in an access");
+            table_check(kind, step, old_value, value, "reg_rst_n in a table write");
+        end
+        wait_cycles(200);
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // All resets together
+    // -------------------------------------------------------------------------
+
+    task automatic case_reset_all();
+        bring_up();
+        write_steady_tables();
+        write_fill_words();
+        fork
+            traffic_loop();
+        join_none
+        start_traffic(4, 10);
+        wait_cycles(300);
+
+        for (int round = 0; round < 6; round++) begin
+            link_mode = LINK_OPTIONAL;
+            wait_cycles(12);
+            #(period * 0.15 * round);
+            run_enabled = 1'b0;
+            link_mode   = LINK_DROPPED;
+            model.ev_reset(cycle);
+            ignore(cycle - 2, cycle + 2);
+            rx_rst_n  = 1'b0;
+            ev_rst_n  = 1'b0;
+            reg_rst_n = 1'b0;
+            fork
+                begin
+                    #(RX_RESET_MIN);
+                    rx_rst_n = 1'b1;
+                end
+                begin
+                    #(EV_RESET_MIN);
+                    ev_rst_n = 1'b1;
+                end
+                begin
+                    #(REG_RESET_MIN + REG_PERIOD * 0.3 * round);
+                    reg_rst_n = 1'b1;
+                end
+            join
+
+            // First cycle after the resets
+            reg_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after all resets");
+            model.allow_flags(32'(1) << FLAG_LINK_ERROR);
+            traffic_pause();
+            check_neighbours(5, round % 2, "all resets");
+            restart(0);
+            traffic_on = 1'b1;
+            wait_cycles(250);
+        end
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Sustained workload
+    // -------------------------------------------------------------------------
+
+    task automatic case_workload();
+        longint first;
+        longint window_start;
+        longint window_end;
+        int     rises;
+        real    rate;
+
+        bring_up();
+
+        // Two actions of equal delay to two channels, every cycle
+        for (int pair = 0; pair < 4; pair++) begin
+            write_action(8'h20 + pair, 0, make_action(1'b0, 2 * pair, 1, 80));
+            write_action(8'h20 + pair, 1, make_action(1'b1, 2 * pair + 1, 1, 80));
+            write_map(8'h20 + pair, 1, 8'h20 + pair);
+        end
+        write_action(8'h24, 0, make_action(1'b0, 0, 1, 1000000));
+        write_action(8'h24, 1, make_action(1'b1, 5, 1, 1000000));
+        write_map(8'h24, 1, 8'h24);
+
+        link_drain();
+        first = cycle + 10;
+        for (int n = 0; n < 1600; n++)
+            send_event(8'h20 + n % 4, 8'(n), first + n);
+        link_drain();
+        wait_until(first + latency + 80 + 1700);
+
+        // Pulse rises in the steady state, every channel
+        window_start = first + latency + 80 + 200;
+        window_end   = window_start + 1200;
+        rises        = 0;
+        for (longint c = window_start; c < window_end; c++)
+            for (int k = 0; k < 8; k++)
+                if (observed[c][k] && !observed[c - 1][k])
+                    rises++;
+        rate = real'(rises) / real'(window_end - window_start);
+        $display("FIGURE actions_per_cycle %0.3f", rate);
+        check_flags("spread workload");
+
+        // Two channels fed every cycle, far ahead, so each takes one
+        // append a cycle through its credits.
+        first = cycle + 10;
+        for (int n = 0; n < 256; n++)
+            send_event(8'h24, 8'(n), first + n);
+        link_drain();
+        wait_cycles(100);
+        reg_expect(ADDR_CH_STATUS + 16'd0, 32'd256, 32'h1FF, "CH_STATUS 0 after 256 appends");
+        reg_expect(ADDR_CH_STATUS + 16'd5, 32'd256, 32'h1FF, "CH_STATUS 5 after 256 appends");
+        check_flags("two channels every cycle");
+        reg_expect(ADDR_STATUS, 32'h0000_2101, 32'h0000_FF01, "STATUS with two busy channels");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Dispatch
+    // -------------------------------------------------------------------------
+
+    task automatic run_case(string name);
+        traffic_on    = 1'b0;
+        case (name)
+            "traffic":   case_traffic();
+            "order":     case_order();
+            "limits":    case_limits();
+            "overflow":  case_overflow();
+            "stall":     case_stall();
+            "host":      case_host();
+            "reset_rx":  case_reset_rx();
+            "reset_ev":  case_reset_ev();
+            "reset_reg": case_reset_reg();
+            "reset_all": case_reset_all();
+            "workload":  case_workload();
+            default:     fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
