@@ -21,7 +21,8 @@ INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config
                    flow/clock_cells.tcl
 INPUTS_floorplan = flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
-INPUTS_place     = flow/scan_stitch.tcl flow/supply_connect.tcl
+INPUTS_place     = flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
+                   flow/place_repair.tcl flow/supply_connect.tcl
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -34,7 +35,7 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place check test clean FORCE
+.PHONY: synth floorplan place check ci-place test clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -45,14 +46,16 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) synth
 	touch $@
 
+# The do- targets skip the flow's own date checks, which would otherwise
+# synthesize again whenever an RTL file is newer than the netlist.
 $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sum
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -63,6 +66,9 @@ check: $(STAMPS)/place.done
 	$(ORFS) RESULT_ODB=$(RESULTS)/3_place.odb FACTS=$(WORK)/placed_facts.json \
 	    RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run
 	python3 flow/check_floorplan.py $(WORK)/placed_facts.json flow/config.mk
+
+# The flow through placement with its checks, each of which must pass
+ci-place: test check
 
 test:
 	tests/check_floorplan.sh

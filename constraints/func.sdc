@@ -75,6 +75,7 @@ set_output_delay {*}$ev_outside -min 0.0 $pulse_outputs
 # ------------------------------------------------------------------------------
 
 set reg_outside [at_mean_arrival reg_clk]
+set rx_outside  [at_mean_arrival rx_clk]
 set reg_inputs  [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_rdata[*] reg_ack reg_irq}]
 set_input_delay  {*}$reg_outside -max 9.0 $reg_inputs
@@ -86,26 +87,34 @@ set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 # Scan ports held in functional mode
 # ------------------------------------------------------------------------------
 
-# Half the period of the clock that each chain's end registers run on.
-set rx_outside [at_mean_arrival rx_clk]
-set ev_scan_inputs  [get_ports {scan_clk scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-                                scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
-                                scan_in[10] scan_in[11]}]
-set ev_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-                                scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
-                                scan_out[10] scan_out[11]}]
+# Half the period of the clock that each chain's end registers run on. Chains
+# 0 to 13 run on ev_clk, 14 on rx_clk and 15 on reg_clk.
+set ev_scan_inputs  [get_ports {scan_clk scan_mode scan_en}]
+set ev_scan_outputs {}
+for {set chain 0} {$chain < 14} {incr chain} {
+    lappend ev_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend ev_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$ev_outside  -max 3.571 $ev_scan_inputs
 set_input_delay  {*}$ev_outside  -min 0.0   $ev_scan_inputs
 set_output_delay {*}$ev_outside  -max 3.571 $ev_scan_outputs
 set_output_delay {*}$ev_outside  -min 0.0   $ev_scan_outputs
-set_input_delay  {*}$rx_outside  -max 3.571 [get_ports {scan_in[12]}]
-set_input_delay  {*}$rx_outside  -min 0.0   [get_ports {scan_in[12]}]
-set_output_delay {*}$rx_outside  -max 3.571 [get_ports {scan_out[12]}]
-set_output_delay {*}$rx_outside  -min 0.0   [get_ports {scan_out[12]}]
-set_input_delay  {*}$reg_outside -max 10.0  [get_ports {scan_in[13]}]
-set_input_delay  {*}$reg_outside -min 0.0   [get_ports {scan_in[13]}]
-set_output_delay {*}$reg_outside -max 10.0  [get_ports {scan_out[13]}]
-set_output_delay {*}$reg_outside -min 0.0   [get_ports {scan_out[13]}]
+set_input_delay  {*}$rx_outside  -max 3.571 [get_ports {scan_in[14]}]
+set_input_delay  {*}$rx_outside  -min 0.0   [get_ports {scan_in[14]}]
+set_output_delay {*}$rx_outside  -max 3.571 [get_ports {scan_out[14]}]
+set_output_delay {*}$rx_outside  -min 0.0   [get_ports {scan_out[14]}]
+set_input_delay  {*}$reg_outside -max 10.0  [get_ports {scan_in[15]}]
+set_input_delay  {*}$reg_outside -min 0.0   [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_outside -max 10.0  [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_outside -min 0.0   [get_ports {scan_out[15]}]
+
+# With the scan controls left free in the implementation flow, scan_en would
+# be timed for setup against ev_clk through its 3.6 mm enable tree. It only
+# changes with the functional clocks stopped, and the shift constraints time
+# it against scan_clk, so the flow keeps its hold check alone.
+if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Asynchronous reset inputs

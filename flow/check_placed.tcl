@@ -167,6 +167,12 @@ set facts {}
 lappend facts "\"die\": [box_json $die]"
 lappend facts "\"core\": [box_json $core]"
 lappend facts [format "\"utilization_pct\": %.2f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+set start [odb::dbDoubleProperty_find $block floorplan_utilization_pct]
+if {$start eq "NULL"} {
+    fail "the floorplan left no starting utilization"
+} else {
+    lappend facts [format "\"floorplan_utilization_pct\": %.2f" [$start getValue]]
+}
 
 set entries {}
 foreach inst $macros {

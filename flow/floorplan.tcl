@@ -20,7 +20,9 @@ proc snap {value pitch} {
 # ------------------------------------------------------------------------------
 
 # Cells and macros as synthesized, with the flops already swapped for their
-# scan twins, over 53% of a 4:1 core.
+# scan twins, over 53% of a 4:1 core. Tie cells are left out, because the
+# stock step gives each tied pin its own and most are merged after global
+# placement.
 set utilization 0.53
 set aspect      4.0
 set margin      $::env(CORE_MARGIN)
@@ -32,7 +34,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } else {
+    } elseif {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -222,8 +224,10 @@ if {[llength $unplaced]} {
 # Summary
 # ------------------------------------------------------------------------------
 
+# The starting utilization is kept with the design for the placed check.
 set core_um2 [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set start_utilization [expr {100 * ($cell_area + $macro_area) / $core_um2}]
+odb::dbDoubleProperty_create $block floorplan_utilization_pct $start_utilization
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
-    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
-    [expr {100 * ($cell_area + $macro_area) / $core_um2}]]
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $start_utilization]

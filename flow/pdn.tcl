@@ -37,13 +37,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # so the grid stops below it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
-# Metal5 runs parallel to the rails, and straps over the rows leave bands of
-# rail that pdngen cannot join to TopMetal1 (PDN-0179). The rails therefore
-# rise straight to the TopMetal1 stripes, and Metal5 serves the SRAMs alone.
+# Metal1 and Metal5 both run east to west, and pdngen drops the rails' stacked
+# vias to TopMetal1 for some 9 um on either side of a Metal5 strap, which
+# leaves bands of unconnected rail (PDN-0178, PDN-0179). A narrow Metal4 strap
+# under each TopMetal1 stripe joins the rails to both instead.
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe  -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe  -grid core -layer Metal4    -width 1.0  -spacing 3.4 -pitch 75.6  -offset 14.2
+add_pdn_stripe  -grid core -layer Metal5    -width 2.0  -spacing 2.0 -pitch 100.8 -offset 10.0
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.2  -spacing 2.2 -pitch 75.6  -offset 13.6
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------
 # SRAM grid

@@ -18,7 +18,8 @@ fi
 # Each planted fault must be reported.
 missing=0
 for expected in \
-    "utilization 61.2%" \
+    "floorplan utilization 48.0% is not 53.0%" \
+    "placed utilization 61.2% is over 60.0%" \
     "channel 3 SRAM is R0, not MX" \
     "reg_ack is on the east edge" \
     "pulse_out is not in channel order" \

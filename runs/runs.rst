@@ -1,0 +1,15 @@
+===============================================================================
+Runs
+===============================================================================
+
+Each run that decided something has a record beside this table. Slack is read
+at the slow corner with the func constraints, hold at the fast corner.
+
+=====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
+Run    Stage       WNS (ns)  TNS (ns)    Hold      Overflow    DRC    Area (um2)    Record
+=====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
+r01    placement   -1.243    -784.2      n/r       n/r         n/r    2,051,419     r01_first_placement
+=====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
+
+Area is the placed design area (cells and macros). n/r: not reached or not read
+in that run.
