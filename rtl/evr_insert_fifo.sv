@@ -26,37 +26,67 @@ module evr_insert_fifo #(
         return bits;
     endfunction
 
-    localparam int PW = index_bits(DEPTH);
+    // The oldest entry sits in a head register and the others behind it, so
+    // the time compares of the queue engine start at a register
+    localparam int SLOTS = DEPTH - 1;
+    localparam int PW    = index_bits(SLOTS);
 
-    logic [31:0]   entry [DEPTH];
+    logic [31:0]   entry [SLOTS];
     logic [PW-1:0] write_ptr;
     logic [PW-1:0] read_ptr;
-    logic [PW:0]   fill;
+    logic [PW:0]   stored;
     logic [3:0]    pop_count;
+    logic          head_load;
+    logic          stored_any;
+    logic          head_fill;
+    logic          head_taken;
+    logic [PW:0]   stored_if_kept;
+    logic [PW:0]   stored_if_taken;
+    logic [PW-1:0] read_ptr_step;
 
-    // Storage
+    // Every push is written behind the head, also when it goes straight to
+    // the head, so that the entry write does not wait for the pop decision.
+    // The pop arrives late and only selects among values formed without it.
+    assign head_load       = !valid || pop;
+    assign stored_any      = (stored != '0);
+    assign head_fill       = stored_any || push;
+    assign head_taken      = head_load && head_fill;
+    assign stored_if_kept  = stored + (PW+1)'(push);
+    assign stored_if_taken = stored_if_kept - (PW+1)'(head_fill);
+    assign read_ptr_step   = (read_ptr == PW'(SLOTS - 1)) ? '0 : read_ptr + 1'b1;
+
+    // Head register, from the oldest stored entry or straight from the push
+    always_ff @(posedge clk) begin
+        if (head_load)
+            head_word <= stored_any ? entry[read_ptr] : push_word;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            valid <= 1'b0;
+        else if (head_load)
+            valid <= head_fill;
+    end
+
+    // Storage behind the head
     always_ff @(posedge clk) begin
         if (push)
             entry[write_ptr] <= push_word;
     end
 
-    // Pointers and fill level
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr <= '0;
             read_ptr  <= '0;
-            fill      <= '0;
+            stored    <= '0;
         end else begin
             if (push)
-                write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-            if (pop)
-                read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-            fill <= fill + (PW+1)'(push) - (PW+1)'(pop);
+                write_ptr <= (write_ptr == PW'(SLOTS - 1)) ? '0 : write_ptr + 1'b1;
+            if (head_taken)
+                read_ptr <= read_ptr_step;
+            stored <= head_taken ? stored_if_taken : stored_if_kept;
         end
     end
-
-    assign valid     = (fill != '0);
-    assign head_word = entry[read_ptr];
 
     // Pop count for the credit return, Gray coded at the register
     always_ff @(posedge clk or negedge rst_n) begin
@@ -71,11 +101,11 @@ module evr_insert_fifo #(
 
     // The lookup holds a credit for every free entry
     assert property (@(posedge clk) disable iff (!rst_n)
-        !(push && !pop && fill == (PW+1)'(DEPTH)))
+        !(push && !head_taken && stored == (PW+1)'(SLOTS)))
         else $error("insertion FIFO overrun");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-        !(pop && fill == '0))
+        !(pop && !valid))
         else $error("insertion FIFO underrun");
 
 endmodule

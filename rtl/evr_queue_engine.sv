@@ -51,7 +51,8 @@ module evr_queue_engine (
     typedef enum logic [1:0] {
         PROBE_ISSUE   = 2'd0,
         PROBE_WAIT    = 2'd1,
-        PROBE_COMPARE = 2'd2
+        PROBE_COMPARE = 2'd2,
+        PROBE_FOUND   = 2'd3
     } probe_t;
 
     // -------------------------------------------------------------------------
@@ -59,7 +60,7 @@ module evr_queue_engine (
     // -------------------------------------------------------------------------
 
     // Registers without reset: times, data and every SRAM address source
-    logic [23:0] now_time;
+    logic [23:0] next_time;
     logic [31:0] pending_word;
     logic [31:0] window_word [2];
     logic [23:0] tail_time;
@@ -67,7 +68,10 @@ module evr_queue_engine (
     logic [31:0] ram_word;
     logic [7:0]  write_addr_q;
     logic [31:0] write_data_q;
-    logic [31:0] bypass_word [2];
+    logic [31:0] bypass_word;
+    logic        refill_before;
+    logic        refill_equal;
+    logic        refill_slot;
     logic [7:0]  lower;
     logic [7:0]  upper;
     logic [7:0]  probe;
@@ -86,6 +90,12 @@ module evr_queue_engine (
     logic        pending_valid;
     logic [1:0]  window_valid;
     logic [8:0]  count;
+    logic        queue_empty;
+    logic        queue_full;
+    logic        drop_last;
+    logic        examining;
+    logic        refill_idle;
+    logic        window_full;
     logic        stage1_refill;
     logic        stage1_void;
     logic        stage1_bypass;
@@ -94,6 +104,7 @@ module evr_queue_engine (
     logic        stage2_void;
     logic        stage2_bypass;
     logic        stage2_move;
+    logic        stage3_check;
     logic        write_enable_q;
     logic        write_is_move;
     logic        inserting;
@@ -138,7 +149,6 @@ module evr_queue_engine (
     logic        full_insert_next;
     logic        abandon_reading_next;
     logic        last_write_valid_next;
-    logic        stage1_refill_next;
     logic        stage1_void_next;
     logic        stage1_bypass_next;
     logic        stage1_move_next;
@@ -151,7 +161,8 @@ module evr_queue_engine (
 
     // Times are ordered by the sign of their 24-bit difference. The sign is
     // the top bit pair against an unsigned compare of the low 23 bits, built
-    // as a tree for the compares that lie in front of an SRAM address.
+    // as a tree. Every time compare uses it, because an area mapping keeps
+    // the depth of the tree but would ripple a subtraction.
     function automatic logic [1:0] time_order(input logic [23:0] a, input logic [23:0] b);
         logic [31:0] below;
         logic [31:0] same;
@@ -179,25 +190,24 @@ module evr_queue_engine (
     assign pending_time = pending_word[31:8];
     assign ram_time     = ram_word[31:8];
     assign head_time    = action_word[31:8];
-    assign landing_word = stage2_bypass ? bypass_word[1] : ram_word;
+    assign landing_word = stage2_bypass ? bypass_word : ram_word;
     assign landing_time = landing_word[31:8];
 
-    // The read word against the pending action, for the search and for a
-    // refill during an insert. A bypassed refill never meets an insert, so
-    // this compare takes the read register alone.
+    // The read word against the pending action. The search uses it at once
+    // to select the next probe. A refill word that lands during an insert is
+    // loaded into the window first and checked one cycle later against this
+    // result, registered. A bypassed refill never meets an insert, so the
+    // compare takes the read register alone.
     logic ram_before;
     logic ram_equal;
 
     assign {ram_before, ram_equal} = time_order(ram_time, pending_time);
 
     // Any landing word against a waiting action, for its window flags
-    logic [23:0] diff_landing;
     logic        landing_before;
     logic        landing_equal;
 
-    assign diff_landing   = landing_time - pending_time;
-    assign landing_before = diff_landing[23];
-    assign landing_equal  = (landing_time == pending_time);
+    assign {landing_before, landing_equal} = time_order(landing_time, pending_time);
 
     // The pending action is examined against flags registered one cycle
     // earlier, so no 24-bit compare lies between the pending register and
@@ -210,6 +220,8 @@ module evr_queue_engine (
     logic        tail_equal;
     logic [1:0]  slot_before;
     logic [1:0]  slot_equal;
+    logic [1:0]  slot_due;
+    logic [1:0]  slot_behind;
 
     logic        equal_tail;
     logic        before_head;
@@ -223,50 +235,48 @@ module evr_queue_engine (
     assign before_second = !slot_before[1] && !slot_equal[1];
     assign equal_second  = slot_equal[1];
 
-    // Ahead of the local time in the next cycle, when it has stepped by one
-    logic [23:0] head_lead;
-    logic [23:0] pending_lead;
-    logic        head_ahead_next;
-    logic        pending_ahead_next;
+    // Due and behind against the local time of the next cycle. A new entry
+    // takes the full compare. An entry already held was due or ahead in this
+    // cycle, so it is behind next cycle exactly when it is due now, and due
+    // when it is due now or equals the next local time.
+    function automatic logic [1:0] due_flags(input logic [23:0] entry_time);
+        logic [1:0] order;
+        order = time_order(entry_time, next_time);
+        return {order[1] || order[0], order[1]};
+    endfunction
 
-    assign head_lead          = head_time - now_time;
-    assign pending_lead       = pending_time - now_time;
-    assign head_ahead_next    = !head_lead[23] && (head_lead[22:1] != '0);
-    assign pending_ahead_next = !pending_lead[23] && (pending_lead[22:1] != '0);
+    function automatic logic [1:0] due_step(input logic [23:0] entry_time, input logic due_now);
+        return {due_now || (entry_time == next_time), due_now};
+    endfunction
 
-    // Due and behind in the next cycle for every entry a window slot can take
-    logic [23:0] first_lead;
-    logic [23:0] second_lead;
-    logic [23:0] landing_lead;
+    logic [1:0]  due_head;
     logic [1:0]  due_first;
     logic [1:0]  due_second;
     logic [1:0]  due_pending;
     logic [1:0]  due_landing;
+    logic        head_ahead_next;
+    logic        pending_ahead_next;
 
-    assign first_lead   = window_word[0][31:8] - now_time;
-    assign second_lead  = window_word[1][31:8] - now_time;
-    assign landing_lead = landing_time - now_time;
-    assign due_first    = {first_lead[23] || (first_lead[22:1] == '0),
-                           first_lead[23] || (first_lead == '0)};
-    assign due_second   = {second_lead[23] || (second_lead[22:1] == '0),
-                           second_lead[23] || (second_lead == '0)};
-    assign due_pending  = {pending_lead[23] || (pending_lead[22:1] == '0),
-                           pending_lead[23] || (pending_lead == '0)};
-    assign due_landing  = {landing_lead[23] || (landing_lead[22:1] == '0),
-                           landing_lead[23] || (landing_lead == '0)};
+    assign due_head           = due_flags(head_time);
+    assign due_first          = due_step(window_word[0][31:8], slot_due[0]);
+    assign due_second         = due_step(window_word[1][31:8], slot_due[1]);
+    assign due_pending        = due_step(pending_time, !pending_ahead);
+    assign due_landing        = due_flags(landing_time);
+    assign head_ahead_next    = !due_head[1];
+    assign pending_ahead_next = !due_pending[1];
 
     // Every entry that can be held in the next cycle against the FIFO head
-    logic [23:0] diff_head_tail;
-    logic [23:0] diff_head_pending;
-    logic [23:0] diff_head_first;
-    logic [23:0] diff_head_second;
-    logic [23:0] diff_head_landing;
+    logic [1:0]  head_order_tail;
+    logic [1:0]  head_order_pending;
+    logic [1:0]  head_order_first;
+    logic [1:0]  head_order_second;
+    logic [1:0]  head_order_landing;
 
-    assign diff_head_tail    = tail_time - head_time;
-    assign diff_head_pending = pending_time - head_time;
-    assign diff_head_first   = window_word[0][31:8] - head_time;
-    assign diff_head_second  = window_word[1][31:8] - head_time;
-    assign diff_head_landing = landing_time - head_time;
+    assign head_order_tail    = time_order(tail_time, head_time);
+    assign head_order_pending = time_order(pending_time, head_time);
+    assign head_order_first   = time_order(window_word[0][31:8], head_time);
+    assign head_order_second  = time_order(window_word[1][31:8], head_time);
+    assign head_order_landing = time_order(landing_time, head_time);
 
     // -------------------------------------------------------------------------
     // Firing
@@ -276,8 +286,6 @@ module evr_queue_engine (
     // against the local time of the next cycle, so the fire decision starts
     // at a register
     logic       fire_late;
-    logic [1:0] slot_due;
-    logic [1:0] slot_behind;
 
     assign fire       = window_valid[0] && slot_due[0];
     assign fire_late  = window_valid[0] && slot_behind[0];
@@ -286,7 +294,6 @@ module evr_queue_engine (
     // Window after the fire, before anything is added
     logic [1:0]  kept_valid;
     logic [1:0]  kept_count;
-    logic [1:0]  free_slots;
 
     always_comb begin
         if (fire)
@@ -294,7 +301,6 @@ module evr_queue_engine (
         else
             kept_valid = window_valid;
         kept_count = {1'b0, kept_valid[0]} + {1'b0, kept_valid[1]};
-        free_slots = 2'd2 - kept_count;
     end
 
     // -------------------------------------------------------------------------
@@ -304,10 +310,11 @@ module evr_queue_engine (
     logic [1:0] window_count;
     logic [1:0] refills;
     logic       has_entries;
+    logic       refill_want;
     logic       refill_issue;
     logic       front_moved;
     logic [7:0] refill_addr;
-    logic       refill_bypass;
+    logic       refill_clash;
     logic [7:0] first_probe;
     logic       first_probe_clash;
     logic       probe_issue;
@@ -319,8 +326,8 @@ module evr_queue_engine (
     assign window_count = {1'b0, window_valid[0]} + {1'b0, window_valid[1]};
     assign refills      = {1'b0, stage1_refill && !stage1_void}
                         + {1'b0, stage2_refill && !stage2_void};
-    assign has_entries  = (window_valid != '0) || (refills != '0) || (count != '0);
-    assign refill_issue = ({1'b0, window_count} + {1'b0, refills} < 3'd2) && (count != '0);
+    assign has_entries  = (window_valid != '0) || !refill_idle || !queue_empty;
+    assign refill_want  = ({1'b0, window_count} + {1'b0, refills} < 3'd2) && !queue_empty;
 
     // An abandoned shift moves the front of the queue one place later. Once the
     // move of the entry at base has been written, its copy at base + 1 is read.
@@ -333,8 +340,13 @@ module evr_queue_engine (
                              && (last_write_offset <= base_offset + 9'd1);
     assign refill_addr       = base + {7'd0, front_moved};
 
-    // Port B never reads the word that port A writes in the same cycle
-    assign refill_bypass = write_enable_q && (refill_addr == write_addr_q);
+    // Port B never reads the word that port A writes in the same cycle. The
+    // write data is carried to the window instead, in a register that holds
+    // for one carried refill at a time. A refill is held for one cycle when
+    // a write meets a carried refill, so the address compare stays off the
+    // base and count updates.
+    assign refill_clash = write_enable_q && (refill_addr == write_addr_q);
+    assign refill_issue = refill_want && !(write_enable_q && stage1_bypass);
 
     // First probe, read ahead in the cycle the action is examined
     logic [8:0] last_index;
@@ -374,9 +386,9 @@ module evr_queue_engine (
     // Refill first, then the search, then the shift
     always_comb begin
         shift_read = 1'b0;
-        if (refill_issue) begin
+        if (refill_want) begin
             read_addr   = refill_addr;
-            read_enable = !refill_bypass;
+            read_enable = !refill_clash;
         end else if (probe_issue) begin
             read_addr   = probe_addr;
             read_enable = 1'b1;
@@ -399,14 +411,15 @@ module evr_queue_engine (
     // -------------------------------------------------------------------------
 
     logic        landing;
+    logic        refill_check;
+    logic        window_take;
+    logic        other_in_flight;
+    logic        stage2_live;
     logic        action_held;
     logic        pending_done;
     logic        insert_end;
     logic        void_other;
     logic [1:0]  add_count;
-    source_t     add_source;
-    logic        window_direct;
-    source_t     direct_source [2];
     logic        tail_from_pending;
     logic        compare_done;
     logic        move_load;
@@ -415,23 +428,56 @@ module evr_queue_engine (
     logic        final_ready;
     logic        moves_nonzero;
 
-    assign landing      = stage2_refill && !stage2_void;
     assign action_held  = inserting && (phase != PHASE_ABANDON);
+    assign refill_check = stage3_check && action_held;
+    assign stage2_live  = stage2_refill && !stage2_void;
+    assign landing      = stage2_live && !void_other;
+    assign other_in_flight = (stage1_refill && !stage1_void) || stage2_live;
+    assign refill_counted  = refill_issue && !(void_other && !other_in_flight);
+
+    // The lower search bound follows base. Both outcomes of the probe
+    // compare are formed ahead of it.
+    logic       follow_base;
+    logic [7:0] lower_kept;
+    logic [7:0] lower_if_before;
+
+    assign follow_base     = refill_counted && inserting && (phase == PHASE_SEARCH);
+    assign lower_kept      = (follow_base && lower == base) ? base + 8'd1 : lower;
+    assign lower_if_before = (follow_base && probe + 8'd1 == base) ? base + 8'd1 : probe + 8'd1;
 
     // Moves left by the last search step, tested before the compare settles
     assign moves_nonzero = ram_before ? (shift_start != probe + 8'd1) : (shift_start != probe);
     assign final_ready  = inserting && (phase == PHASE_SHIFT) && (loads_done == moves)
-                        && (refills == '0) && !refill_issue;
+                        && (refills == '0) && !refill_want && !stage3_check;
+
+    // Window entry of the pending action. Where it goes depends on registers
+    // alone, and only the final decision selects the pending word.
+    logic pending_conflict;
+    logic pending_latest;
+    logic sram_idle;
+    logic enter_straight;
+    logic enter_prepend;
+    logic enter_before_one;
+    logic enter_window;
+    logic enter_first;
+
+    assign pending_conflict = (window_valid[0] && equal_head) || (window_valid[1] && equal_second)
+                            || (has_entries && equal_tail);
+    assign pending_latest   = !has_entries || tail_before;
+    assign sram_idle        = queue_empty && refill_idle;
+    assign enter_straight   = pending_latest && sram_idle && !window_full;
+    assign enter_prepend    = !pending_latest && window_full && before_second && !fire;
+    assign enter_before_one = !pending_latest && !window_full && sram_idle && !fire;
+    assign enter_window     = examining && pending_ahead && !pending_conflict
+                            && (enter_straight || enter_prepend || enter_before_one);
+    assign enter_first      = (enter_straight && !kept_valid[0]) || (enter_prepend && before_head)
+                            || enter_before_one;
 
     always_comb begin
         pending_done          = 1'b0;
         insert_end            = 1'b0;
-        void_other            = 1'b0;
+        window_take           = 1'b0;
         add_count             = 2'd0;
-        add_source            = SOURCE_LANDING;
-        window_direct         = 1'b0;
-        direct_source[0]      = SOURCE_FIRST;
-        direct_source[1]      = SOURCE_SECOND;
         tail_from_pending     = 1'b0;
         compare_done          = 1'b0;
         move_load             = 1'b0;
@@ -447,7 +493,7 @@ module evr_queue_engine (
         write_is_move_next    = 1'b0;
         write_addr_next       = write_addr_q;
         write_data_next       = write_data_q;
-        lower_next            = lower;
+        lower_next            = lower_kept;
         upper_next            = upper;
         probe_next            = probe;
         probe_if_before_next  = probe_if_before;
@@ -471,27 +517,26 @@ module evr_queue_engine (
         stage1_move_next      = shift_read;
 
         // Refill landing
-        if (landing) begin
-            if (action_held && !ram_before && !ram_equal && pending_ahead) begin
-                // The pending action is earlier and takes the window slot
+        if (landing)
+            add_count = 2'd1;
+
+        // Refill landed during an insert, checked against the held action
+        if (refill_check) begin
+            if (refill_equal) begin
+                conflict_set = 1'b1;
+                insert_end   = 1'b1;
+            end else if (!refill_before && !pending_ahead) begin
+                late_set   = 1'b1;
+                insert_end = 1'b1;
+            end else if (!refill_before) begin
+                // The pending action is earlier and takes the refilled slot.
+                // From slot 1 the word goes back in front of base. From slot 0
+                // it moves to slot 1 and the other refill is cancelled.
                 insert_end  = 1'b1;
-                add_source  = SOURCE_PENDING;
-                if (free_slots == 2'd2) begin
-                    add_count  = 2'd2;
-                    void_other = 1'b1;
-                end else begin
-                    add_count = 2'd1;
-                    base_delta = base_delta - 3'sd1;
+                window_take = 1'b1;
+                if (refill_slot) begin
+                    base_delta  = base_delta - 3'sd1;
                     count_delta = count_delta + 3'sd1;
-                end
-            end else begin
-                add_count = 2'd1;
-                if (action_held && ram_equal) begin
-                    conflict_set = 1'b1;
-                    insert_end   = 1'b1;
-                end else if (action_held && !ram_before) begin
-                    late_set   = 1'b1;
-                    insert_end = 1'b1;
                 end
             end
         end
@@ -500,7 +545,7 @@ module evr_queue_engine (
         if (inserting && phase == PHASE_SEARCH) begin
             case (probe_state)
                 PROBE_ISSUE: begin
-                    if (!refill_issue)
+                    if (!refill_want)
                         probe_state_next = PROBE_WAIT;
                 end
                 PROBE_WAIT: begin
@@ -508,13 +553,18 @@ module evr_queue_engine (
                     probe_if_before_next = probe + 8'd1 + ((upper - probe - 8'd1) >> 1);
                     probe_if_after_next  = lower + ((probe - lower) >> 1);
                 end
+                PROBE_FOUND: begin
+                    conflict_set = 1'b1;
+                    insert_end   = 1'b1;
+                end
                 default: begin
+                    // An equal entry ends the insert one cycle later, which
+                    // keeps the compare off the wide end-of-insert updates
                     if (ram_equal) begin
-                        conflict_set = 1'b1;
-                        insert_end   = 1'b1;
+                        probe_state_next = PROBE_FOUND;
                     end else begin
                         if (ram_before)
-                            lower_next = probe + 8'd1;
+                            lower_next = lower_if_before;
                         else
                             upper_next = probe;
                         probe_next = ram_before ? probe_if_before : probe_if_after;
@@ -525,7 +575,7 @@ module evr_queue_engine (
                                                       : shift_start - probe;
                         end else begin
                             step_next        = step + 3'd1;
-                            probe_state_next = refill_issue ? PROBE_ISSUE : PROBE_WAIT;
+                            probe_state_next = refill_want ? PROBE_ISSUE : PROBE_WAIT;
                         end
                     end
                 end
@@ -565,8 +615,7 @@ module evr_queue_engine (
                 release_first = 1'b1;
         end
 
-        // The queue was full when the insert started, so the move into the
-        // last place overwrites the latest entry, which is dropped
+        // Shift moves
         if (release_first || move_load) begin
             write_enable_next    = 1'b1;
             write_is_move_next   = 1'b1;
@@ -576,11 +625,15 @@ module evr_queue_engine (
                 write_addr_next = shift_write_ptr;
                 write_data_next = ram_word;
             end
-            if (full_insert && loads_done == 8'd0) begin
-                overflow_set   = 1'b1;
-                count_delta    = count_delta - 3'sd1;
-                tail_time_next = release_first ? write_data_q[31:8] : ram_time;
-            end
+        end
+
+        // The queue was full when the insert started, so the first move has
+        // overwritten the latest entry. One cycle later the tail takes the
+        // moved entry and the count drops by one.
+        if (drop_last) begin
+            overflow_set   = 1'b1;
+            count_delta    = count_delta - 3'sd1;
+            tail_time_next = write_data_q[31:8];
         end
 
         // Final write of the pending action
@@ -625,38 +678,31 @@ module evr_queue_engine (
         end
 
         // Refill issue, or its cancellation when both slots were taken
-        refill_counted = refill_issue && !(void_other && !(stage1_refill && !stage1_void));
         if (refill_counted) begin
             base_delta = base_delta + 3'sd1;
             count_delta = count_delta - 3'sd1;
         end
-        if (void_other && stage1_refill && !stage1_void) begin
+        if (void_other && other_in_flight) begin
             base_delta = base_delta - 3'sd1;
             count_delta = count_delta + 3'sd1;
         end
 
-        // Lower search bound follows base
-        if (refill_counted && inserting && phase == PHASE_SEARCH && lower_next == base)
-            lower_next = base + 8'd1;
 
         // Action from the insertion FIFO
-        if (pending_valid && !inserting) begin
+        if (examining) begin
             if (!pending_ahead) begin
                 late_set     = 1'b1;
                 pending_done = 1'b1;
-            end else if ((window_valid[0] && equal_head) || (window_valid[1] && equal_second)
-                         || (has_entries && equal_tail)) begin
+            end else if (pending_conflict) begin
                 conflict_set = 1'b1;
                 pending_done = 1'b1;
-            end else if (!has_entries || tail_before) begin
-                if (count == '0 && refills == '0 && window_count != 2'd2) begin
+            end else if (pending_latest) begin
+                if (enter_straight) begin
                     // Latest entry and the SRAM part empty: straight into the window
-                    add_count         = 2'd1;
-                    add_source        = SOURCE_PENDING;
                     tail_time_next    = pending_time;
                     tail_from_pending = 1'b1;
                     pending_done      = 1'b1;
-                end else if (count == 9'd256) begin
+                end else if (queue_full) begin
                     overflow_set = 1'b1;
                     pending_done = 1'b1;
                 end else begin
@@ -668,18 +714,11 @@ module evr_queue_engine (
                     tail_from_pending = 1'b1;
                     pending_done      = 1'b1;
                 end
-            end else if (window_count == 2'd2 && before_second) begin
+            end else if (window_full && before_second) begin
                 // Earlier than window entry 1: the displaced entry goes in front of base
                 if (!fire) begin
-                    window_direct = 1'b1;
                     pending_done  = 1'b1;
-                    if (before_head) begin
-                        direct_source[0] = SOURCE_PENDING;
-                        direct_source[1] = SOURCE_FIRST;
-                    end else begin
-                        direct_source[1] = SOURCE_PENDING;
-                    end
-                    if (count == 9'd256) begin
+                    if (queue_full) begin
                         overflow_set = 1'b1;
                     end else begin
                         write_enable_next = 1'b1;
@@ -689,10 +728,10 @@ module evr_queue_engine (
                         count_delta       = count_delta + 3'sd1;
                     end
                 end
-            end else if (window_count == 2'd2) begin
+            end else if (window_full) begin
                 inserting_next        = 1'b1;
                 phase_next            = PHASE_SEARCH;
-                probe_state_next      = (refill_issue || first_probe_clash) ? PROBE_ISSUE : PROBE_WAIT;
+                probe_state_next      = (refill_want || first_probe_clash) ? PROBE_ISSUE : PROBE_WAIT;
                 step_next             = 3'd0;
                 lower_next            = base;
                 upper_next            = base + last_index[7:0];
@@ -706,12 +745,9 @@ module evr_queue_engine (
                 loads_done_next       = 8'd0;
                 first_move_held_next  = 1'b0;
                 last_write_valid_next = 1'b0;
-            end else if (count == '0 && refills == '0 && !fire) begin
+            end else if (enter_before_one) begin
                 // One entry in the window, which is the tail
-                window_direct    = 1'b1;
-                pending_done     = 1'b1;
-                direct_source[0] = SOURCE_PENDING;
-                direct_source[1] = SOURCE_FIRST;
+                pending_done = 1'b1;
             end
         end
 
@@ -719,51 +755,76 @@ module evr_queue_engine (
             last_write_valid_next = 1'b1;
     end
 
-    // Every change of base and count is a step of one. The steps are summed
-    // into a small delta that selects among sums formed from the registers,
-    // which keeps the adders off the decision path.
+    // Every change of base and count is a step of one. The steps of a cycle
+    // sum to -1 to +2 for base (a refill and the end of an abandoned shift)
+    // and to -2 to +1 for the count (a refill and a dropped last entry). The
+    // delta selects among sums formed from the registers, which keeps the
+    // adders off the decision path.
     always_comb begin
         case (base_delta)
-            -3'sd3:  base_next = base - 8'd3;
-            -3'sd2:  base_next = base - 8'd2;
             -3'sd1:  base_next = base - 8'd1;
             3'sd1:   base_next = base + 8'd1;
             3'sd2:   base_next = base + 8'd2;
-            3'sd3:   base_next = base + 8'd3;
-            -3'sd4:  base_next = base - 8'd4;
             default: base_next = base;
+        endcase
+    end
+
+    // Empty and full after the update, each from a compare of the count
+    // register with the value that the step takes to 0 or 256
+    logic queue_empty_next;
+    logic queue_full_next;
+
+    always_comb begin
+        case (count_delta)
+            3'sd0:   queue_empty_next = (count == 9'd0);
+            -3'sd1:  queue_empty_next = (count == 9'd1);
+            -3'sd2:  queue_empty_next = (count == 9'd2);
+            default: queue_empty_next = 1'b0;
+        endcase
+        case (count_delta)
+            3'sd0:   queue_full_next = (count == 9'd256);
+            3'sd1:   queue_full_next = (count == 9'd255);
+            default: queue_full_next = 1'b0;
         endcase
     end
 
     always_comb begin
         case (count_delta)
-            -3'sd3:  count_next = count - 9'd3;
             -3'sd2:  count_next = count - 9'd2;
             -3'sd1:  count_next = count - 9'd1;
             3'sd1:   count_next = count + 9'd1;
-            3'sd2:   count_next = count + 9'd2;
-            3'sd3:   count_next = count + 9'd3;
-            -3'sd4:  count_next = count - 9'd4;
             default: count_next = count;
         endcase
     end
 
-    // Window update: the fire removes entry 0, additions fill from the front
-    source_t slot_source [2];
+    // Window update: the fire removes entry 0 and a refill fills from the
+    // front. The pending action is laid over that in a last select.
+    source_t    slot_source [2];
+    logic [1:0] slot_valid;
 
     always_comb begin
-        if (window_direct) begin
-            window_valid_next = 2'b11;
-            slot_source[0]    = direct_source[0];
-            slot_source[1]    = direct_source[1];
+        if (window_take && refill_slot && fire) begin
+            slot_valid     = 2'b01;
+            slot_source[0] = SOURCE_PENDING;
+            slot_source[1] = SOURCE_LANDING;
+        end else if (window_take && refill_slot) begin
+            slot_valid     = 2'b11;
+            slot_source[0] = SOURCE_FIRST;
+            slot_source[1] = SOURCE_PENDING;
+        end else if (window_take) begin
+            slot_valid     = 2'b11;
+            slot_source[0] = SOURCE_PENDING;
+            slot_source[1] = SOURCE_FIRST;
         end else begin
-            slot_source[0]    = kept_valid[0] ? (fire ? SOURCE_SECOND : SOURCE_FIRST) : add_source;
-            slot_source[1]    = kept_valid[1] ? SOURCE_SECOND
-                              : (kept_valid[0] ? add_source : SOURCE_LANDING);
-            window_valid_next = (kept_count + add_count >= 2'd2) ? 2'b11
-                              : ((kept_count + add_count == 2'd1) ? 2'b01 : 2'b00);
+            slot_source[0] = kept_valid[0] ? (fire ? SOURCE_SECOND : SOURCE_FIRST) : SOURCE_LANDING;
+            slot_source[1] = kept_valid[1] ? SOURCE_SECOND : SOURCE_LANDING;
+            slot_valid     = (kept_count + add_count >= 2'd2) ? 2'b11
+                           : ((kept_count + add_count == 2'd1) ? 2'b01 : 2'b00);
         end
     end
+
+    assign window_valid_next = !enter_window ? slot_valid
+                             : ((enter_straight && !kept_valid[0]) ? 2'b01 : 2'b11);
 
     // Compare flags of the action held in the next cycle
     logic [1:0] source_before;
@@ -779,50 +840,44 @@ module evr_queue_engine (
 
     always_comb begin
         if (action_pop) begin
-            source_before_first   = {diff_head_first[23], window_word[0][31:8] == head_time};
-            source_before_second  = {diff_head_second[23], window_word[1][31:8] == head_time};
-            source_before_landing = {diff_head_landing[23], landing_time == head_time};
+            source_before_first   = head_order_first;
+            source_before_second  = head_order_second;
+            source_before_landing = head_order_landing;
         end else begin
             source_before_first   = {slot_before[0], slot_equal[0]};
             source_before_second  = {slot_before[1], slot_equal[1]};
             source_before_landing = {landing_before, landing_equal};
         end
-        source_before_pending = {diff_head_pending[23], pending_time == head_time};
+        source_before_pending = head_order_pending;
     end
+
+    // Each slot word packed with its four flags {before, equal, due, behind}
+    logic [35:0] slot_take [2];
+    logic [35:0] first_take;
+    logic [35:0] pending_take;
+    logic [35:0] entered_second;
+
+    assign first_take   = {window_word[0], source_before_first, due_first};
+    assign pending_take = {pending_word, source_before_pending, due_pending};
 
     for (genvar i = 0; i < 2; i++) begin : gen_slot
         always_comb begin
             case (slot_source[i])
-                SOURCE_FIRST: begin
-                    window_word_next[i] = window_word[0];
-                    source_before[i]    = source_before_first[1];
-                    source_equal[i]     = source_before_first[0];
-                    slot_due_next[i]    = due_first[1];
-                    slot_behind_next[i] = due_first[0];
-                end
-                SOURCE_SECOND: begin
-                    window_word_next[i] = window_word[1];
-                    source_before[i]    = source_before_second[1];
-                    source_equal[i]     = source_before_second[0];
-                    slot_due_next[i]    = due_second[1];
-                    slot_behind_next[i] = due_second[0];
-                end
-                SOURCE_PENDING: begin
-                    window_word_next[i] = pending_word;
-                    source_before[i]    = source_before_pending[1];
-                    source_equal[i]     = source_before_pending[0];
-                    slot_due_next[i]    = due_pending[1];
-                    slot_behind_next[i] = due_pending[0];
-                end
-                default: begin
-                    window_word_next[i] = landing_word;
-                    source_before[i]    = source_before_landing[1];
-                    source_equal[i]     = source_before_landing[0];
-                    slot_due_next[i]    = due_landing[1];
-                    slot_behind_next[i] = due_landing[0];
-                end
+                SOURCE_FIRST:   slot_take[i] = first_take;
+                SOURCE_SECOND:  slot_take[i] = {window_word[1], source_before_second, due_second};
+                SOURCE_PENDING: slot_take[i] = pending_take;
+                default:        slot_take[i] = {landing_word, source_before_landing, due_landing};
             endcase
         end
+    end
+
+    assign entered_second = enter_first ? first_take : pending_take;
+
+    always_comb begin
+        {window_word_next[0], source_before[0], source_equal[0], slot_due_next[0], slot_behind_next[0]}
+            = (enter_window && enter_first) ? pending_take : slot_take[0];
+        {window_word_next[1], source_before[1], source_equal[1], slot_due_next[1], slot_behind_next[1]}
+            = enter_window ? entered_second : slot_take[1];
     end
 
     assign slot_before_next = source_before;
@@ -840,22 +895,31 @@ module evr_queue_engine (
         if (action_pop) begin
             pending_ahead_flag_next = head_ahead_next;
             if (tail_from_pending) begin
-                tail_before_next = diff_head_pending[23];
-                tail_equal_next  = (pending_time == head_time);
+                tail_before_next = head_order_pending[1];
+                tail_equal_next  = head_order_pending[0];
             end else begin
-                tail_before_next = diff_head_tail[23];
-                tail_equal_next  = (tail_time == head_time);
+                tail_before_next = head_order_tail[1];
+                tail_equal_next  = head_order_tail[0];
             end
         end
     end
 
-    assign action_pop = action_valid && (!pending_valid || pending_done);
+    // No action is taken in the cycle in which the tail takes the moved
+    // entry of a full queue, because its flags are formed against the tail
+    assign action_pop = action_valid && (!pending_valid || pending_done) && !drop_last;
 
-    // Void tags for a refill cancelled in its issue cycle or one cycle later
-    assign stage1_refill_next = refill_issue;
-    assign stage1_void_next   = refill_issue && void_other && !(stage1_refill && !stage1_void);
-    assign stage1_bypass_next = refill_issue && refill_bypass;
-    assign stage2_void_next   = stage1_void || (stage1_refill && void_other);
+    // Copies of state that the pending rules read, registered apart from
+    // the originals to keep their wide fanout off the decision
+    logic pending_valid_next;
+
+    assign pending_valid_next = (!pending_valid || pending_done) ? action_pop : pending_valid;
+
+    // The other refill is cancelled when the held action and the refilled
+    // word take both slots. A landing one is dropped, one in flight is tagged.
+    assign void_other         = window_take && !refill_slot;
+    assign stage1_void_next   = refill_issue && void_other && !other_in_flight;
+    assign stage1_bypass_next = refill_issue && refill_clash;
+    assign stage2_void_next   = stage1_void || (stage1_refill && void_other && !stage2_live);
 
     // -------------------------------------------------------------------------
     // Registers
@@ -874,6 +938,7 @@ module evr_queue_engine (
             stage2_void      <= 1'b0;
             stage2_bypass    <= 1'b0;
             stage2_move      <= 1'b0;
+            stage3_check     <= 1'b0;
             write_enable_q   <= 1'b0;
             write_is_move    <= 1'b0;
             inserting        <= 1'b0;
@@ -885,12 +950,23 @@ module evr_queue_engine (
             abandon_reading  <= 1'b0;
             last_write_valid <= 1'b0;
             entry_count_q    <= '0;
+            queue_empty      <= 1'b1;
+            queue_full       <= 1'b0;
+            drop_last        <= 1'b0;
+            examining        <= 1'b0;
+            refill_idle      <= 1'b1;
+            window_full      <= 1'b0;
         end else begin
-            if (!pending_valid || pending_done)
-                pending_valid <= action_valid;
+            pending_valid    <= pending_valid_next;
             window_valid     <= window_valid_next;
             count            <= count_next;
-            stage1_refill    <= stage1_refill_next;
+            queue_empty      <= queue_empty_next;
+            queue_full       <= queue_full_next;
+            drop_last        <= (release_first || move_load) && full_insert && (loads_done == 8'd0);
+            examining        <= pending_valid_next && !inserting_next;
+            refill_idle      <= !(refill_issue && !stage1_void_next) && !(stage1_refill && !stage2_void_next);
+            window_full      <= (window_valid_next == 2'b11);
+            stage1_refill    <= refill_issue;
             stage1_void      <= stage1_void_next;
             stage1_bypass    <= stage1_bypass_next;
             stage1_move      <= stage1_move_next;
@@ -898,6 +974,7 @@ module evr_queue_engine (
             stage2_void      <= stage2_void_next;
             stage2_bypass    <= stage1_bypass;
             stage2_move      <= stage2_move_next;
+            stage3_check     <= landing && action_held;
             write_enable_q   <= write_enable_next;
             write_is_move    <= write_is_move_next;
             inserting        <= inserting_next;
@@ -918,7 +995,7 @@ module evr_queue_engine (
     end
 
     always_ff @(posedge clk) begin
-        now_time        <= seq_time;
+        next_time       <= seq_time + 24'd1;
         window_word[0]  <= window_word_next[0];
         window_word[1]  <= window_word_next[1];
         tail_time       <= tail_time_next;
@@ -946,16 +1023,18 @@ module evr_queue_engine (
         slot_equal      <= slot_equal_next;
         slot_due        <= slot_due_next;
         slot_behind     <= slot_behind_next;
-        if (refill_issue && refill_bypass)
-            bypass_word[0] <= write_data_q;
-        bypass_word[1] <= bypass_word[0];
+        if (!stage1_bypass)
+            bypass_word <= write_data_q;
+        refill_before   <= ram_before;
+        refill_equal    <= ram_equal;
+        refill_slot     <= kept_valid[0];
         if (write_enable_q && write_is_move)
             last_write <= write_addr_q;
     end
 
     assign entry_count = entry_count_q;
     assign active      = pending_valid || (window_valid != '0) || stage1_refill || stage2_refill
-                       || stage1_move || stage2_move || (count != '0) || inserting || write_enable_q;
+                       || stage3_check || stage1_move || stage2_move || (count != '0) || inserting || write_enable_q;
 
     // -------------------------------------------------------------------------
     // Checks
@@ -976,5 +1055,22 @@ module evr_queue_engine (
     assert property (@(posedge clk) disable iff (!rst_n)
         !(landing && action_held && stage2_bypass))
         else $error("bypassed refill compared with a pending insert");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        base_delta >= -3'sd1 && base_delta <= 3'sd2 && count_delta >= -3'sd2 && count_delta <= 3'sd1)
+        else $error("base or count step out of range");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        examining == (pending_valid && !inserting) && refill_idle == (refills == 2'd0)
+        && window_full == (window_valid == 2'b11))
+        else $error("copy of the engine state differs from the state");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        queue_empty == (count == 9'd0) && queue_full == (count == 9'd256))
+        else $error("empty or full flag differs from the count");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(window_take && fire && !refill_slot))
+        else $error("refilled word fired while the held action is earlier");
 
 endmodule

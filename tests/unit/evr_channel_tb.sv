@@ -103,6 +103,13 @@ module evr_channel_tb;
     int          cover_reject = 0;
     int          cover_take_search = 0;
     int          cover_refill_in_insert = 0;
+    int          cover_void_landing = 0;
+    int          cover_void_flight = 0;
+    int          cover_void_issue = 0;
+    int          cover_take_fire = 0;
+    int          cover_found = 0;
+    int          cover_hold = 0;
+    int          cover_drop_wait = 0;
 
     function automatic logic [3:0] gray_to_binary(input logic [3:0] g);
         logic [3:0] b;
@@ -178,15 +185,30 @@ module evr_channel_tb;
             cover_abandon++;
         if (rst_n && gate_latch && u_dut.u_queue_engine.void_other)
             cover_void++;
-        if (rst_n && gate_latch && u_dut.u_queue_engine.landing && u_dut.u_queue_engine.action_held
-            && u_dut.u_queue_engine.insert_end && !u_dut.u_queue_engine.void_other
-            && !u_dut.u_queue_engine.late_set && !u_dut.u_queue_engine.conflict_set)
+        if (rst_n && gate_latch && u_dut.u_queue_engine.window_take && u_dut.u_queue_engine.refill_slot)
             cover_reject++;
-        if (rst_n && gate_latch && u_dut.u_queue_engine.landing && u_dut.u_queue_engine.action_held
+        if (rst_n && gate_latch && u_dut.u_queue_engine.refill_check
             && u_dut.u_queue_engine.phase == 2'd0 && u_dut.u_queue_engine.insert_end)
             cover_take_search++;
         if (rst_n && gate_latch && u_dut.u_queue_engine.landing && u_dut.u_queue_engine.inserting)
             cover_refill_in_insert++;
+        if (rst_n && gate_latch && u_dut.u_queue_engine.void_other) begin
+            if (u_dut.u_queue_engine.stage2_live)
+                cover_void_landing++;
+            else if (u_dut.u_queue_engine.other_in_flight)
+                cover_void_flight++;
+            else if (u_dut.u_queue_engine.refill_issue)
+                cover_void_issue++;
+        end
+        if (rst_n && gate_latch && u_dut.u_queue_engine.window_take && u_dut.u_queue_engine.refill_slot
+            && u_dut.u_queue_engine.fire)
+            cover_take_fire++;
+        if (rst_n && gate_latch && u_dut.u_queue_engine.inserting && u_dut.u_queue_engine.probe_state == 2'd3)
+            cover_found++;
+        if (rst_n && gate_latch && u_dut.u_queue_engine.refill_want && !u_dut.u_queue_engine.refill_issue)
+            cover_hold++;
+        if (rst_n && gate_latch && u_dut.u_queue_engine.drop_last && u_dut.action_valid)
+            cover_drop_wait++;
     end
 
     // Credits, as the lookup keeps them
@@ -405,6 +427,24 @@ module evr_channel_tb;
             check_done($sformatf("two fires in search +%0d", offset), 1'b0, 1'b0, 1'b0);
         end
 
+        // The pending action takes the slot of a refill checked one cycle
+        // after it lands: from slot 1 with a fire in the check cycle, or from
+        // slot 0 with the other refill landing, in flight or being issued
+        for (int spacing = 1; spacing <= 5; spacing++) begin
+            for (int offset = 0; offset < 24; offset += 2) begin
+                reset_dut();
+                base_time = int'(seq_time) + 300;
+                push(base_time, 1, 1'b1);
+                push(base_time + spacing, 1, 1'b1);
+                for (int i = 0; i < 40; i++)
+                    push(base_time + 200 + 10 * i, 1, 1'b1);
+                wait_entries(42);
+                wait_time(base_time + P - 1 - offset);
+                push(base_time + 100, 1, 1'b1);
+                check_done($sformatf("take after check, spacing %0d +%0d", spacing, offset), 1'b0, 1'b0, 1'b0);
+            end
+        end
+
         // Second review: the window slot is taken while the shift runs
         reset_dut();
         base_time = int'(seq_time) + 200;
@@ -549,6 +589,25 @@ module evr_channel_tb;
             check_done($sformatf("full queue, variant %0d", variant), 1'b0, 1'b0, 1'b1);
         end
 
+        // Full queue: the actions behind an insert meet the tail that the
+        // dropped entry leaves. The second one repeats the dropped time, so
+        // against the new tail it overflows and does not conflict.
+        for (int gap = 0; gap < 3; gap++) begin
+            reset_dut();
+            base_time = int'(seq_time) + 3000;
+            push(base_time, 1, 1'b1);
+            push(base_time + 4, 1, 1'b1);
+            for (int i = 0; i < 256; i++)
+                push(base_time + 100 + 4 * i, 1, 1'b1);
+            wait_entries(258);
+            push(base_time + 100 + 4 * 253 + 1, 2, 1'b1);
+            wait_cycles(gap);
+            push(base_time + 100 + 4 * 255, 1, 1'b0);
+            push(base_time + 100 + 4 * 256, 1, 1'b0);
+            expected.delete(base_time + 100 + 4 * 255);
+            check_done($sformatf("full queue, actions behind +%0d", gap), 1'b0, 1'b0, 1'b1);
+        end
+
         // Finding 12: appends into a draining queue exercise the bypass
         reset_dut();
         base_time = int'(seq_time) + 30;
@@ -568,6 +627,20 @@ module evr_channel_tb;
             push(base_time + 20, 1, 1'b1);
             push(base_time + 22, 1, 1'b1);
             check_done($sformatf("append at base during refill +%0d", offset), 1'b0, 1'b0, 1'b0);
+        end
+        // Appends into an empty SRAM part while two window entries fire on
+        // consecutive ticks: a refill waits behind a carried one
+        for (int offset = 0; offset < 8; offset++) begin
+            reset_dut();
+            base_time = int'(seq_time) + 40;
+            push(base_time, 1, 1'b1);
+            push(base_time + 1, 1, 1'b1);
+            wait_entries(2);
+            wait_time(base_time - 3 + offset);
+            push(base_time + 20, 1, 1'b1);
+            push(base_time + 22, 1, 1'b1);
+            push(base_time + 24, 1, 1'b1);
+            check_done($sformatf("refill behind a carried one +%0d", offset), 1'b0, 1'b0, 1'b0);
         end
         if (cover_bypass == 0) begin
             $display("ERROR: the write bypass of the refill was never exercised");
@@ -603,7 +676,15 @@ module evr_channel_tb;
 
         $display("coverage: bypass %0d, abandon %0d, void %0d, reject %0d, taken in search %0d, refills in insert %0d",
                  cover_bypass, cover_abandon, cover_void, cover_reject, cover_take_search, cover_refill_in_insert);
+        $display("coverage: void landing %0d, in flight %0d, at issue %0d, take with fire %0d, found %0d, held %0d, drop with wait %0d",
+                 cover_void_landing, cover_void_flight, cover_void_issue, cover_take_fire, cover_found,
+                 cover_hold, cover_drop_wait);
         $display("fires %0d, late fires %0d", fire_total, late_fires);
+        if (cover_found == 0 || cover_take_fire == 0 || cover_drop_wait == 0 || cover_hold == 0
+            || cover_void_landing == 0 || cover_void_flight == 0 || cover_void_issue == 0 || cover_reject == 0) begin
+            $display("ERROR: a hazard of the refill check, the search or the full queue was never exercised");
+            errors++;
+        end
         if (errors == 0)
             $display("PASS evr_channel_tb FIFO_DEPTH=%0d", FIFO_DEPTH);
         else

@@ -9,7 +9,7 @@ set -euo pipefail
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-/var/cache/sora_evr/channel}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-depths=${DEPTHS:-"8 4 16"}
+depths=${DEPTHS:-"5 4 8 16"}
 
 status=0
 for depth in $depths; do
