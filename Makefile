@@ -19,10 +19,12 @@ ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk \
                    flow/clock_cells.tcl
-INPUTS_floorplan = flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
+INPUTS_floorplan = flow/floorplan.mk flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
-INPUTS_place     = flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
+INPUTS_place     = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
                    flow/place_repair.tcl flow/supply_connect.tcl
+INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl \
+                   constraints/shift.sdc
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -40,6 +42,7 @@ $(STAMPS)/%.sum: FORCE
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) clean_synth
@@ -58,6 +61,15 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
 	$(ORFS) do-place
 	touch $@
 
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Trunk figures at every corner and mode, against the specification's targets
+trunk: $(STAMPS)/cts.done
+	python3 flow/trunk_report.py $(RESULTS)/4_cts.odb --out $(WORK)/trunk
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -65,13 +77,22 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
 check: $(STAMPS)/place.done
 	$(ORFS) RESULT_ODB=$(RESULTS)/3_place.odb FACTS=$(WORK)/placed_facts.json \
 	    RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run
-	python3 flow/check_floorplan.py $(WORK)/placed_facts.json flow/config.mk
+	python3 flow/check_floorplan.py $(WORK)/placed_facts.json flow/config.mk flow/floorplan.mk flow/place.mk
 
 # The flow through placement with its checks, each of which must pass
 ci-place: test check
 
 test:
 	tests/check_floorplan.sh
+	tests/check_trunk_report.sh
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) tests/ci.sh

@@ -53,11 +53,13 @@ def read_settings(path):
 # Inputs
 # ------------------------------------------------------------------------------
 
-if len(sys.argv) != 3:
-    sys.exit("usage: check_floorplan.py FACTS.json config.mk")
+if len(sys.argv) < 3:
+    sys.exit("usage: check_floorplan.py FACTS.json SETTINGS.mk...")
 with open(sys.argv[1]) as file:
     facts = json.load(file)
-settings = read_settings(sys.argv[2])
+settings = {}
+for path in sys.argv[2:]:
+    settings.update(read_settings(path))
 
 die = facts["die"]
 core = facts["core"]

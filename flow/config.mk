@@ -46,38 +46,11 @@ export FLOW_SDC       = $(REPO_DIR)/constraints/func.sdc
 export FLOW_SCAN_FREE = 1
 
 # ------------------------------------------------------------------------------
-# Floorplan
+# Later stages
 # ------------------------------------------------------------------------------
 
-# The stock step needs an outline to start from. floorplan.tcl replaces it with
-# the one derived from the netlist.
-export CORE_UTILIZATION   = 53
-export CORE_ASPECT_RATIO  = 0.25
-export CORE_MARGIN        = 12
-
-export REMOVE_ABC_BUFFERS = 1
-export PRE_FLOORPLAN_TCL  = $(REPO_DIR)/flow/scan_replace.tcl
-export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/floorplan.tcl
-export MAKE_TRACKS        = $(REPO_DIR)/flow/tracks.tcl
-export FASTROUTE_TCL      = $(REPO_DIR)/flow/fastroute.tcl
-export TAPCELL_TCL        = $(REPO_DIR)/flow/tapcell.tcl
-export PDN_TCL            = $(REPO_DIR)/flow/pdn.tcl
-
-export MIN_ROUTING_LAYER  = Metal2
-export MAX_ROUTING_LAYER  = Metal5
-
-# ------------------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------------------
-
-export PLACE_DENSITY         = 0.55
-export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/global_place.tcl
-export POST_RESIZE_TCL       = $(REPO_DIR)/flow/place_repair.tcl
-export PRE_DETAIL_PLACE_TCL  = $(REPO_DIR)/flow/supply_connect.tcl
-
-export PLACE_SETUP_MARGIN       = 0.1
-export PLACE_REPAIR_TNS_PERCENT = 20
-export PLACE_REPAIR_MAX_PASSES  = 10
-
-export SCAN_CHAINS    = 16
-export SCAN_MAX_FLOPS = 600
+# Kept apart so that a stage's settings do not count as inputs of the stages
+# before it.
+include $(REPO_DIR)/flow/floorplan.mk
+include $(REPO_DIR)/flow/place.mk
+include $(REPO_DIR)/flow/cts.mk

@@ -45,8 +45,8 @@ proc scan_input {mux} {
   error "scan_clk does not reach [$mux getName]"
 }
 
-# Both balances weigh clock wires at Metal5 values, as the trunk's own
-# balance did, and restore the flow's values afterwards.
+# The balances below weigh clock wires at Metal5 values, as the trunk's own
+# balance did, and the flow's values are restored afterwards.
 set block   [ord::get_db_block]
 set regions [ev_clk_regions $block]
 set_wire_rc -clock -layer Metal5
@@ -55,11 +55,13 @@ set_wire_rc -clock -layer Metal5
 # Always-on branch
 # -----------------------------------------------------------------------------
 
-# The regional gates drive their leaf trees more slowly than the always-on
-# branch's buffer does, so that branch gets further stages until its sinks'
-# mean arrival meets the channels'.
+# The leaf trees below the gates and below the always-on root differ in
+# depth, so the always-on branch gets further stages until its sinks' mean
+# arrival meets the channels'.
+# The flow leaves the scan controls free, and their input delays would
+# otherwise reach the clock pins as data through the muxes and gates.
 set_propagated_clock [get_clocks ev_clk]
-set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 set always_on_root  [$block findInst ev_clk_always_on]
 if {$always_on_root eq "NULL"} {
@@ -92,7 +94,45 @@ for {set round 1} {$round <= 3} {incr round} {
     [[$inst findITerm X] getNet] setDoNotTouch 1
   }
 }
-unset_case_analysis [get_ports scan_mode]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder clocks the SRAMs from short trees of their own. Each such
+# tree is padded until its SRAMs arrive with the first flop of their region,
+# which keeps them early for the read path and inside the skew limit.
+estimate_parasitics -placement
+set padded 0
+dict for {label region} $regions {
+  set macro_nets [dict create]
+  set first ""
+  foreach iterm [dict get $region sinks] {
+    if {[is_macro_sink $iterm]} {
+      dict set macro_nets [[$iterm getNet] getName] 1
+      continue
+    }
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {$first eq "" || $arrival < $first} {
+      set first $arrival
+    }
+  }
+  foreach net_name [dict keys $macro_nets] {
+    set net   [$block findNet $net_name]
+    set loads [net_loads $net]
+    if {[llength [lmap iterm $loads {expr {[is_macro_sink $iterm] ? [continue] : 1}}]] > 0} {
+      puts "SRAM clock pins: $net_name also clocks flops and is left as built"
+      continue
+    }
+    set count [expr {int(floor(($first - [mean_arrival $loads]) / [stage_delay $stage_probe]))}]
+    for {set i 1} {$i <= $count} {incr i} {
+      set inst [insert_stage $net $buffer_master ev_clk_sram_pad_[incr padded]]
+      set net  [[$inst findITerm X] getNet]
+    }
+    puts [format "SRAM clock pins: %s %d stages ahead of %s" $label [expr {max($count, 0)}] $net_name]
+  }
+}
+unset_case_analysis [get_ports {scan_mode scan_en}]
 
 # -----------------------------------------------------------------------------
 # Scan clock delay line
@@ -100,7 +140,9 @@ unset_case_analysis [get_ports scan_mode]
 
 # The rx_clk and reg_clk trees take scan_clk through the delay line, so that
 # their port registers shift near the ev_clk mean. A probe clock on scan_clk,
-# with the muxes on their test inputs, measures all three trees.
+# with the muxes on their test inputs, measures all three trees. The
+# functional SDC's input delay on scan_clk shows on all three alike, so only
+# their differences are used.
 set ev_sinks  [clock_sinks [clock_root_net $block ev_clk] 1]
 set line_nets [dict create]
 foreach port {rx_clk reg_clk} {
@@ -109,11 +151,11 @@ foreach port {rx_clk reg_clk} {
 
 create_clock -name scan_clk_probe -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk_probe]
-set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set added 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
   set ev_mean [mean_arrival $ev_sinks]
   set changed 0
@@ -128,7 +170,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set count [expr {int(round(($ev_mean - [tcl::mathfunc::max {*}$means]) / $stage))}]
     puts [format "scan_clk delay line: round %d, ev_clk trees %.3f ns, %s trees %s ns, stage %.3f ns" \
             $round $ev_mean [join $ports " and "] [join [lmap mean $means {format %.3f $mean}] " and "] $stage]
-    if {$count == 0 || $round == 3} {
+    if {$count == 0 || $round == 5} {
       continue
     }
     set changed 1
@@ -154,7 +196,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 delete_clock [get_clocks scan_clk_probe]
-unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports {scan_mode scan_en}]
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {

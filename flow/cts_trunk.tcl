@@ -381,8 +381,8 @@ set depth [lindex $channel_depth 0]
 # -----------------------------------------------------------------------------
 
 # The lookup gate sits on the spine at its region's centroid and is padded
-# to the channel gates' depth. The always-on branch gets one stage more,
-# which stands in for the regional gate that it lacks.
+# to the channel gates' depth. The always-on branch gets one stage more for
+# the regional gate that it lacks, and its root buffer matches a gate driver.
 set lookup_gate [dict get $regions lookup gate]
 lassign [sink_centroid [dict get $regions lookup sinks]] x y
 lassign [clear_of_macros [um $x] $::spine_y both] x y
@@ -397,10 +397,27 @@ lassign [sink_centroid $always_on_sinks] x y
 lassign [clear_of_macros [um $x] [um $y] both] x y
 set tap       [stem_tap $x [expr {$depth - 1}]]
 set tap_depth [dict get $::trunk_nodes $tap depth]
-set pad_net   [pad_chain ev_clk_trunk_always_on_pad $tap [expr {$depth - $tap_depth}] $x $y]
+set pad_net   [pad_chain ev_clk_trunk_always_on_pad $tap [expr {$depth - $tap_depth + 1}] $x $y]
 set always_on_net [trunk_buffer ev_clk_always_on [expr {$x + 8.0}] $y $pad_net]
 move_loads $always_on_sinks $always_on_net
 set always_on_root [lindex $::trunk_cells end]
+
+# -----------------------------------------------------------------------------
+# Gate drivers
+# -----------------------------------------------------------------------------
+
+# sg13g2_slgcp_1 drives weakly, so each gate sees only one trunk buffer
+# beside it, and its leaf tree starts from that buffer.
+set gate_drivers {}
+foreach label $labels {
+  if {$label eq "always_on"} {
+    continue
+  }
+  set gate   [dict get $regions $label gate]
+  set driver [insert_stage [[output_iterm $gate] getNet] $::trunk_master ev_clk_gate_driver_$label]
+  lappend gate_drivers $driver
+  lappend ::trunk_cells $driver
+}
 
 # -----------------------------------------------------------------------------
 # Legalize and balance
@@ -412,6 +429,10 @@ set always_on_root [lindex $::trunk_cells end]
 set channel_clocks [lmap label [lsearch -all -inline $labels channel*] {
   [dict get $regions $label gate] findITerm CLK
 }]
+set channel_drivers [lmap driver $gate_drivers {
+  if {![string match *channel* [$driver getName]]} continue
+  $driver findITerm A
+}]
 set lookup_clock    [$lookup_gate findITerm CLK]
 set stage_probe     [[net_driver [[lindex $channel_clocks 0] getNet]] getInst]
 set always_on_clock [$always_on_root findITerm A]
@@ -419,9 +440,9 @@ set ev_clock        [get_clocks ev_clk]
 set_propagated_clock $ev_clock
 set_wire_rc -clock -layer Metal5
 
-# The flow leaves scan_mode free, and its input delay would otherwise reach
-# the clock pins through the mux select.
-set_case_analysis 0 [get_ports scan_mode]
+# The flow leaves the scan controls free, and their input delays would
+# otherwise reach the clock pins as data through the muxes and gates.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # Each round legalizes, measures and moves each branch by at most one stage
 for {set round 1} {$round <= 5} {incr round} {
@@ -430,12 +451,14 @@ for {set round 1} {$round <= 5} {incr round} {
   set arrivals [lmap iterm $channel_clocks {pin_arrival $iterm}]
   set low      [tcl::mathfunc::min {*}$arrivals]
   set high     [tcl::mathfunc::max {*}$arrivals]
-  set target   [expr {($low + $high) / 2.0}]
+  set outputs  [lmap iterm $channel_drivers {pin_arrival $iterm}]
+  set targets  [list [expr {($low + $high) / 2.0}] \
+                     [expr {([tcl::mathfunc::min {*}$outputs] + [tcl::mathfunc::max {*}$outputs]) / 2.0}]]
   set stage    [expr {[pin_arrival [$stage_probe findITerm X]] - [pin_arrival [$stage_probe findITerm A]]}]
-  puts [format "ev_clk trunk: round %d, channel gates %.3f to %.3f ns, stage %.3f ns" \
-          $round $low $high $stage]
+  puts [format "ev_clk trunk: round %d, channel gates %.3f to %.3f ns, their outputs %.3f ns, stage %.3f ns" \
+          $round $low $high [lindex $targets 1] $stage]
   set changed 0
-  foreach branch {lookup always_on} clock [list $lookup_clock $always_on_clock] {
+  foreach branch {lookup always_on} clock [list $lookup_clock $always_on_clock] target $targets {
     set early [expr {$target - [pin_arrival $clock]}]
     puts [format "ev_clk trunk: round %d, %s branch %+.3f ns from the channel gates" \
             $round $branch [expr {-$early}]]
@@ -465,7 +488,7 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 unset_propagated_clock $ev_clock
-unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports {scan_mode scan_en}]
 
 # -----------------------------------------------------------------------------
 # Lock, route rule and leaf trees
@@ -494,7 +517,8 @@ foreach inst [concat $::trunk_cells $gates [list $mux]] {
 foreach inst [concat $::trunk_cells $gates $held_cells] {
   $inst setDoNotTouch 1
 }
-foreach net [concat [list $root_net] $::trunk_nets] {
+set gate_nets [lmap gate $gates {[output_iterm $gate] getNet}]
+foreach net [concat [list $root_net] $::trunk_nets $gate_nets] {
   if {$net eq $always_on_net} {
     continue
   }
@@ -502,7 +526,7 @@ foreach net [concat [list $root_net] $::trunk_nets] {
   $net setDoNotTouch 1
 }
 
-set leaf_nets [lmap gate $gates {[[output_iterm $gate] getNet] getName}]
+set leaf_nets [lmap driver $gate_drivers {[[$driver findITerm X] getNet] getName}]
 lappend leaf_nets [$always_on_net getName]
 lappend leaf_nets [[clock_root_net $block rx_clk] getName]
 lappend leaf_nets [[clock_root_net $block reg_clk] getName]

@@ -1,0 +1,14 @@
+# ==============================================================================
+# cts.mk
+# ORFS settings of the clock-tree stage
+# ==============================================================================
+
+# The trunk hook places the ev_clk trunk and the regional gates, then hands
+# the leaf nets to the tree builder. Timing repair runs after the SDC is read
+# again with the tree built.
+export PRE_CTS_TCL            = $(REPO_DIR)/flow/cts_trunk.tcl
+export POST_CTS_TCL           = $(REPO_DIR)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.05
