@@ -77,11 +77,10 @@ No.  Failing case                                     Severity  Fix             
 10   With the mask tied, a host write of action 1 of  minor     The action-list mask is driven from the half     ``test=host``, half-word writes read back in
      word 40 also writes action 0 with whatever is              select, and its hold is mended like the data.    full
      on the low half of the data.
-11   With 256 entries in the SRAM, ``base - 1`` is    minor     A 9-bit count. At 256 entries the latest of the  ``test=limits`` and the channel unit case of a
-     the tail slot, so a displaced window entry                 entries involved is dropped with OVERFLOW, and   full queue, with inserts at the window, the
-     overwrites it and the tail register goes stale.            the tail register stays true.                    middle and the tail. ``test=limits`` fails on
-                                                                                                                 the entry dropped for an action that enters the
-                                                                                                                 window, which stays open.
+11   With 256 entries in the SRAM, ``base - 1`` is    minor     A 9-bit count. At 256 entries the latest entry   ``test=overflow`` and the channel unit cases of
+     the tail slot, so a displaced window entry                 held, counting the new action, is dropped with   a full queue, with inserts at the window, the
+     overwrites it and the tail register goes stale.            OVERFLOW. The tail register then reads the       middle and the tail, and fires around them
+                                                                entry before the dropped one, so it stays true.
 12   An append writes ``base`` while a refill reads   minor     The engine forwards the write data on an         ``test=order``, an append swept over every
      ``base`` at the same edge. The macro has no                address match, so port B never reads the         cycle around a fire, the channel unit case of
      conflict handling, so the read data is                     address that port A writes.                      an append at ``base`` during a refill, and the

@@ -328,10 +328,13 @@ Refill meeting an insert                                 The refilled word enter
                                                          the earliest entry, so the action takes the word's window slot, the insert
                                                          ends and every entry fires exactly once. Each refill can lengthen the insert
                                                          by up to four cycles.
-Action arriving at a queue of 256 SRAM entries           OVERFLOW is set and one entry is dropped. The RTL drops the new action for
-                                                         an append, the last SRAM entry for an insert and the displaced window entry
-                                                         for an action that enters the window. The last case is open (Sora-EVR Event
-                                                         Sequencer Specification, section 3.7). The other entries fire as queued.
+Action arriving at a queue of 256 SRAM entries           OVERFLOW is set and the latest entry held, counting the new action, is
+                                                         dropped. That is the new action for an append, and the last SRAM entry both
+                                                         for an insert by search and for an action earlier than window entry 1, which
+                                                         then enters the window. The tail register then holds the time of the new
+                                                         latest entry, so an accepted entry is never dropped in favour of a later one
+                                                         (Sora-EVR Event Sequencer Specification, section 3.7). The other entries
+                                                         fire as queued.
 Event arriving while the event FIFO is full              The event is dropped whole and EVENT_OVERFLOW is set, even when the lookup
                                                          pops an entry in the same cycle. The link is never stalled.
 ``rx_rst_n`` in mid-word or mid-event                    The word in transfer is dropped or decoded once, never twice. Events already

@@ -93,6 +93,10 @@ module evr_queue_engine (
     logic        queue_empty;
     logic        queue_full;
     logic        drop_last;
+    logic        tail_fetch;
+    logic        tail_read;
+    logic        tail_wait;
+    logic        tail_landing;
     logic        examining;
     logic        refill_idle;
     logic        window_full;
@@ -396,6 +400,9 @@ module evr_queue_engine (
             read_addr   = shift_read_ptr;
             read_enable = 1'b1;
             shift_read  = 1'b1;
+        end else if (tail_read) begin
+            read_addr   = base - 8'd1;
+            read_enable = 1'b1;
         end else begin
             read_addr   = first_probe;
             read_enable = pending_valid && !inserting && !first_probe_clash;
@@ -422,6 +429,7 @@ module evr_queue_engine (
     logic [1:0]  add_count;
     logic        tail_from_pending;
     logic        compare_done;
+    logic        tail_fetch_start;
     logic        move_load;
     logic        release_first;
     logic        refill_counted;
@@ -480,6 +488,7 @@ module evr_queue_engine (
         add_count             = 2'd0;
         tail_from_pending     = 1'b0;
         compare_done          = 1'b0;
+        tail_fetch_start      = 1'b0;
         move_load             = 1'b0;
         release_first         = 1'b0;
         late_set              = fire_late;
@@ -636,6 +645,10 @@ module evr_queue_engine (
             tail_time_next = write_data_q[31:8];
         end
 
+        // Entry before the dropped tail of a full prepend
+        if (tail_landing)
+            tail_time_next = ram_time;
+
         // Final write of the pending action
         if (final_ready && !insert_end) begin
             write_enable_next  = 1'b1;
@@ -717,15 +730,19 @@ module evr_queue_engine (
             end else if (window_full && before_second) begin
                 // Earlier than window entry 1: the displaced entry goes in front of base
                 if (!fire) begin
-                    pending_done  = 1'b1;
+                    pending_done      = 1'b1;
+                    write_enable_next = 1'b1;
+                    write_addr_next   = base - 8'd1;
+                    write_data_next   = window_word[1];
+                    base_delta        = base_delta - 3'sd1;
+                    // In a full queue base - 1 is the tail slot, so the write
+                    // drops the tail. The entry before it is read in the next
+                    // cycle and loaded into the tail register two cycles later.
                     if (queue_full) begin
-                        overflow_set = 1'b1;
+                        overflow_set     = 1'b1;
+                        tail_fetch_start = 1'b1;
                     end else begin
-                        write_enable_next = 1'b1;
-                        write_addr_next   = base - 8'd1;
-                        write_data_next   = window_word[1];
-                        base_delta        = base_delta - 3'sd1;
-                        count_delta       = count_delta + 3'sd1;
+                        count_delta = count_delta + 3'sd1;
                     end
                 end
             end else if (window_full) begin
@@ -892,6 +909,10 @@ module evr_queue_engine (
         tail_before_next        = tail_before;
         tail_equal_next         = tail_equal;
         pending_ahead_flag_next = pending_ahead_next;
+        if (tail_landing) begin
+            tail_before_next = ram_before;
+            tail_equal_next  = ram_equal;
+        end
         if (action_pop) begin
             pending_ahead_flag_next = head_ahead_next;
             if (tail_from_pending) begin
@@ -905,8 +926,13 @@ module evr_queue_engine (
     end
 
     // No action is taken in the cycle in which the tail takes the moved
-    // entry of a full queue, because its flags are formed against the tail
-    assign action_pop = action_valid && (!pending_valid || pending_done) && !drop_last;
+    // entry of a full queue, because its flags are formed against the tail.
+    // While the tail is fetched after a full prepend, no action is taken or
+    // examined.
+    logic tail_fetch_next;
+
+    assign tail_fetch_next = tail_fetch_start || tail_read || tail_wait;
+    assign action_pop      = action_valid && (!pending_valid || pending_done) && !drop_last && !tail_fetch;
 
     // Copies of state that the pending rules read, registered apart from
     // the originals to keep their wide fanout off the decision
@@ -953,6 +979,10 @@ module evr_queue_engine (
             queue_empty      <= 1'b1;
             queue_full       <= 1'b0;
             drop_last        <= 1'b0;
+            tail_fetch       <= 1'b0;
+            tail_read        <= 1'b0;
+            tail_wait        <= 1'b0;
+            tail_landing     <= 1'b0;
             examining        <= 1'b0;
             refill_idle      <= 1'b1;
             window_full      <= 1'b0;
@@ -963,7 +993,11 @@ module evr_queue_engine (
             queue_empty      <= queue_empty_next;
             queue_full       <= queue_full_next;
             drop_last        <= (release_first || move_load) && full_insert && (loads_done == 8'd0);
-            examining        <= pending_valid_next && !inserting_next;
+            tail_fetch       <= tail_fetch_next;
+            tail_read        <= tail_fetch_start;
+            tail_wait        <= tail_read;
+            tail_landing     <= tail_wait;
+            examining        <= pending_valid_next && !inserting_next && !tail_fetch_next;
             refill_idle      <= !(refill_issue && !stage1_void_next) && !(stage1_refill && !stage2_void_next);
             window_full      <= (window_valid_next == 2'b11);
             stage1_refill    <= refill_issue;
@@ -1045,7 +1079,7 @@ module evr_queue_engine (
         else $error("queue SRAM read and write of one address in one cycle");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-        !(pending_valid && !inserting && !pending_done && tail_time_next != tail_time))
+        !(pending_valid && !inserting && !pending_done && !tail_landing && tail_time_next != tail_time))
         else $error("tail changed under a waiting action");
 
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -1061,13 +1095,21 @@ module evr_queue_engine (
         else $error("base or count step out of range");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-        examining == (pending_valid && !inserting) && refill_idle == (refills == 2'd0)
+        examining == (pending_valid && !inserting && !tail_fetch) && refill_idle == (refills == 2'd0)
         && window_full == (window_valid == 2'b11))
         else $error("copy of the engine state differs from the state");
 
     assert property (@(posedge clk) disable iff (!rst_n)
         queue_empty == (count == 9'd0) && queue_full == (count == 9'd256))
         else $error("empty or full flag differs from the count");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(tail_read && (refill_want || probe_issue || shift_read_want || !queue_full)))
+        else $error("tail read of a full prepend without port B or a full queue");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(tail_landing && (inserting || drop_last)))
+        else $error("tail fetched while another update of the tail can occur");
 
     assert property (@(posedge clk) disable iff (!rst_n)
         !(window_take && fire && !refill_slot))

@@ -110,6 +110,8 @@ module evr_channel_tb;
     int          cover_found = 0;
     int          cover_hold = 0;
     int          cover_drop_wait = 0;
+    int          cover_tail_wait = 0;
+    int          cover_tail_fire = 0;
 
     function automatic logic [3:0] gray_to_binary(input logic [3:0] g);
         logic [3:0] b;
@@ -209,6 +211,10 @@ module evr_channel_tb;
             cover_hold++;
         if (rst_n && gate_latch && u_dut.u_queue_engine.drop_last && u_dut.action_valid)
             cover_drop_wait++;
+        if (rst_n && gate_latch && u_dut.u_queue_engine.tail_landing && u_dut.u_queue_engine.pending_valid)
+            cover_tail_wait++;
+        if (rst_n && gate_latch && u_dut.u_queue_engine.tail_fetch && u_dut.u_queue_engine.fire)
+            cover_tail_fire++;
     end
 
     // Credits, as the lookup keeps them
@@ -573,7 +579,7 @@ module evr_channel_tb;
             case (variant)
                 0: begin
                     push(base_time + 2, 2, 1'b1);
-                    dropped = base_time + 4;
+                    dropped = base_time + 100 + 4 * 255;
                 end
                 1: begin
                     push(base_time + 100 + 4 * 128 + 1, 2, 1'b1);
@@ -587,6 +593,78 @@ module evr_channel_tb;
             if (dropped >= 0)
                 expected.delete(dropped);
             check_done($sformatf("full queue, variant %0d", variant), 1'b0, 1'b0, 1'b1);
+        end
+
+        // Full queue, an action earlier than window entry 1: the SRAM tail is
+        // dropped, so actions behind it meet the time of the entry before it.
+        // The old tail time and a time just below it overflow and do not
+        // conflict. With no gap the first one waits through the tail read.
+        for (int gap = 0; gap < 4; gap++) begin
+            reset_dut();
+            base_time = int'(seq_time) + 3000;
+            push(base_time, 1, 1'b1);
+            push(base_time + 4, 1, 1'b1);
+            for (int i = 0; i < 256; i++)
+                push(base_time + 100 + 4 * i, 1, 1'b1);
+            wait_entries(258);
+            push(base_time + 2, 2, 1'b1);
+            wait_cycles(gap);
+            push(base_time + 100 + 4 * 255, 1, 1'b0);
+            push(base_time + 100 + 4 * 254 + 2, 1, 1'b0);
+            expected.delete(base_time + 100 + 4 * 255);
+            check_done($sformatf("full prepend, actions behind +%0d", gap), 1'b0, 1'b0, 1'b1);
+        end
+
+        // Full queue with window entry 0 firing around the new action. The
+        // action is examined lag cycles after the fire (negative: before it),
+        // since a push at broadcast time T + lag - 2 is examined at T + lag + 1
+        // and T fires at T + 1.
+        // Before the fire it finds 258 entries, and the fire falls into the
+        // tail read, the search or the shift. A window insert that meets the
+        // fire waits and then finds room. An insert examined in the fire cycle
+        // still finds 258 entries, and an append one cycle later still finds
+        // 256 in the SRAM part, since the refill lowers the count at issue.
+        // A later action at the dropped time then checks the tail register.
+        for (int variant = 0; variant < 3; variant++) begin
+            for (int lag = -12; lag <= 8; lag++) begin
+                int action_time;
+                int dropped;
+                bit full;
+                case (variant)
+                    0:       full = (lag < 0);
+                    1:       full = (lag <= 0);
+                    default: full = (lag <= 1);
+                endcase
+                reset_dut();
+                base_time = int'(seq_time) + 1500;
+                push(base_time, 1, 1'b1);
+                push(base_time + 8, 1, 1'b1);
+                for (int i = 0; i < 256; i++)
+                    push(base_time + 100 + 4 * i, 1, 1'b1);
+                wait_entries(258);
+                wait_time(base_time + lag - 2);
+                case (variant)
+                    0: begin
+                        action_time = full ? base_time + 6 : base_time + 20;
+                        dropped     = full ? base_time + 100 + 4 * 255 : -1;
+                    end
+                    1: begin
+                        action_time = base_time + 100 + 4 * 128 + 1;
+                        dropped     = full ? base_time + 100 + 4 * 255 : -1;
+                    end
+                    default: begin
+                        action_time = base_time + 100 + 4 * 256;
+                        dropped     = full ? action_time : -1;
+                    end
+                endcase
+                push(action_time, 2, dropped != action_time);
+                if (dropped >= 0 && dropped != action_time)
+                    expected.delete(dropped);
+                wait_time(base_time + 400);
+                if (dropped >= 0)
+                    push(dropped, 3, 1'b1);
+                check_done($sformatf("full queue with fire, variant %0d lag %0d", variant, lag), 1'b0, 1'b0, full);
+            end
         end
 
         // Full queue: the actions behind an insert meet the tail that the
@@ -679,9 +757,11 @@ module evr_channel_tb;
         $display("coverage: void landing %0d, in flight %0d, at issue %0d, take with fire %0d, found %0d, held %0d, drop with wait %0d",
                  cover_void_landing, cover_void_flight, cover_void_issue, cover_take_fire, cover_found,
                  cover_hold, cover_drop_wait);
+        $display("coverage: tail read with wait %0d, tail read with fire %0d", cover_tail_wait, cover_tail_fire);
         $display("fires %0d, late fires %0d", fire_total, late_fires);
         if (cover_found == 0 || cover_take_fire == 0 || cover_drop_wait == 0 || cover_hold == 0
-            || cover_void_landing == 0 || cover_void_flight == 0 || cover_void_issue == 0 || cover_reject == 0) begin
+            || cover_void_landing == 0 || cover_void_flight == 0 || cover_void_issue == 0 || cover_reject == 0
+            || cover_tail_wait == 0 || cover_tail_fire == 0) begin
             $display("ERROR: a hazard of the refill check, the search or the full queue was never exercised");
             errors++;
         end
