@@ -36,10 +36,10 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------------------
 
 # Functional mode holds the scan muxes on the functional clocks and the flops
-# on their D inputs. The implementation flow sets FLOW_SCAN_FREE to leave both
-# controls free, so that the shift paths get hold repair as well.
+# on their D inputs. The implementation flow sets FLOW_SCAN_FREE to leave the
+# scan enable free, so that the shift paths get hold repair as well.
+set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE)} {
-    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -511,6 +511,19 @@ set gates [lmap label $labels {
   if {$label eq "always_on"} continue
   dict get $regions $label gate
 }]
+# The last cell of each enable moves beside its gate. The long wire from the
+# crossbar then lies ahead of that cell, where repair can buffer it, instead
+# of on the gate pin, which the dont_touch mark below keeps from repair.
+foreach gate $gates {
+  set driver [net_driver [[$gate findITerm GATE] getNet]]
+  if {$driver eq "NULL"} {
+    error "[$gate getName] has no driver on its enable"
+  }
+  set box [$gate getBBox]
+  place_centred [$driver getInst] [expr {[um [$box xMin]] - 4.0}] \
+                [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+}
+
 foreach inst [concat $::trunk_cells $gates [list $mux]] {
   $inst setPlacementStatus FIRM
 }
