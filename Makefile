@@ -66,6 +66,14 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 	touch $@
 
+# Layout picture of the newest database, channels and lookup coloured
+PICTURE_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/[2-6]_*.odb)))
+picture:
+	$(ORFS) PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(WORK)/picture_boxes.txt \
+	    RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
+	PICTURE_BOXES=$(WORK)/picture_boxes.txt PICTURE_PNG=$(WORK)/layout.png \
+	    $(PYTHON_EXE) flow/picture.py
+
 # Trunk figures at every corner and mode, against the specification's targets
 trunk: $(STAMPS)/cts.done
 	python3 flow/trunk_report.py $(RESULTS)/4_cts.odb --out $(WORK)/trunk
