@@ -44,8 +44,8 @@ package evr_model_pkg;
 
     // Delays at or below LATE_DELAY are always late, at or above MIN_DELAY
     // never, for a channel with nothing in hand
-    localparam int LATE_DELAY     = 2;
-    localparam int MIN_DELAY      = 32;
+    localparam int LATE_DELAY     = 8;
+    localparam int MIN_DELAY      = 9;
 
     // Bounds load, eight read and compare steps, final write
     localparam int SEARCH_CYCLES  = 18;

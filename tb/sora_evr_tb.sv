@@ -14,6 +14,7 @@ module sora_evr_tb;
     // -------------------------------------------------------------------------
 
     localparam realtime     REG_PERIOD        = 20.0;
+    localparam realtime     SCAN_PERIOD       = 40.0;
     localparam realtime     RX_RESET_MIN      = 150.0;
     localparam realtime     EV_RESET_MIN      = 400.0;
     localparam realtime     REG_RESET_MIN     = 400.0;
@@ -47,6 +48,8 @@ module sora_evr_tb;
     logic        ev_clk;
     logic        reg_clk;
     logic        scan_clk;
+    logic        scan_mode;
+    logic        scan_en;
     logic        rx_rst_n;
     logic        ev_rst_n;
     logic        reg_rst_n;
@@ -71,8 +74,8 @@ module sora_evr_tb;
         .rx_rst_n  (rx_rst_n),
         .ev_rst_n  (ev_rst_n),
         .reg_rst_n (reg_rst_n),
-        .scan_mode (1'b0),
-        .scan_en   (1'b0),
+        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .scan_in   (14'h0000),
         .scan_out  (scan_out),
         .pulse_out (pulse_out),
@@ -102,12 +105,16 @@ module sora_evr_tb;
     int       latency;
     int       latency_low;
     int       latency_high;
+    bit       latency_moved;
     bit       run_enabled;
     int       link_mode;
     bit       settings_ready;
     bit       calibration_pending;
     longint   calibration_arrival;
     logic [7:0] last_data_byte;
+
+    longint   request_cycle;
+    longint   time_base;
 
     longint   flag_read_cycle [$];
     logic [31:0] flag_read_value [$];
@@ -125,6 +132,7 @@ module sora_evr_tb;
     int groups_absent;
     bit expect_dropped;
     bit dump_enabled;
+    bit scan_clock_on;
 
     // -------------------------------------------------------------------------
     // Reports
@@ -158,9 +166,16 @@ module sora_evr_tb;
     end
 
     initial begin
-        reg_clk  = 1'b0;
-        scan_clk = 1'b0;
+        reg_clk = 1'b0;
         forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+    end
+
+    initial begin
+        scan_clk = 1'b0;
+        forever begin
+            wait (scan_clock_on);
+            #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+        end
     end
 
     initial begin
@@ -180,6 +195,11 @@ module sora_evr_tb;
         observed.push_back(pulse_out);
         cycle = observed.size();
     end
+
+    // The elastic buffer restarts with a new pointer phase after these
+    always @(negedge rx_rst_n or negedge ev_rst_n)
+        if (judge_from < (64'd1 << 40))
+            latency_moved = 1'b1;
 
     always @(rx_rst_n or ev_rst_n or reg_rst_n)
         if (dump_enabled)
@@ -269,6 +289,8 @@ module sora_evr_tb;
         reg_wdata = data;
         reg_req   = 1'b1;
 
+        request_cycle = cycle;
+
         count = 0;
         while (reg_ack !== 1'b1) begin
             @(negedge reg_clk);
@@ -319,6 +341,16 @@ module sora_evr_tb;
         if ((data & mask) !== (value & mask))
             fail($sformatf("%s: 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h",
                            what, address, data, value, mask));
+    endtask
+
+    // Sequencer time of an action that rises in a given cycle, which is
+    // cycle - time_base. The ev_clk side samples SEQ_TIME about five cycles
+    // after the request rises, give or take a few, and a pulse rises two
+    // cycles after the sequencer time reaches its action time.
+    task automatic measure_time_base();
+        logic [31:0] data;
+        reg_read(ADDR_SEQ_TIME, data);
+        time_base = request_cycle + 5 + 2 - longint'(data[23:0]);
     endtask
 
     task automatic set_run(bit enable);
@@ -420,6 +452,11 @@ module sora_evr_tb;
         if (value < LATENCY_LOW || value > LATENCY_LOW + 1 || latency_high - latency_low > 1)
             fail($sformatf("event-to-pulse latency %0d, allowed %0d or %0d, earlier %0d..%0d",
                            value, LATENCY_LOW, LATENCY_LOW + 1, latency_low, latency_high));
+
+        // Before any reset in the run, only coincident edges may add the cycle
+        if (!latency_moved && rx_phase >= 0.05 && rx_phase <= 0.99 && value != LATENCY_LOW)
+            fail($sformatf("event-to-pulse latency %0d at rx_clk phase %0.2f, expected %0d",
+                           value, rx_phase, LATENCY_LOW));
         latency = value;
         if (run_enabled)
             model.event_in(CODE_CALIBRATION + channel, calibration_arrival + latency, 0, 0);
@@ -822,10 +859,13 @@ module sora_evr_tb;
         latency             = 0;
         latency_low         = 0;
         latency_high        = 0;
+        latency_moved       = 1'b0;
         run_enabled         = 1'b0;
         link_mode           = LINK_MUST;
         calibration_pending = 1'b0;
         calibration_arrival = 0;
+        request_cycle       = 0;
+        time_base           = 0;
         last_data_byte      = 8'h00;
         groups_present      = 0;
         groups_absent       = 0;
@@ -837,6 +877,9 @@ module sora_evr_tb;
         rx_rst_n            = 1'b1;
         ev_rst_n            = 1'b1;
         reg_rst_n           = 1'b1;
+        scan_mode           = 1'b0;
+        scan_en             = 1'b0;
+        scan_clock_on       = 1'b0;
         {link_k, link_data} = IDLE_WORD;
         model = new();
 

@@ -240,6 +240,15 @@
         end
     endtask
 
+    // Codes 0x80 + 8b + k add 2^(6 + b) + BIT_LEAD to the arrival
+    localparam int BIT_LEAD = 16;
+
+    task automatic write_bit_tables();
+        for (int b = 0; b < 4; b++)
+            for (int k = 0; k < 8; k++)
+                write_single(8'h80 + 8 * b + k, 8'h80 + 8 * b + k, k, 1, (1 << (6 + b)) + BIT_LEAD);
+    endtask
+
     // Entries at base + fill[i], then one action at base + target
     function automatic void plan_trial(int channel, longint base, int fill[$], int target,
                                        int delay_index);
@@ -320,6 +329,34 @@
             start += 300;
         end
 
+        // Refilled word and popped action 2^j apart, so that their times
+        // differ in bit j alone. The head fires at start, its refill lands
+        // about three cycles later, and the action is popped around then.
+        write_bit_tables();
+        measure_time_base();
+        start += 400;
+        for (int b = 0; b < 4; b++) begin
+            longint period;
+            longint refill;
+            period = 2 << (6 + b);
+            for (int n = 0; n < 40; n++) begin
+                int k;
+                int offset;
+                k      = n % 8;
+                offset = n / 8 - 2;
+                refill = start + 11 + offset;
+                while ((refill + latency - time_base) % period != period / 4) begin
+                    start++;
+                    refill++;
+                end
+                plan_event(start - 300, 8'h40 + k);
+                plan_event(start + 4 - 300, 8'h40 + k);
+                plan_event(refill - 300, 8'h40 + k);
+                plan_event(refill - BIT_LEAD, 8'h80 + 8 * b + k);
+                start += 40;
+            end
+        end
+
         run_plan();
         finish_run();
     endtask
@@ -385,38 +422,66 @@
         run_plan();
         wait_quiet();
         check_flags("long shift");
+
+        // Shortest on-time delay, and one cycle less
+        write_single(8'h3E, 8'h3E, 0, 2, MIN_DELAY);
+        write_single(8'h3F, 8'h3F, 7, 2, MIN_DELAY - 1);
+        base = cycle + 40;
+        plan_event(base, 8'h3E);
+        plan_event(base + 40, 8'h3F);
+        run_plan();
+        wait_quiet();
+        check_flags("shortest delay");
         finish_run();
     endtask
 
-    // Fill one queue, then add at the tail, in the middle and at the window
+    // Fill one queue, then add at the tail, in the middle and at the window.
+    // Two channels in turn, one on each row of the floorplan.
     task automatic case_overflow();
-        longint base;
+        int channels [2] = '{7, 3};
         logic [31:0] data;
 
         bring_up();
-        write_action(8'h3A, 0, make_action(1'b0, 7, 1, 1500));
-        write_action(8'h3A, 1, make_action(1'b1, 7, 1, 1504));
-        write_map(8'h3A, 1, 8'h3A);
-        write_single(8'h3B, 8'h3B, 7, 2, 952);
-        write_single(8'h3C, 8'h3C, 7, 2, 440);
-        write_single(8'h3D, 8'h3D, 7, 3, 440);
+        foreach (channels[c]) begin
+            int     k;
+            longint base;
+            longint dropped [$];
+            k = channels[c];
+            write_action(8'h3A, 0, make_action(1'b0, k, 1, 1500));
+            write_action(8'h3A, 1, make_action(1'b1, k, 1, 1504));
+            write_map(8'h3A, 1, 8'h3A);
+            write_single(8'h3B, 8'h3B, k, 2, 952);
+            write_single(8'h3C, 8'h3C, k, 2, 440);
+            write_single(8'h3D, 8'h3D, k, 3, 440);
+            write_single(8'h39, 8'h39, k, 2, 800);
 
-        base = cycle + 40;
-        for (int i = 0; i < 129; i++)
-            plan_event(base + 4 + 8 * i, 8'h3A);
-        plan_event(base + 1044, 8'h3A);
-        plan_event(base + 1050, 8'h3B);
-        plan_event(base + 1060, 8'h3C);
-        plan_event(base + 1062, 8'h3D);
-        run_plan();
-        link_drain();
-        wait_until(base + 1300);
-        reg_read(ADDR_CH_STATUS + 16'd7, data);
-        if (data[8:0] != 9'd258)
-            fail($sformatf("CH_STATUS 7 reads %0d entries on a full queue", data[8:0]));
-        reg_expect(ADDR_STATUS, 32'h0000_8001, 32'h0000_FF01, "STATUS with a full queue");
-        wait_quiet();
-        check_flags("overflow");
+            base = cycle + 40;
+            for (int i = 0; i < 129; i++)
+                plan_event(base + 4 + 8 * i, 8'h3A);
+            plan_event(base + 1044, 8'h3A);
+            plan_event(base + 1050, 8'h3B);
+            plan_event(base + 1060, 8'h3C);
+            plan_event(base + 1062, 8'h3D);
+            run_plan();
+            link_drain();
+            wait_until(base + 1300);
+            reg_read(ADDR_CH_STATUS + 16'(k), data);
+            if (data[8:0] != 9'd258)
+                fail($sformatf("CH_STATUS %0d reads %0d entries on a full queue", k, data[8:0]));
+            reg_expect(ADDR_STATUS, 32'h0000_0001 | (32'h100 << k), 32'h0000_FF01,
+                       "STATUS with a full queue");
+
+            // Actions at the times of the dropped entries, all later than the
+            // tail now, so each is dropped again with OVERFLOW and no CONFLICT
+            foreach (model.fires[i])
+                if (model.fires[i].channel == k && model.fires[i].removed)
+                    dropped.push_back(model.fires[i].start);
+            dropped.sort();
+            foreach (dropped[i])
+                send_event(8'h39, 8'h00, dropped[i] - latency - 800);
+            wait_quiet();
+            check_flags("overflow");
+        end
         finish_run();
     endtask
 
@@ -555,6 +620,78 @@
         reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE cleared");
 
         finish_run();
+        scan_mode_access();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Register port in scan mode
+    // -------------------------------------------------------------------------
+
+    // With scan_mode set every register runs on the rising edge of scan_clk,
+    // so the acknowledge may only change with that edge.
+    always @(reg_ack)
+        if (scan_mode === 1'b1 && scan_clk !== 1'b1)
+            fail("reg_ack changed away from a rising scan_clk edge in scan mode");
+
+    task automatic scan_access(input logic [15:0] address, output logic [31:0] data);
+        int count;
+        data = '0;
+        @(negedge scan_clk);
+        reg_wr   = 1'b0;
+        reg_addr = address;
+        reg_req  = 1'b1;
+        count    = 0;
+        while (reg_ack !== 1'b1 && count < ACK_TIMEOUT) begin
+            @(negedge scan_clk);
+            count++;
+        end
+        if (reg_ack !== 1'b1)
+            fail($sformatf("no acknowledge in scan mode for a read of 0x%04h", address));
+        data    = reg_rdata;
+        reg_req = 1'b0;
+        while (reg_ack !== 1'b0 && count < 2 * ACK_TIMEOUT) begin
+            @(negedge scan_clk);
+            count++;
+        end
+    endtask
+
+    // Capture mode with the functional clocks still running: scan_clk takes
+    // over every domain and the reset pins have no effect.
+    task automatic scan_mode_access();
+        logic [31:0] data;
+        logic [31:0] first;
+
+        scan_clock_on = 1'b1;
+        repeat (4) @(negedge scan_clk);
+        scan_mode = 1'b1;
+        repeat (4) @(negedge scan_clk);
+        rx_rst_n  = 1'b0;
+        ev_rst_n  = 1'b0;
+        reg_rst_n = 1'b0;
+        repeat (4) @(negedge scan_clk);
+
+        scan_access(ADDR_ID, data);
+        if (data !== ID_VALUE)
+            fail($sformatf("ID reads 0x%08h in scan mode", data));
+        scan_access(ADDR_CONTROL, data);
+        if (data !== 32'h1)
+            fail($sformatf("CONTROL reads 0x%08h in scan mode with the resets low", data));
+
+        // SEQ_TIME counts scan_clk edges
+        scan_access(ADDR_SEQ_TIME, first);
+        repeat (50) @(negedge scan_clk);
+        scan_access(ADDR_SEQ_TIME, data);
+        if (data[23:0] - first[23:0] < 50 || data[23:0] - first[23:0] > 80)
+            fail($sformatf("SEQ_TIME advanced by %0d over about 60 scan_clk cycles",
+                           data[23:0] - first[23:0]));
+
+        rx_rst_n  = 1'b1;
+        ev_rst_n  = 1'b1;
+        reg_rst_n = 1'b1;
+        repeat (4) @(negedge scan_clk);
+        scan_mode = 1'b0;
+        scan_clock_on = 1'b0;
+        wait_cycles(20);
     endtask
 
     // -------------------------------------------------------------------------
@@ -762,8 +899,20 @@
             wait_cycles(150 + 11 * offset);
         end
 
-        // In each cycle of a register access and of a table write
+        // One action due soon and one at the longest delay, whose time
+        // crosses 2^20. The resets below clear the far ones.
         traffic_pause();
+        for (int k = 0; k < 8; k++) begin
+            write_action(8'hA0 + k, 0, make_action(1'b0, k, 2, 100 + 8 * k));
+            write_action(8'hA0 + k, 1, make_action(1'b1, k, 1, 20'hF_FFFF));
+            write_map(8'hA0 + k, 1, 8'hA0 + k);
+        end
+        for (int k = 0; k < 8; k++)
+            send_event(8'hA0 + k, 8'h00, cycle + 6 * k);
+        link_drain();
+        wait_cycles(200);
+
+        // In each cycle of a register access and of a table write
         for (int step = 0; step < 72; step++) begin
             int kind;
             int offset;
