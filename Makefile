@@ -25,6 +25,7 @@ INPUTS_place     = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow
                    flow/place_repair.tcl flow/supply_connect.tcl
 INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl \
                    constraints/shift.sdc
+INPUTS_route     = flow/route.mk flow/global_route.tcl
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -43,6 +44,8 @@ synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+finish:    $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) clean_synth
@@ -64,6 +67,17 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sum
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/route.done
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # Layout picture of the newest database, channels and lookup coloured

@@ -54,3 +54,4 @@ export FLOW_SCAN_FREE = 1
 include $(REPO_DIR)/flow/floorplan.mk
 include $(REPO_DIR)/flow/place.mk
 include $(REPO_DIR)/flow/cts.mk
+include $(REPO_DIR)/flow/route.mk
