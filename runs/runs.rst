@@ -11,6 +11,7 @@ Run    Stage       WNS (ns)  TNS (ns)    Hold      Overflow    DRC    Area (um2)
 r01    placement   -1.243    -784.2      n/r       n/r         n/r    2,051,419     r01_first_placement
 r02    placement   -2.009    -3,854.6    n/r       0           n/r    n/r           r02_ties_and_grid
 r03    placement   +0.16     0           -0.24     n/r         n/r    1,819,123     r03_placement_met
+r04    global rt   -0.004    -0.004      +0.050    0           n/r    1,902,544     r04_clock_tree
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
