@@ -111,6 +111,11 @@ test:
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
 
+# Whole sign-off run on the finished layout, then the project's own checks
+signoff: $(STAMPS)/finish.done
+	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full
+	$(MAKE) trunk
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -25,3 +25,8 @@ the hold check on scan_en.
 Inclusive placement regions for the channels stalled global placement
 (GPL-0302, overflow held at 1.24), and seeding each channel's cells in its
 region before placement cost 25% of wirelength, so neither was kept.
+
+The placed-design check (flow/check_placed.tcl) failed on this run, as it
+should: the SDC did not yet constrain the scan ports of chains 14 and 15, and
+the check stopped on four unconstrained endpoints (``scan_out[14]``,
+``scan_out[15]`` and the first flops of those chains).

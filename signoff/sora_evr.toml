@@ -7,9 +7,9 @@ include = "signoff/sora_evr.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/sora_evr/base/1_synth.v"
-odb   = "build/flow/results/ihp-sg13g2/sora_evr/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/sora_evr/base/6_final.gds"
+synth = "build/results/ihp-sg13g2/sora_evr/base/1_2_yosys.v"
+odb   = "build/results/ihp-sg13g2/sora_evr/base/6_final.odb"
+gds   = "build/results/ihp-sg13g2/sora_evr/base/6_final.gds"
 
 # ---------------------------------------------------------------- macros
 
@@ -31,3 +31,11 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are stitched into chains by location after global placement; functional mode holds scan_en low"
