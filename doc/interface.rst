@@ -23,7 +23,7 @@ Event Sequencer Specification, section 13.
 The ports of ``sora_evr`` are listed below with the specification's port
 budgets. The link inputs are timed against the ``rx_clk`` pin and the other
 ports against the mean clock arrival at their port registers. The scan port
-width is the parameter SCAN_CHAINS (14).
+width is the parameter SCAN_CHAINS (16).
 
 =============  ===  =====  ========  =====  =============================================================================
 Port           Dir  Width  Clock     Edge   Function
@@ -38,8 +38,8 @@ Port           Dir  Width  Clock     Edge   Function
 ``reg_rst_n``  in   1      async     west   register port reset, active low
 ``scan_mode``  in   1      static    west   1 selects scan_clk for every clock and holds every reset inactive
 ``scan_en``    in   1      scan_clk  west   1 shifts the chains and holds every regional gate open
-``scan_in``    in   14     scan_clk  west   scan chain inputs
-``scan_out``   out  14     scan_clk  west   scan chain outputs
+``scan_in``    in   16     scan_clk  west   scan chain inputs
+``scan_out``   out  16     scan_clk  west   scan chain outputs
 ``pulse_out``  out  8      ev_clk    north  pulse of channel k on bit k, channel 0 west, output delay 0 to 2.9 ns
 ``reg_clk``    in   1      clock     south  register port clock, 50 MHz
 ``reg_req``    in   1      reg_clk   south  request, input delay 0 to 9 ns
