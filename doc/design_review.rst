@@ -53,11 +53,11 @@ No.  Failing case                                     Severity  Fix             
      slot eight writes old, so the event fires                  and restarts at half fill. Row 14 refines the    the front-end unit testbench
      twice. After ``ev_rst_n`` alone, words that                order.
      arrived during the reset are decoded.
-6    The 784.48 um action-list SRAM does not fit in   serious   The macro lies on the spine line at the west     first placement, its density and congestion
-     the west region, and the centre band was given             end of the centre band, from the west region     maps and the layout picture
-     whole to two channel regions and the spine.                into column 0. The column 0 channel regions are
-     Turned into the west region, it leaves 63 %                about 220 um high and the trunk's root crosses
-     local density before the tree and repairs.                 the macro on Metal5.
+6    The 784.48 um action-list SRAM does not fit in   serious   The macro lies on the spine line at the west     runs r01 to r04, their density and congestion
+     the west region, and the centre band was given             end of the centre band, and the trunk's root     and the layout picture. The outline derived
+     whole to two channel regions and the spine.                crosses it on Metal5.                            from the synthesized area left a west region
+     Turned into the west region, it leaves 63 %                                                                 of 739 um, so the macro lies wholly in it
+     local density before the tree and repairs.                                                                  (r03)
 7    In shift mode scan_clk passes all three clock    serious   scan_clk reaches the rx_clk and reg_clk muxes    sign-off timing in shift mode at every corner
      muxes. The ev_clk trees arrive at about 2.6 ns             through a delay line of its own, in shift mode
      and the rx_clk and reg_clk trees at about 0.9              only, so that those trees arrive near the
