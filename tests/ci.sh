@@ -25,7 +25,7 @@ step() {
 }
 
 # Sources, testbench and mutants
-step signoff-function signoff run signoff/sora_evr.toml --only lock,design,bench,mutants \
+step signoff-function signoff run signoff/sora_evr.toml --only lock,design,bench,coverage,mutants \
     --out "$build/signoff/function"
 
 # Flow through global placement with its own checks

@@ -42,7 +42,8 @@ What is closed:
 - The self-checking testbench and reference model: eleven runs pass on the RTL
   (`signoff run --only lock,design,bench`), including the workload run, and
   they catch 27 of 30 mutants over all modules and 15 of 20 in control logic
-  (bars 26 and 14).
+  (bars 26 and 14), and cover 97.8% of the RTL's lines and 96.8% of its
+  branches (bar 90%).
 - Placement with every setup path met in func mode (run r03).
 - The trunk with its nine regional gates within 22 ps of each other, and
   93.6% of the ev_clk flops behind them (run r04).
@@ -55,7 +56,7 @@ What is open:
   drop, DRC, LVS and the clock figures on the routed design.
 - The ev_clk insertion delay and skew, which miss their targets because the
   leaf trees below the gates take up to about 2.7 ns (run r04).
-- Coverage, which is not yet in CI, and the RTL freeze.
+- The RTL freeze, which waits for the routed design and its sign-off run.
 - The cell count, which is about twice the first estimate of 31,000 and within
   the ceiling of 62,000. Each queue engine is about 5,500 cells.
 
@@ -79,7 +80,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench and mutants; the flow through placement with its checks; the early sign-off run |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants; the flow through placement with its checks; the early sign-off run |
 | `make synth`, `make floorplan`, `make place`, `make cts` | the flow stages into `build/`, each rerun when the content of its inputs changes |
 | `make trunk` | the trunk report at every corner and mode |
 | `make picture` | the layout picture of the newest database |
