@@ -7,3 +7,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/global_route.tcl
 
 # Plain fill only, because the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The stock metrics report after global route ran for over 15 minutes
+# without finishing in run r04, so it is skipped. The project's own timing
+# reports stand in for it.
+export SKIP_REPORT_METRICS = 1
