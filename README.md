@@ -13,11 +13,11 @@ OpenROAD-flow-scripts and the project's own Tcl.
 ![Layout after the clock tree (run r04): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
 
 The block is **not signed off**. It is placed, its clock tree is built and it
-is globally routed; detailed routing, the GDS and a whole sign-off run are
-still to come. The table
-below gives the targets of the specification against what has been measured,
-with the run and commit of each figure. Placement figures use placement
-parasitics and are estimates of the routed result.
+is globally routed. Detailed routing, the GDS and a whole sign-off run are
+still to come. The table below gives the targets of the specification against
+what has been measured, with the run and commit of each figure. Figures from
+placement or global-route parasitics are estimates of the routed result. The
+block is one flat level, so the sign-off command's timing is its flat timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
