@@ -38,7 +38,7 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place check ci-place test clean FORCE
+.PHONY: synth floorplan place cts route finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check signoff clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -107,6 +107,26 @@ ci-place: test check
 test:
 	tests/check_floorplan.sh
 	tests/check_trunk_report.sh
+	BUILD=$(WORK) tests/check_xsim.sh
+	BUILD=$(WORK) tests/check_topmetal2.sh
+
+# Four-state run of the RTL, from power-up through every reset
+xsim:
+	BUILD=$(WORK) tests/xsim.sh
+
+# Shift through every chain of the newest stitched database
+SCAN_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/[3-6]_*.odb)))
+scanflush:
+	python3 tests/scan_flush.py $(SCAN_ODB) --out $(WORK)/scan_flush
+
+# The same on a netlist with broken links, which must fail
+test-scanflush:
+	BUILD=$(WORK) SCAN_ODB=$(SCAN_ODB) tests/check_scan_flush.sh
+
+# Nothing of the block on TopMetal2
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+tm2check:
+	$(PYTHON_EXE) flow/check_topmetal2.py $(FINAL_GDS) --top sora_evr
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
@@ -114,7 +134,7 @@ clean:
 # Whole sign-off run on the finished layout, then the project's own checks
 signoff: $(STAMPS)/finish.done
 	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full
-	$(MAKE) trunk
+	$(MAKE) trunk xsim scanflush tm2check
 
 # ------------------------------------------------------------------------------
 # Continuous integration

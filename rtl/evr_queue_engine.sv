@@ -243,14 +243,17 @@ module evr_queue_engine (
     // takes the full compare. An entry already held was due or ahead in this
     // cycle, so it is behind next cycle exactly when it is due now, and due
     // when it is due now or equals the next local time.
-    function automatic logic [1:0] due_flags(input logic [23:0] entry_time);
+    // The local time is an argument, so that an event-driven simulator
+    // evaluates these again whenever it changes.
+    function automatic logic [1:0] due_flags(input logic [23:0] entry_time, input logic [23:0] local_time);
         logic [1:0] order;
-        order = time_order(entry_time, next_time);
+        order = time_order(entry_time, local_time);
         return {order[1] || order[0], order[1]};
     endfunction
 
-    function automatic logic [1:0] due_step(input logic [23:0] entry_time, input logic due_now);
-        return {due_now || (entry_time == next_time), due_now};
+    function automatic logic [1:0] due_step(input logic [23:0] entry_time, input logic due_now,
+                                            input logic [23:0] local_time);
+        return {due_now || (entry_time == local_time), due_now};
     endfunction
 
     logic [1:0]  due_head;
@@ -261,11 +264,11 @@ module evr_queue_engine (
     logic        head_ahead_next;
     logic        pending_ahead_next;
 
-    assign due_head           = due_flags(head_time);
-    assign due_first          = due_step(window_word[0][31:8], slot_due[0]);
-    assign due_second         = due_step(window_word[1][31:8], slot_due[1]);
-    assign due_pending        = due_step(pending_time, !pending_ahead);
-    assign due_landing        = due_flags(landing_time);
+    assign due_head           = due_flags(head_time, next_time);
+    assign due_first          = due_step(window_word[0][31:8], slot_due[0], next_time);
+    assign due_second         = due_step(window_word[1][31:8], slot_due[1], next_time);
+    assign due_pending        = due_step(pending_time, !pending_ahead, next_time);
+    assign due_landing        = due_flags(landing_time, next_time);
     assign head_ahead_next    = !due_head[1];
     assign pending_ahead_next = !due_pending[1];
 
