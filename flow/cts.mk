@@ -10,5 +10,9 @@ export PRE_CTS_TCL            = $(REPO_DIR)/flow/cts_trunk.tcl
 export POST_CTS_TCL           = $(REPO_DIR)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
+
+# An sg13g2_buf_16 stage takes about 0.11 ns at the slow corner, and 500 um
+# of upper-metal wire adds about 0.01 ns, so the leaf trees place buffers
+# sparsely. At 100 the channel trees were two levels deeper.
+export CTS_BUF_DISTANCE       = 300

@@ -1,6 +1,6 @@
 # =============================================================================
 # cts_repair.tcl
-# Branch balance, scan clock delay line, constraints and repair
+# SRAM clocks, branch balance, scan delay line and repair
 # =============================================================================
 
 source [file join [file dirname [info script]] clock_network.tcl]
@@ -52,6 +52,68 @@ set regions [ev_clk_regions $block]
 set_wire_rc -clock -layer Metal5
 
 # -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder clocks the SRAMs from short trees of their own, which
+# arrive a whole leaf tree ahead of the flops. Each SRAM clock pin moves onto
+# the input net of the nearest leaf buffer of its region instead, one stage
+# ahead of the flops, which keeps it early for the read path without padding.
+# The emptied macro tree is removed.
+set moved   0
+set removed 0
+dict for {label region} $regions {
+  set leaf_buffers [dict create]
+  set macro_pins   {}
+  foreach iterm [dict get $region sinks] {
+    if {[is_macro_sink $iterm]} {
+      lappend macro_pins $iterm
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [clock_cell_class [$driver getInst]] eq "buffer"} {
+      dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set nearest ""
+    dict for {name buffer} $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest          $buffer
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      puts "SRAM clock pins: $label has no leaf buffer, [[$iterm getInst] getName] left as built"
+      continue
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm A] getNet]
+    incr moved
+
+    # Buffers left without loads, up to the first one that still drives some
+    while {[llength [net_loads $net]] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [clock_cell_class [$driver getInst]] ne "buffer"
+          || [[$driver getInst] isDoNotTouch]} {
+        break
+      }
+      set inst  [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+}
+puts "SRAM clock pins: $moved moved beside their leaf buffers, $removed macro tree buffers removed"
+
+# -----------------------------------------------------------------------------
 # Always-on branch
 # -----------------------------------------------------------------------------
 
@@ -96,42 +158,35 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins
+# Lookup branch
 # -----------------------------------------------------------------------------
 
-# The tree builder clocks the SRAMs from short trees of their own. Each such
-# tree is padded until its SRAMs arrive with the first flop of their region,
-# which keeps them early for the read path and inside the skew limit.
-estimate_parasitics -placement
-set padded 0
-dict for {label region} $regions {
-  set macro_nets [dict create]
-  set first ""
-  foreach iterm [dict get $region sinks] {
-    if {[is_macro_sink $iterm]} {
-      dict set macro_nets [[$iterm getNet] getName] 1
-      continue
-    }
-    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-    if {$first eq "" || $arrival < $first} {
-      set first $arrival
-    }
-  }
-  foreach net_name [dict keys $macro_nets] {
-    set net   [$block findNet $net_name]
-    set loads [net_loads $net]
-    if {[llength [lmap iterm $loads {expr {[is_macro_sink $iterm] ? [continue] : 1}}]] > 0} {
-      puts "SRAM clock pins: $net_name also clocks flops and is left as built"
-      continue
-    }
-    set count [expr {int(floor(($first - [mean_arrival $loads]) / [stage_delay $stage_probe]))}]
-    for {set i 1} {$i <= $count} {incr i} {
-      set inst [insert_stage $net $buffer_master ev_clk_sram_pad_[incr padded]]
-      set net  [[$inst findITerm X] getNet]
-    }
-    puts [format "SRAM clock pins: %s %d stages ahead of %s" $label [expr {max($count, 0)}] $net_name]
-  }
+# The lookup gate drives three buffers and clocks the largest tree, so its
+# sinks arrive after the channels' although the gates are balanced. Padding
+# stages come off its trunk branch while its gate stays within 0.15 ns of
+# the channel gates, against the gate spread limit of 0.2 ns.
+set lookup_clock  [[dict get $regions lookup gate] findITerm CLK]
+set channel_clock [[dict get $regions channel0 gate] findITerm CLK]
+set channel_sinks {}
+foreach label $channel_labels {
+  lappend channel_sinks {*}[dict get $regions $label sinks]
 }
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set channel_mean [mean_arrival $channel_sinks]
+  set lookup_mean  [mean_arrival [dict get $regions lookup sinks]]
+  set stage        [stage_delay $stage_probe]
+  set gate_offset  [expr {[mean_arrival [list $lookup_clock]] - [mean_arrival [list $channel_clock]]}]
+  puts [format "lookup branch: round %d, channel sinks %.3f ns, lookup sinks %.3f ns, gate %+.3f ns" \
+          $round $channel_mean $lookup_mean $gate_offset]
+  set pad [[net_driver [$lookup_clock getNet]] getInst]
+  if {$lookup_mean - $channel_mean < 0.6 * $stage || $gate_offset - $stage < -0.15
+      || ![string match ev_clk_trunk_lookup_pad_* [$pad getName]] || $round == 3} {
+    break
+  }
+  remove_stage $pad
+}
+
 unset_case_analysis [get_ports {scan_mode scan_en}]
 
 # -----------------------------------------------------------------------------
@@ -220,3 +275,14 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Slack after repair
+# -----------------------------------------------------------------------------
+
+# The flow's own stage report runs ahead of this hook, so it shows the slack
+# from before the repair.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3

@@ -224,6 +224,49 @@ proc pad_remove {inst} {
   remove_stage $inst
 }
 
+# Sinks in order of x, cut where the next sink lies more than a gap beyond
+# the last or more than a span beyond the first of its group
+proc sink_groups {sinks span gap} {
+  set located [lmap iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] $iterm
+  }]
+  set groups {}
+  set group  {}
+  foreach entry [lsort -real -index 0 $located] {
+    lassign $entry x iterm
+    if {[llength $group] > 0 && ($x - $last > $gap || $x - $first > $span)} {
+      lappend groups $group
+      set group {}
+    }
+    if {[llength $group] == 0} {
+      set first $x
+    }
+    lappend group $iterm
+    set last $x
+  }
+  lappend groups $group
+  lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups
+}
+
+# Driver beside the source and buffers at most one branch pitch apart to the
+# group's centroid, whose last net takes the group's sinks
+proc branch_run {name source x0 y0 sinks} {
+  lassign [sink_centroid $sinks] x y
+  lassign [clear_of_macros [um $x] [um $y] both] x y
+  set net   [trunk_buffer ${name}_0 $x0 $y0 $source]
+  set count [expr {int(ceil((abs($x - $x0) + abs($y - $y0)) / $::branch_pitch - 1e-6))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set xi [expr {$x0 + ($x - $x0) * $i / double($count)}]
+    set yi [expr {$y0 + ($y - $y0) * $i / double($count)}]
+    lassign [clear_of_macros $xi $yi both] xi yi
+    set net [trunk_buffer ${name}_$i $xi $yi $net]
+  }
+  move_loads $sinks $net
+  lappend ::branch_nets $net
+  return $net
+}
+
 # -----------------------------------------------------------------------------
 # Root and regions
 # -----------------------------------------------------------------------------
@@ -380,6 +423,20 @@ set depth [lindex $channel_depth 0]
 # Lookup and always-on branches
 # -----------------------------------------------------------------------------
 
+# Each region's sinks are split by location before the tree builder sees
+# them. It spans one tree over all the sinks of a net, so a few registers
+# placed far from their region (the sticky status flags beside the register
+# port) stretched every path of that region to their distance.
+set group_span 1000.0
+set group_gap  300.0
+
+# A branch has no taps on the way, so its buffers stand twice the trunk
+# pitch apart, a stage costing far more than the wire between. At the trunk
+# pitch the longest branches (status flags 2,700 um west of channels 6 and 7)
+# arrived last.
+set ::branch_pitch 1000.0
+set ::branch_nets  {}
+
 # The lookup gate sits on the spine at its region's centroid and is padded
 # to the channel gates' depth. The always-on branch gets one stage more for
 # the regional gate that it lacks, and its root buffer matches a gate driver.
@@ -392,7 +449,8 @@ set lookup_net  [pad_chain ev_clk_trunk_lookup_pad $tap [expr {$depth - $tap_dep
 place_centred $lookup_gate [expr {$x + 8.0}] $y
 move_loads [list [$lookup_gate findITerm CLK]] $lookup_net
 
-set always_on_sinks [dict get $regions always_on sinks]
+set always_on_groups [sink_groups [dict get $regions always_on sinks] $group_span $group_gap]
+set always_on_sinks  [lindex $always_on_groups 0]
 lassign [sink_centroid $always_on_sinks] x y
 lassign [clear_of_macros [um $x] [um $y] both] x y
 set tap       [stem_tap $x [expr {$depth - 1}]]
@@ -401,22 +459,38 @@ set pad_net   [pad_chain ev_clk_trunk_always_on_pad $tap [expr {$depth - $tap_de
 set always_on_net [trunk_buffer ev_clk_always_on [expr {$x + 8.0}] $y $pad_net]
 move_loads $always_on_sinks $always_on_net
 set always_on_root [lindex $::trunk_cells end]
+set k 0
+foreach group [lrange $always_on_groups 1 end] {
+  branch_run ev_clk_branch_always_on_[incr k] $pad_net [expr {$x - 8.0 * $k}] $y $group
+}
 
 # -----------------------------------------------------------------------------
 # Gate drivers
 # -----------------------------------------------------------------------------
 
-# sg13g2_slgcp_1 drives weakly, so each gate sees only one trunk buffer
-# beside it, and its leaf tree starts from that buffer.
+# sg13g2_slgcp_1 drives weakly, so each gate sees only trunk buffers beside
+# it. The first takes the largest group of the region's sinks, and every
+# further group gets a branch of its own.
 set gate_drivers {}
 foreach label $labels {
   if {$label eq "always_on"} {
     continue
   }
-  set gate   [dict get $regions $label gate]
-  set driver [insert_stage [[output_iterm $gate] getNet] $::trunk_master ev_clk_gate_driver_$label]
+  set gate     [dict get $regions $label gate]
+  set groups   [sink_groups [dict get $regions $label sinks] $group_span $group_gap]
+  set gate_net [[output_iterm $gate] getNet]
+  set driver   [insert_stage $gate_net $::trunk_master ev_clk_gate_driver_$label]
   lappend gate_drivers $driver
   lappend ::trunk_cells $driver
+  set box [$gate getBBox]
+  set x0  [expr {[um [$box xMax]] + 12.0}]
+  set y0  [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set k 0
+  foreach group [lrange $groups 1 end] {
+    incr k
+    branch_run ev_clk_branch_${label}_$k $gate_net [expr {$x0 + 12.0 * $k}] $y0 $group
+  }
+  puts "ev_clk trunk: $label sinks in groups of [join [lmap group $groups {llength $group}] {, }]"
 }
 
 # -----------------------------------------------------------------------------
@@ -532,7 +606,7 @@ foreach inst [concat $::trunk_cells $gates $held_cells] {
 }
 set gate_nets [lmap gate $gates {[output_iterm $gate] getNet}]
 foreach net [concat [list $root_net] $::trunk_nets $gate_nets] {
-  if {$net eq $always_on_net} {
+  if {$net eq $always_on_net || $net in $::branch_nets} {
     continue
   }
   $net setNonDefaultRule $trunk_rule
@@ -541,6 +615,7 @@ foreach net [concat [list $root_net] $::trunk_nets $gate_nets] {
 
 set leaf_nets [lmap driver $gate_drivers {[[$driver findITerm X] getNet] getName}]
 lappend leaf_nets [$always_on_net getName]
+lappend leaf_nets {*}[lmap net $::branch_nets {$net getName}]
 lappend leaf_nets [[clock_root_net $block rx_clk] getName]
 lappend leaf_nets [[clock_root_net $block reg_clk] getName]
 
@@ -550,11 +625,14 @@ set buffer_gap   [expr {[env_var_exists_and_non_empty CTS_BUF_DISTANCE] ? $::env
 if {$cluster_size > 8} {
   error "CTS_CLUSTER_SIZE $cluster_size exceeds the fanout limit of 8"
 }
+# Dummy loads are left out. Here they bettered the skew by 3 ps for 638
+# cells that switch with the clock.
 set cts_args [list -clk_nets [join $leaf_nets " "] \
                    -sink_clustering_enable \
                    -sink_clustering_size $cluster_size \
                    -distance_between_buffers $buffer_gap \
-                   -apply_ndr none]
+                   -apply_ndr none \
+                   -dont_use_dummy_load]
 if {[env_var_exists_and_non_empty CTS_CLUSTER_DIAMETER]} {
   lappend cts_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
