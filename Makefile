@@ -25,7 +25,7 @@ INPUTS_place     = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow
                    flow/place_repair.tcl flow/supply_connect.tcl
 INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl \
                    constraints/shift.sdc
-INPUTS_route     = flow/route.mk flow/global_route.tcl
+INPUTS_route     = flow/route.mk flow/global_route.tcl flow/supply_connect.tcl
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.

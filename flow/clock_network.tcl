@@ -195,11 +195,12 @@ proc with_touch {objects script} {
   return [llength $held]
 }
 
-# New buffer-like cell in front of every load of a net, beside its driver
+# New buffer-like cell in front of every load of a net, beside its driver.
+# The output net takes the name and the cell the name with _cell.
 proc insert_stage {net master name} {
   set block  [ord::get_db_block]
   set loads  [net_loads $net]
-  set inst   [odb::dbInst_create $block $master $name]
+  set inst   [odb::dbInst_create $block $master ${name}_cell]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   set driver [net_driver $net]

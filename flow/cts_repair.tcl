@@ -125,7 +125,7 @@ puts "SRAM clock pins: $moved moved beside their leaf buffers, $removed macro tr
 set_propagated_clock [get_clocks ev_clk]
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
-set always_on_root  [$block findInst ev_clk_always_on]
+set always_on_root  [$block findInst ev_clk_always_on_cell]
 if {$always_on_root eq "NULL"} {
   error "the always-on branch has no root buffer; cts_trunk.tcl must run first"
 }
@@ -275,6 +275,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Cells added by the trunk, the leaf trees and repair join the supply nets
+global_connect
 
 # -----------------------------------------------------------------------------
 # Slack after repair

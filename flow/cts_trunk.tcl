@@ -119,10 +119,12 @@ set ::trunk_cells   {}
 set ::trunk_nets    {}
 set ::trunk_nodes   [dict create]
 
-# One trunk buffer at (x, y) on the given input net; its output net takes its name
+# One trunk buffer at (x, y) on the given input net. Its output net takes the
+# name, and the cell the name with _cell, since a netlist cannot hold a cell
+# and a net of one name.
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
-  set inst  [odb::dbInst_create $block $::trunk_master $name]
+  set inst  [odb::dbInst_create $block $::trunk_master ${name}_cell]
   set net   [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   place_centred $inst $x $y
@@ -596,6 +598,27 @@ foreach gate $gates {
   set box [$gate getBBox]
   place_centred [$driver getInst] [expr {[um [$box xMin]] - 4.0}] \
                 [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+}
+
+# Each gate's test enable gets a buffer of its own beside the gate, for the
+# same reason. In r04 the scan enable reached the east gates over a long wire
+# that repair left alone on their dont_touch pins, with a 4.4 ns slew.
+set test_master [[ord::get_db] findMaster sg13g2_buf_4]
+set test_index  0
+foreach gate $gates {
+  set pin    [$gate findITerm SCE]
+  set source [$pin getNet]
+  set name   ev_clk_gate_test_$test_index
+  set buffer [odb::dbInst_create $block $test_master ${name}_cell]
+  set output [odb::dbNet_create $block $name]
+  $pin disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $output
+  $pin connect $output
+  set box [$gate getBBox]
+  place_centred $buffer [expr {[um [$box xMin]] - 10.0}] \
+                [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  incr test_index
 }
 
 foreach inst [concat $::trunk_cells $gates [list $mux]] {
