@@ -23,7 +23,7 @@ INPUTS_floorplan = flow/floorplan.mk flow/scan_replace.tcl flow/floorplan.tcl fl
                    flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place     = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
                    flow/place_repair.tcl flow/supply_connect.tcl
-INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl \
+INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
                    constraints/shift.sdc
 INPUTS_route     = flow/route.mk flow/global_route.tcl flow/supply_connect.tcl
 

@@ -277,7 +277,7 @@ detailed_placement
 check_placement -verbose
 
 # Cells added by the trunk, the leaf trees and repair join the supply nets
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 # -----------------------------------------------------------------------------
 # Slack after repair
