@@ -12,7 +12,10 @@ r01    placement   -1.243    -784.2      n/r       n/r         n/r    2,051,419 
 r02    placement   -2.009    -3,854.6    n/r       0           n/r    n/r           r02_ties_and_grid
 r03    placement   +0.16     0           -0.24     n/r         n/r    1,819,123     r03_placement_met
 r04    global rt   -0.004    -0.004      +0.050    0           n/r    1,902,544     r04_clock_tree
+r04b   routed      -1.622    n/r         -0.141    0           0      n/r           r04b_route_and_signoff
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
-in that run.
+in that run. The DRC column of r04b is the router's own check; the kit's
+deck had not finished when the record was written. r04b's slack is sign-off's,
+with extracted parasitics, while 193 clock nets lacked them.
