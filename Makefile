@@ -4,6 +4,7 @@
 # ==============================================================================
 
 THREADS   := 8
+PYTHON_EXE ?= python3
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
