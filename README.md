@@ -12,9 +12,10 @@ OpenROAD-flow-scripts and the project's own Tcl.
 
 ![Layout after the clock tree (run r04): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
 
-The block is **not signed off**. It is placed, its clock tree is built and it
-is globally routed. Detailed routing, the GDS and a whole sign-off run are
-still to come. The table below gives the targets of the specification against
+The block is **not signed off**. Run r04b was routed with no violation,
+streamed to GDS and put through a first whole sign-off run, whose misses are
+listed in `signoff/pending` and in its run record. Run r05 rebuilds the clock
+tree with the fixes that run called for. The table below gives the targets of the specification against
 what has been measured, with the run and commit of each figure. Figures from
 placement or global-route parasitics are estimates of the routed result. The
 block is one flat level, so the sign-off command's timing is its flat timing.
@@ -24,10 +25,10 @@ block is one flat level, so the sign-off command's timing is its flat timing.
 | Setup, slow corner, 5% OCV, func | slack >= 0 | ev_clk +0.16 ns, rx_clk +2.77 ns, reg_clk +7.60 ns (placed, ideal clocks) | r03, 978ea88 |
 | Setup after the tree and global route | slack >= 0 | -0.004 ns, one endpoint (global-route parasitics) | r04, 57a7663 and 955e723 |
 | Hold after the tree and global route | slack >= 0 | met with a 0.05 ns margin (global-route parasitics) | r04 |
-| ev_clk insertion delay | <= 3.0 ns | 4.026 ns slow, 2.852 typical, 2.187 fast: **missed** at the slow corner | r04 |
-| ev_clk skew | <= 0.6 ns | 1.705 ns slow, 1.340 typical, 1.127 fast: **missed** | r04 |
-| Arrival spread at the nine regional gates | <= 200 ps | 6 ps slow, 17 typical, 22 fast | r04 |
-| ev_clk flops behind regional gates | >= 75% | 93.6% | r04 |
+| ev_clk insertion delay | <= 3.0 ns | 2.627 ns slow, 1.724 typical, 1.231 fast (after the tree, placement parasitics); r04b routed: 3.735 ns slow, missed | r05, c3d6397 |
+| ev_clk skew | <= 0.6 ns | 0.484 ns slow, 0.323 typical, 0.251 fast (after the tree); r04b routed: 1.704 ns, missed | r05, c3d6397 |
+| Arrival spread at the nine regional gates | <= 200 ps | 90 ps slow, 78 typical, 64 fast (after the tree) | r05, c3d6397 |
+| ev_clk flops behind regional gates | >= 75% | 93.6% | r05 |
 | Static IR drop per rail | <= 3% | not run | |
 | Sustained appends | >= 2.0 actions per cycle | 2.000 (`test=workload`, RTL) | signoff bench, 57a7663 |
 | Event word at the pins to queue entry, uncontended append | <= 17 cycles | 16 or 17 cycles by design | specification, section 2.6 |
@@ -45,17 +46,24 @@ What is closed:
   (bars 26 and 14), and cover 97.8% of the RTL's lines and 96.8% of its
   branches (bar 90%).
 - Placement with every setup path met in func mode (run r03).
-- The trunk with its nine regional gates within 22 ps of each other, and
-  93.6% of the ev_clk flops behind them (run r04).
+- The trunk and its leaf trees: every trunk-report target met after the tree
+  in run r05 (insertion 2.627 ns, skew 0.484 ns, gate spread 90 ps, 93.6% of
+  the ev_clk flops gated).
+- Routing with no violation, LVS and antennas clean, no TopMetal2 shape
+  (run r04b).
+- The project's own checks: the four-state simulation of the RTL, the scan
+  flush through all sixteen chains, and the TopMetal2 check pass.
 - The early sign-off run on the placed database (lock, sdc, constrained,
   exceptions) passes.
 
 What is open:
 
-- Detailed routing, GDS and the whole sign-off run, and with them hold, IR
-  drop, DRC, LVS and the clock figures on the routed design.
-- The ev_clk insertion delay and skew, which miss their targets because the
-  leaf trees below the gates take up to about 2.7 ns (run r04).
+- Sign-off: the items of `signoff/pending`, from the whole run on r04b's
+  layout. LVS, routing, antennas and the placement checks pass there; the
+  final netlist could not be read, setup misses at the slow corner and hold in
+  both modes, and the kit's DRC deck had not finished.
+- The clock figures on a routed layout: r05 meets insertion and skew after the
+  tree, and its routing is under way.
 - The RTL freeze, which waits for the routed design and its sign-off run.
 - The cell count, which is about twice the first estimate of 31,000 and within
   the ceiling of 62,000. Each queue engine is about 5,500 cells.
