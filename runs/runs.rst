@@ -13,6 +13,7 @@ r02    placement   -2.009    -3,854.6    n/r       0           n/r    n/r       
 r03    placement   +0.16     0           -0.24     n/r         n/r    1,819,123     r03_placement_met
 r04    global rt   -0.004    -0.004      +0.050    0           n/r    1,902,544     r04_clock_tree
 r04b   routed      -1.622    n/r         -0.141    0           0      n/r           r04b_route_and_signoff
+r05    global rt   +0.007    0           +0.052    0           n/r    n/r           r05_leaf_trees
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read

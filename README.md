@@ -23,8 +23,9 @@ block is one flat level, so the sign-off command's timing is its flat timing.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup, slow corner, 5% OCV, func | slack >= 0 | ev_clk +0.16 ns, rx_clk +2.77 ns, reg_clk +7.60 ns (placed, ideal clocks) | r03, 978ea88 |
-| Setup after the tree and global route | slack >= 0 | -0.004 ns, one endpoint (global-route parasitics) | r04, 57a7663 and 955e723 |
-| Hold after the tree and global route | slack >= 0 | met with a 0.05 ns margin (global-route parasitics) | r04 |
+| Setup after the tree and global route | slack >= 0 | +0.007 ns (global-route parasitics) | r05, c3d6397 |
+| Hold after the tree and global route | slack >= 0 | +0.052 ns (global-route parasitics) | r05 |
+| Setup and hold, routed, extracted (sign-off) | slack >= 0 | setup -1.622 ns func slow; hold -0.141 ns func fast, -0.375 ns shift typical: **missed** | r04b, 2af0eb8 |
 | ev_clk insertion delay | <= 3.0 ns | 2.627 ns slow, 1.724 typical, 1.231 fast (after the tree, placement parasitics); r04b routed: 3.735 ns slow, missed | r05, c3d6397 |
 | ev_clk skew | <= 0.6 ns | 0.484 ns slow, 0.323 typical, 0.251 fast (after the tree); r04b routed: 1.704 ns, missed | r05, c3d6397 |
 | Arrival spread at the nine regional gates | <= 200 ps | 90 ps slow, 78 typical, 64 fast (after the tree) | r05, c3d6397 |
