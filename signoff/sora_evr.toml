@@ -39,3 +39,45 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are stitched into chains by location after global placement; functional mode holds scan_en low"
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.write_gray", "u_elastic_buffer.write_pointer[3]", "u_reg_port.done", "u_reg_port.irq", "u_reg_port.request"]
+reason = "Gray write pointer of the elastic buffer and its reset stage, and the register port's request, done and interrupt levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_clock_reset.u_rx_reset_sync.first_stage", "u_clock_reset.u_rx_reset_sync.rst_n_out", "u_clock_reset.u_rx_reset_ev_sync.first_stage"]
+reason = "link reset, asserted at any time, released through its own synchronizer and seen in ev_clk through another"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_clock_reset.u_reg_reset_sync.first_stage", "u_clock_reset.u_reg_reset_sync.rst_n_out", "u_clock_reset.u_reg_reset_ev_sync.first_stage"]
+reason = "register port reset, asserted at any time, released through its own synchronizer and seen in ev_clk through another"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ev_rst_n"]
+to     = ["u_clock_reset.u_ev_reset_sync.first_stage", "u_clock_reset.u_ev_reset_sync.rst_n_out", "u_clock_reset.u_ev_reset_reg_sync.first_stage", "u_clock_reset.u_ev_reset_rx_sync.first_stage"]
+reason = "event reset, asserted at any time, released through its own synchronizer and seen in rx_clk and reg_clk through others"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_data"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "read data is held on the ev_clk side while the done flag crosses, and reg_rdata loads only on the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic_buffer.storage"]
+to     = ["u_elastic_buffer.ev_word"]
+reason = "a buffer word is read only after its Gray write pointer has crossed, and the reader stays half a buffer behind the writer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_addr", "u_reg_port.table_wdata", "u_reg_port.table_wr"]
+reason = "address, data and direction are held while the request crosses, and the ev_clk side loads them only on the synchronized request"
