@@ -1,5 +1,5 @@
 ===============================================================================
-Run r05: leaf trees by sink group, through global route
+Run r05: leaf trees by sink group, routed
 ===============================================================================
 
 Run r05 took r04's placed database through the clock-tree stage again with
@@ -41,6 +41,41 @@ r04, because the SRAM clocks now arrive one stage ahead of their nearest
 flops). Global route had no overflow (23.7% of the resources used), and its
 repair left setup at +0.007 ns and hold at +0.052 ns.
 
-Not checked in this record: detailed routing, which was running when the
-record was written, extracted timing, and the sign-off checks on this
-layout.
+Routing and sign-off
+--------------------
+
+Detailed routing converged to no violation (3,228,361 um of wire), and the
+GDS holds no TopMetal2 shape. The trunk report on the routed database, with
+extracted parasitics, passed every target:
+
+========  ===========  ===========  ===========
+Corner    Insertion    Skew (ns)    Gate spread
+          (ns)                      (ns)
+========  ===========  ===========  ===========
+slow      2.879        0.540        0.196
+typical   1.937        0.410        0.151
+fast      1.401        0.317        0.119
+========  ===========  ===========  ===========
+
+The sign-off command was run on this layout with --only, in two parts (the
+checks that failed on r04b, and the function checks on the final netlist).
+gatesim, equiv, rtl, structure, crossings (once the crossings were listed),
+placement, routing, antenna, grid, parasitics, power and ir pass. Power is
+58.8 mW on the workload, of which 26.7 mW is clock power, and the static IR
+drop is 0.33% (3.9 mV) against 3%. Sign-off reads a clock latency of 2.68 ns
+and a skew of 0.583 ns. These miss:
+
+- slack: setup -0.663 ns at the slow corner (``u_lookup/action_word`` to
+  ``action_room``, 42 endpoints) and recovery -0.628 ns (the ev_clk reset
+  synchronizer to lookup flops, 22 endpoints); hold in shift mode down to
+  -0.263 ns at the fast corner, which the flow does not repair yet. Hold in
+  func mode is met at every corner.
+- electrical: scan_en reaches the new test buffers of the east gates at 3.96
+  ns slew; six clock-tree roots drive 32 loads against 8; the action-list
+  SRAM's DOUT carries up to 107.7 fF against 64 fF, because its capture
+  registers are not beside the macro.
+- clocks: one clock pin at 174.6 ps slew at the typical corner against 150
+  ps.
+
+DRC was not run on this GDS, and lock, design, bench, coverage, mutants,
+size, macros, lvs, sdc, constrained and exceptions were not rerun here.

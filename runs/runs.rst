@@ -14,9 +14,12 @@ r03    placement   +0.16     0           -0.24     n/r         n/r    1,819,123 
 r04    global rt   -0.004    -0.004      +0.050    0           n/r    1,902,544     r04_clock_tree
 r04b   routed      -1.622    n/r         -0.141    0           0      n/r           r04b_route_and_signoff
 r05    global rt   +0.007    0           +0.052    0           n/r    n/r           r05_leaf_trees
+r05    routed      -0.663    -3.993      -0.263    0           n/r    n/r           r05_leaf_trees
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
 in that run. The DRC column of r04b is the router's own check; the kit's
 deck had not finished when the record was written. r04b's slack is sign-off's,
-with extracted parasitics, while 193 clock nets lacked them.
+with extracted parasitics, while 193 clock nets lacked them. Routed rows give
+sign-off's slack over both modes; r05's routed hold is in shift mode, and its
+func-mode hold is met.
