@@ -25,8 +25,8 @@ Sign-off
 --------
 
 ``signoff run signoff/sora_evr.toml`` was run on that layout and RTL of commit
-2af0eb8. Its items, as far as the run had reached when this record was
-written, are below.
+2af0eb8. It ended in SIGNOFF FAIL with 17 checks passed, after 44 minutes of
+DRC. Its items are below.
 
 ============  =======  ============================================================
 Check         Result   Cause or figure
@@ -41,6 +41,9 @@ macros        pass
 routing       pass     router's checker and trace: no violation, open or short
 antenna       pass
 lvs           pass     the SRAMs as the kit's black boxes
+drc           pass     the kit's deck with the extra rules, no marker (density not
+                       checked)
+goals         pass     2.000 actions per cycle
 corners, sdc  pass
 constrained   pass
 exceptions    pass
@@ -64,6 +67,7 @@ slack         fail     setup -1.622 ns slow (lookup ``action_word`` to
                        lookup)
 clocks        fail     port registers of ev_clk up to 0.532 ns from the mean (limit
                        0.5 ns)
+record        error    no runs/signoff.csv, since no run has been recorded
 ============  =======  ============================================================
 
 The trunk report on the routed database (flow/trunk_report.py, extracted

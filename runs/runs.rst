@@ -18,8 +18,7 @@ r05    routed      -0.663    -3.993      -0.263    0           n/r    n/r       
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
-in that run. The DRC column of r04b is the router's own check; the kit's
-deck had not finished when the record was written. r04b's slack is sign-off's,
+in that run. The DRC column of r04b is the kit's deck with the extra rules. r04b's slack is sign-off's,
 with extracted parasitics, while 193 clock nets lacked them. Routed rows give
 sign-off's slack over both modes; r05's routed hold is in shift mode, and its
 func-mode hold is met.

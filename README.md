@@ -34,7 +34,7 @@ level, so the sign-off command's timing is its flat timing.
 | Event word at the pins to queue entry, uncontended append | <= 17 cycles | 16 or 17 cycles by design | specification, section 2.6 |
 | Starting utilization, 4:1 outline | 53% | 52.96% at the floorplan, 54.85% placed | r03, 978ea88 |
 | Cells | 31,000 planned, ceiling 62,000 | 59,943 synthesized (about 55,300 without ABC buffers) | r03, 978ea88 |
-| DRC, LVS | no error | LVS clean, DRC not finished (r04b); not run on r05 | r04b, 2af0eb8 |
+| DRC, LVS | no error | DRC clean (the kit's deck with the extra rules, 0 markers) and LVS clean on r04b's GDS; not rerun on r05 | r04b, 2af0eb8 |
 
 ## Status
 
@@ -49,7 +49,7 @@ What is closed:
   layout of r05.
 - Routing with no violation; on r05 the final netlist is equivalent to the
   synthesized one and to the RTL, passes the testbench, and has no
-  unlisted crossing; LVS was clean on r04b.
+  unlisted crossing; DRC and LVS were clean on r04b's GDS.
 - The project's own checks: the trunk report, the four-state simulation of
   the RTL, the scan flush through all sixteen chains, the floorplan check and
   the TopMetal2 check pass.
@@ -60,7 +60,7 @@ What is open:
   corner, hold in shift mode (the flow repairs hold in func mode only), the
   scan-enable slew at the east gates' test buffers, the fanout of six
   clock-tree roots, the action-list SRAM's DOUT load, one clock-pin slew, and
-  DRC, which has not finished a whole run.
+  the sign-off record file, which waits for a run free of misses.
 - The RTL freeze, which waits for a sign-off run without these misses.
 - The cell count, which is about twice the first estimate of 31,000 and within
   the ceiling of 62,000. Each queue engine is about 5,500 cells.
