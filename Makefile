@@ -20,13 +20,13 @@ ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk \
                    flow/clock_cells.tcl
-INPUTS_floorplan = flow/floorplan.mk flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
+INPUTS_floorplan = flow/parasitics.tcl flow/floorplan.mk flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place     = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
                    flow/place_repair.tcl flow/supply_connect.tcl
 INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
-                   constraints/shift.sdc
-INPUTS_route     = flow/route.mk flow/global_route.tcl flow/supply_connect.tcl
+                   flow/shift_hold.tcl constraints/shift.sdc
+INPUTS_route     = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl flow/supply_connect.tcl
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -68,6 +68,8 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(ORFS) SHIFT_SDC=$(CURDIR)/constraints/shift.sdc RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
+	    RUN_LOG_NAME_STEM=4_2_shift_hold run
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sum
@@ -89,9 +91,12 @@ picture:
 	PICTURE_BOXES=$(WORK)/picture_boxes.txt PICTURE_PNG=$(WORK)/layout.png \
 	    $(PYTHON_EXE) flow/picture.py
 
-# Trunk figures at every corner and mode, against the specification's targets
-trunk: $(STAMPS)/cts.done
-	python3 flow/trunk_report.py $(RESULTS)/4_cts.odb --out $(WORK)/trunk
+# Trunk figures at every corner and mode, against the specification's
+# targets, on the newest database from the tree on (routed ones are extracted)
+TRUNK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/[4-6]_*.odb)))
+trunk:
+	@test -n "$(TRUNK_ODB)" || { echo "trunk: no database after the clock tree in $(RESULTS)"; exit 1; }
+	python3 flow/trunk_report.py $(TRUNK_ODB) --out $(WORK)/trunk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -132,10 +137,15 @@ tm2check:
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
 
-# Whole sign-off run on the finished layout, then the project's own checks
+# Whole sign-off run on the finished layout, then the project's own checks on
+# the same layout. Every one of them runs, and the target fails if any fails.
 signoff: $(STAMPS)/finish.done
-	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full
-	$(MAKE) trunk xsim scanflush tm2check
+	@status=0; \
+	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full || status=1; \
+	for check in check trunk xsim scanflush tm2check; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

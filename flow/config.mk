@@ -29,6 +29,18 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_ty
 
 export CORNERS = slow fast
 
+# Wire capacitance per layer fitted to the sign-off extraction of a routed
+# run, per corner (flow/rc_fit.py). The platform's values put Metal5 at half
+# of what the extraction reads over this design's straps, so repair at global
+# route left long Metal5 nets over their limits in r05.
+export LAYER_PARASITICS_FILE = $(REPO_DIR)/flow/parasitics.tcl
+
+# Repair keeps this much headroom, in percent, under the slew and
+# capacitance limits, and the timing repair this much under setup (ns).
+export CAP_MARGIN         = 15
+export SLEW_MARGIN        = 15
+export SETUP_SLACK_MARGIN = 0.05
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------

@@ -79,6 +79,11 @@ dict for {label region} $regions {
     lassign [$iterm getAvgXY] -> pin_x pin_y
     set nearest ""
     dict for {name buffer} $leaf_buffers {
+      # Liberty's fanout limit of 8 binds the net that the pin joins. In r05
+      # three such nets reached 9.
+      if {[llength [net_loads [[$buffer findITerm A] getNet]]] >= 8} {
+        continue
+      }
       lassign [$buffer getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$nearest eq "" || $distance < $nearest_distance} {
@@ -112,6 +117,151 @@ dict for {label region} $regions {
   }
 }
 puts "SRAM clock pins: $moved moved beside their leaf buffers, $removed macro tree buffers removed"
+
+# -----------------------------------------------------------------------------
+# Fanout of the tree builder's roots
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds clock buffers too. In r05 the tree
+# builder's roots of the rx_clk and reg_clk trees and of one lookup branch
+# drove 32, 32 and 16 buffers. Such a root's loads are split into groups of
+# at most 8 by halving the longer side of their box, and each group gets a
+# buffer of the root's type at its centre. Every path below the root gains
+# the same one stage, so the skew below it is unchanged.
+proc load_groups {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$span_x >= $span_y ? 1 : 2}]
+  set keyed  [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  # Halves in multiples of 8, so that no group is left small
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set half   [expr {8 * ($groups / 2)}]
+  concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+         [load_groups [lrange $sorted $half end]]
+}
+
+# First cell above a clock net that is not a buffer: the gate, mux or port
+# that the net's sinks share
+proc clock_head {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return "port:[[$net get1stBTerm] getName]"
+    }
+    if {[clock_cell_class [$driver getInst]] ne "buffer"} {
+      return [[$driver getInst] getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc is_leaf_net {net} {
+  foreach iterm [net_loads $net] {
+    if {[clock_cell_class [$iterm getInst]] eq "buffer"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A leaf net over the limit hands its farthest sinks to the nearest leaf net
+# below the same gate that has room, so that no sink gains a stage.
+set leaf_room {}
+foreach inst [$block getInsts] {
+  if {[clock_cell_class $inst] eq "buffer" && [string match clkbuf_* [$inst getName]]} {
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [is_leaf_net $net] && [llength [net_loads $net]] < 8} {
+      lappend leaf_room $inst
+    }
+  }
+}
+set handed 0
+foreach inst [$block getInsts] {
+  if {[clock_cell_class $inst] ne "buffer" || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || ![is_leaf_net $net] || [llength [net_loads $net]] <= 8} {
+    continue
+  }
+  set head [clock_head $net]
+  lassign [$inst getLocation] bx by
+  set keyed [lmap iterm [net_loads $net] {
+    lassign [$iterm getAvgXY] -> x y
+    list [expr {abs($x - $bx) + abs($y - $by)}] $iterm
+  }]
+  set far [lmap pair [lsort -real -decreasing -index 0 $keyed] {lindex $pair 1}]
+  foreach iterm [lrange $far 0 [expr {[llength $far] - 9}]] {
+    lassign [$iterm getAvgXY] -> x y
+    set best ""
+    foreach other $leaf_room {
+      set other_net [[$other findITerm X] getNet]
+      if {[llength [net_loads $other_net]] >= 8 || [clock_head $other_net] ne $head} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "clock fanout: no leaf with room below $head for [[$iterm getInst] getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    incr handed
+  }
+}
+puts "clock fanout: $handed sinks handed to a neighbouring leaf"
+
+set split 0
+foreach inst [$block getInsts] {
+  if {[clock_cell_class $inst] ne "buffer" || [$inst isDoNotTouch]
+      || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net   [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [is_leaf_net $net]} {
+    continue
+  }
+  set loads [net_loads $net]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set index 0
+  foreach group [load_groups $loads] {
+    set name   [$inst getName]_split_$index
+    set buffer [odb::dbInst_create $block [$inst getMaster] ${name}_cell]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] -> x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock fanout: [$inst getName] drove [llength $loads], now $index buffers"
+  incr split
+}
+puts "clock fanout: $split tree roots split"
 
 # -----------------------------------------------------------------------------
 # Always-on branch
@@ -271,6 +421,14 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
+
+# The trunk step moved each gate's enable logic beside its gate, which left
+# long nets on the reset and scan enable that placement's repair did not
+# see (r05: 3.6 ns slew at the east gates). They are repaired here, with the
+# margins of the flow's settings.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

@@ -13,6 +13,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # reports stand in for it.
 export SKIP_REPORT_METRICS = 1
 
-# Cells added by repair and antenna repair join the supply nets
-export POST_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/supply_connect.tcl
+# A second design repair after the flow's timing repair at global route;
+# cells added by repair and antenna repair join the supply nets
+export POST_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/flow/supply_connect.tcl

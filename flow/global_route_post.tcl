@@ -1,0 +1,25 @@
+# ==============================================================================
+# global_route_post.tcl
+# Design repair after the flow's timing repair at global route
+# ==============================================================================
+#
+# The flow repairs slew, capacitance and fanout ahead of its timing repair at
+# global route, and the timing repair can then take buffers off long nets. In
+# r05 one buffer was left driving 0.58 pF across the die on the reset. Design
+# repair runs again here, on the global routes, with the flow's margins.
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
+
+source [file join [file dirname [info script]] supply_connect.tcl]
+
+estimate_parasitics -global_routing
+puts "global route after the second design repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
