@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK    := $(abspath $(BUILD))
 STAMPS  := $(WORK)/stamps
 RESULTS := $(WORK)/results/ihp-sg13g2/sora_evr/base
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sora_evr/eco
 ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 
@@ -27,6 +28,7 @@ INPUTS_place     = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow
 INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
                    flow/shift_hold.tcl constraints/shift.sdc
 INPUTS_route     = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl flow/supply_connect.tcl
+INPUTS_eco       = flow/eco.tcl flow/eco_route.tcl flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -39,13 +41,14 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check signoff clean FORCE
+.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check signoff clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 finish:    $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -77,14 +80,31 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sum
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/route.done
-	$(ORFS) clean_finish
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+# Repair on the routed layout with extracted parasitics, in the flow variant
+# 'eco': the func constraints first, then hold in shift mode, then routing
+# again from scratch
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sum
+	rm -rf $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/sora_evr/eco $(WORK)/reports/ihp-sg13g2/sora_evr/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	    ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func run
+	$(ORFS) FLOW_VARIANT=eco ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+	    ECO_IN=$(ECO_RESULTS)/5_4_eco_func.odb ECO_OUT=$(ECO_RESULTS)/5_5_eco_shift.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift run
+	$(ORFS) FLOW_VARIANT=eco ECO_IN=$(ECO_RESULTS)/5_5_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/eco.done
+	$(ORFS) FLOW_VARIANT=eco clean_finish
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
 # Layout picture of the newest database, channels and lookup coloured
-PICTURE_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/[2-6]_*.odb)))
+PICTURE_ODB ?= $(or $(wildcard $(ECO_RESULTS)/6_final.odb),$(lastword $(sort $(wildcard $(RESULTS)/[2-6]_*.odb))))
 picture:
 	$(ORFS) PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(WORK)/picture_boxes.txt \
 	    RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
@@ -93,7 +113,7 @@ picture:
 
 # Trunk figures at every corner and mode, against the specification's
 # targets, on the newest database from the tree on (routed ones are extracted)
-TRUNK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/[4-6]_*.odb)))
+TRUNK_ODB ?= $(or $(wildcard $(ECO_RESULTS)/6_final.odb),$(lastword $(sort $(wildcard $(RESULTS)/[4-6]_*.odb))))
 trunk:
 	@test -n "$(TRUNK_ODB)" || { echo "trunk: no database after the clock tree in $(RESULTS)"; exit 1; }
 	python3 flow/trunk_report.py $(TRUNK_ODB) --out $(WORK)/trunk
@@ -121,7 +141,7 @@ xsim:
 	BUILD=$(WORK) tests/xsim.sh
 
 # Shift through every chain of the newest stitched database
-SCAN_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/[3-6]_*.odb)))
+SCAN_ODB ?= $(or $(wildcard $(ECO_RESULTS)/6_final.odb),$(lastword $(sort $(wildcard $(RESULTS)/[3-6]_*.odb))))
 scanflush:
 	python3 tests/scan_flush.py $(SCAN_ODB) --out $(WORK)/scan_flush
 
@@ -130,7 +150,7 @@ test-scanflush:
 	BUILD=$(WORK) SCAN_ODB=$(SCAN_ODB) tests/check_scan_flush.sh
 
 # Nothing of the block on TopMetal2
-FINAL_GDS ?= $(RESULTS)/6_final.gds
+FINAL_GDS ?= $(or $(wildcard $(ECO_RESULTS)/6_final.gds),$(RESULTS)/6_final.gds)
 tm2check:
 	$(PYTHON_EXE) flow/check_topmetal2.py $(FINAL_GDS) --top sora_evr
 

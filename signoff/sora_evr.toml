@@ -6,10 +6,12 @@
 include = "signoff/sora_evr.limits.toml"
 design  = "design.json"
 
+# The layout is the flow variant 'eco': the routed database after the
+# repair on its own extraction (make eco), finished and streamed.
 [files]
 synth = "build/results/ihp-sg13g2/sora_evr/base/1_2_yosys.v"
-odb   = "build/results/ihp-sg13g2/sora_evr/base/6_final.odb"
-gds   = "build/results/ihp-sg13g2/sora_evr/base/6_final.gds"
+odb   = "build/results/ihp-sg13g2/sora_evr/eco/6_final.odb"
+gds   = "build/results/ihp-sg13g2/sora_evr/eco/6_final.gds"
 
 # ---------------------------------------------------------------- macros
 

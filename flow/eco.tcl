@@ -1,0 +1,221 @@
+# ==============================================================================
+# eco.tcl
+# Repair on the routed database with extracted parasitics
+# ==============================================================================
+#
+# Global route reads some long nets well short of their detailed routes: in
+# r07 the lookup's action-word nets read 0.18 pF at global route and 0.26 pF
+# extracted, and setup went from +0.061 ns to -0.576 ns. This stage repairs
+# on the routed layout with its own extraction, in one session for a mode:
+#
+#   ECO_MODE  func: design repair, setup and hold, and a buffer at each input
+#             port that meets logic directly; shift: hold only
+#   ECO_SDC   that mode's constraints
+#   ECO_IN    routed database read, ECO_OUT database written
+#
+# The extraction uses the kit's OpenRCX rules and per-cut via resistance, at
+# nominal, and the slow and fast corners read it with capacitance times 1.12
+# and 0.88 (the kit's rules are nominal only). Unchanged cells are locked
+# while new and resized ones are legalized, and the wires of every net whose
+# pins changed or whose cells moved are destroyed, so that a later session
+# reads no stale wire. eco_route.tcl then routes the design again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+
+set mode $::env(ECO_MODE)
+if {$mode ni {func shift}} {
+  error "ECO_MODE must be func or shift, not $mode"
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set stem  [file rootname $::env(ECO_OUT)]_$mode
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+proc extract {stem} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  if {![info exists ::eco_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $stem.spef
+  set handle [open $stem.spef]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no '*C_UNIT 1 PF' line in $stem.spef"
+    }
+    set handle [open ${stem}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
+  # Every net takes its extracted values; the resizer estimates those that
+  # it changes. (An estimate from placement ahead of the SPEF stops it with
+  # EST-0104.)
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+proc report_state {label} {
+  puts "eco $label:"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+}
+
+extract $stem
+report_state "$mode, routed, before repair"
+if {$mode eq "func"} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# -----------------------------------------------------------------------------
+# Snapshot
+# -----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  # Each input port that switches meets a buffer first. In r07 stitching
+  # had joined nine scan inputs straight to their chains' first flops.
+  set clocks        {ev_clk rx_clk reg_clk scan_clk}
+  set port_master   [[ord::get_db] findMaster sg13g2_buf_2]
+  set port_buffers  0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks || $net eq "NULL"
+        || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [$net getITerms]
+    # Buffers, hold delay cells and antenna diodes may stand at a port
+    set bare  0
+    foreach iterm $loads {
+      if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ safe
+    set buffer [odb::dbInst_create $block $port_master eco_port_${safe}]
+    set output [odb::dbNet_create $block eco_port_${safe}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+  puts "eco: $port_buffers input ports given a buffer"
+
+  repair_design_helper
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+# -----------------------------------------------------------------------------
+# Legalization of what changed
+# -----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed, or whose cells moved or changed
+set touched_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name]
+      ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set touched_insts $name 1
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name  [$net getName]
+  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched_insts [[$iterm getInst] getName]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched_insts] cells new, resized or moved; wires of $destroyed nets destroyed"
+
+source [file join [file dirname [info script]] supply_connect.tcl]
+report_state "$mode, after repair, changed nets estimated"
+write_db $::env(ECO_OUT)
