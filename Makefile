@@ -87,7 +87,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sum
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/sora_evr/eco $(WORK)/reports/ihp-sg13g2/sora_evr/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	$(ORFS) FLOW_VARIANT=eco ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=0.25 \
 	    ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func run
 	$(ORFS) FLOW_VARIANT=eco ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/shift.sdc \
