@@ -87,7 +87,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sum
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/sora_evr/eco $(WORK)/reports/ihp-sg13g2/sora_evr/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=0.25 \
+	$(ORFS) FLOW_VARIANT=eco ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc \
 	    ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func run
 	$(ORFS) FLOW_VARIANT=eco ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/shift.sdc \
@@ -159,9 +159,11 @@ clean:
 
 # Whole sign-off run on the finished layout, then the project's own checks on
 # the same layout. Every one of them runs, and the target fails if any fails.
+# The run renews runs/signoff.csv, the record of its main figures, which is
+# committed after a change that moves them.
 signoff: $(STAMPS)/finish.done
 	@status=0; \
-	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full || status=1; \
+	signoff run signoff/sora_evr.toml --record --out $(WORK)/signoff/full || status=1; \
 	for check in check trunk xsim scanflush tm2check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

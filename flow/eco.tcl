@@ -79,67 +79,6 @@ proc extract {stem} {
   }
 }
 
-# Driver pins of the nets that report_check_types finds over a slew or
-# capacitance limit
-proc electrical_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 3
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    if {[get_property $pin direction] ne "output"} {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    }
-    if {$pin ne ""} {
-      lappend drivers [get_full_name [lindex $pin 0]]
-    }
-  }
-  lsort -unique $drivers
-}
-
-# One drive step up (sg13g2_X_1 to _2 and so on); an SRAM output, or a cell
-# with no larger size, gets a buffer beside its pin for all its loads.
-set ::eco_buffers 0
-proc upsize_driver {name} {
-  set block [ord::get_db_block]
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    # The database keeps the brackets of bus bits in instance names escaped
-    set iterm [$block findITerm [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
-  }
-  if {$iterm eq "NULL"} {
-    puts "eco: no pin $name in the database, left"
-    return
-  }
-  set inst   [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(sg13g2_.*_)(\d+)$} $master -> stem size]} {
-    foreach step {2 4 8 16} {
-      set candidate $stem[expr {$size * $step}]
-      if {[[ord::get_db] findMaster $candidate] ne "NULL" && [get_lib_cells -quiet */$candidate] ne ""} {
-        replace_cell [$inst getName] [lindex [get_lib_cells */$candidate] 0]
-        return
-      }
-    }
-  }
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] -> x y
-  set um [[$block getTech] getDbUnitsPerMicron]
-  # Named here: without names, insert_buffer stopped with a segmentation
-  # fault in makeNewName.
-  set index [incr ::eco_buffers]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net [get_nets [$net getName]] \
-    -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
-    -buffer_name eco_drive_$index -net_name eco_drive_${index}_net
-}
-
 proc report_state {label} {
   puts "eco $label:"
   report_worst_slack -max -digits 3
@@ -220,28 +159,7 @@ if {$mode eq "func"} {
   puts "eco: $port_buffers input ports given a buffer"
 
   repair_design_helper
-
-  # Design repair finds the nets over their limits by extraction but plans
-  # its fix on a Steiner estimate, which reads the detoured nets short, so it
-  # left most of them (r08: 5 buffers for 30 nets). The driver of every pin
-  # still over 85% of its slew or capacitance limit is therefore sized up by
-  # one step here, or, where it is an SRAM, given a buffer beside its pin.
-  set_max_capacitance 0.255 [current_design]
-  set_max_transition  2.13  [current_design]
-  for {set round 1} {$round <= 2} {incr round} {
-    set drivers [electrical_drivers]
-    if {[llength $drivers] == 0} {
-      break
-    }
-    foreach driver $drivers {
-      upsize_driver $driver
-    }
-    puts "eco: electrical round $round, [llength $drivers] drivers sized up or buffered"
-  }
-
-  # The routes are made again after this session, which moved these paths by
-  # up to 0.6 ns in r08, so setup keeps a wider margin here.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -37,10 +37,10 @@ source [file join [file dirname [info script]] global_route.tcl]
 pin_access
 global_route -congestion_report_file $stem.congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# Antenna repair after global route as the flow's stage makes it (five
-# rounds), so that detailed routing seldom has to repeat for it
-repair_antennas -iterations 5
-check_placement -verbose
+if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+}
 source [file join [file dirname [info script]] supply_connect.tcl]
 
 set route_args [list -output_drc $stem.drc.rpt -verbose 1]
