@@ -15,6 +15,12 @@ r04    global rt   -0.004    -0.004      +0.050    0           n/r    1,902,544 
 r04b   routed      -1.622    n/r         -0.141    0           0      n/r           r04b_route_and_signoff
 r05    global rt   +0.007    0           +0.052    0           n/r    n/r           r05_leaf_trees
 r05    routed      -0.663    -3.993      -0.263    0           n/r    n/r           r05_leaf_trees
+r06    global rt   +0.116    0           +0.050    0           n/r    n/r           r07_fitted_parasitics
+r07    global rt   +0.061    0           +0.051    0           n/r    n/r           r07_fitted_parasitics
+r07    routed      -0.576    -34.4       -0.006    0           0      1,911,837     r07_fitted_parasitics
+r08    routed      -0.200    -0.658      met       0           n/r    n/r           r08_eco
+r09    routed      -0.615    -6.979      -0.057    0           n/r    n/r           r09_r10_eco_attempts
+r10    stopped     n/r       n/r         n/r       n/r         n/r    n/r           r09_r10_eco_attempts
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
