@@ -21,10 +21,12 @@ r07    routed      -0.576    -34.4       -0.006    0           0      1,911,837 
 r08    routed      -0.200    -0.658      met       0           n/r    n/r           r08_eco
 r09    routed      -0.615    -6.979      -0.057    0           n/r    n/r           r09_r10_eco_attempts
 r10    stopped     n/r       n/r         n/r       n/r         n/r    n/r           r09_r10_eco_attempts
+r11    routed      -0.200    -0.658      +0.020    0           0      1,913,198     r11_clean_checkout
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
 in that run. The DRC column of r04b is the kit's deck with the extra rules. r04b's slack is sign-off's,
 with extracted parasitics, while 193 clock nets lacked them. Routed rows give
 sign-off's slack over both modes; r05's routed hold is in shift mode, and its
-func-mode hold is met.
+func-mode hold is met. r11 is the whole flow from a clean checkout and
+repeats r08 exactly; its area is sign-off's cell and macro area.
