@@ -37,7 +37,7 @@ command's timing is its flat timing.
 | Sustained appends | >= 2.0 actions per cycle | 2.000 (`test=workload`, RTL) | r11, signoff bench |
 | Event word at the pins to queue entry, uncontended append | <= 17 cycles | 16 or 17 cycles by design | specification, section 2.6 |
 | Starting utilization, 4:1 outline | 53% | 53.1% at the floorplan (die 3,672.00 x 941.22 um, core 3,648.00 x 910.98 um) | r11, 787a1cb |
-| Cells | 31,000 planned, ceiling 62,000 | 60,641 synthesized (55,605 logic cells and 5,036 others, sign-off's count) | r11, 787a1cb |
+| Cells | 31,000 planned, ceiling 62,000 | 60,641 synthesized, sign-off's count (55,605 of them logic cells by its count) | r11, 787a1cb |
 | DRC, LVS | no error | DRC clean (the kit's deck with the extra rules, 0 markers), LVS clean | r11, 787a1cb |
 
 The trunk targets were all met on r07 (commit dfd6846) before the repair on
