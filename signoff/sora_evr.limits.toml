@@ -98,3 +98,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_actions_per_cycle"
 min    = 2.0
+
+# outline fixed at RTL freeze: die 3,672.00 x 941.22 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 3.450e6
+max    = 3.460e6
