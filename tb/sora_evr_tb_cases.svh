@@ -358,12 +358,172 @@
         end
 
         run_plan();
+        wait_quiet();
+        check_flags("inserts and refills");
+        search_trials();
+        early_trials();
         finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Search over a long SRAM part
+    // -------------------------------------------------------------------------
+
+    // Each code below has four action-list words, whose actions 0 and 1 go
+    // to channels 2w and 2w + 1, so one event serves all eight channels.
+    // Code 0xD0 appends one entry to each, codes 0xD8 and 0xDC insert one
+    // action in each at a position of its own.
+    localparam int SEARCH_FILL    = 50;
+    localparam int SEARCH_SPACING = 6;
+    localparam int SEARCH_DELAY   = 600;
+    localparam int SEARCH_LEAD    = 30;
+    localparam int SEARCH_GAP     = 100;
+
+    int search_first  [8] = '{4, 10, 16, 22, 27, 34, 39, 44};
+    int search_second [8] = '{28, 36, 12, 6, 19, 42, 23, 16};
+
+    task automatic write_channel_code(logic [7:0] code, int delays[8], int width);
+        for (int w = 0; w < 4; w++)
+            for (int half = 0; half < 2; half++)
+                write_action(code + w, half, make_action(w == 3 && half == 1, 2 * w + half,
+                                                         width, delays[2 * w + half]));
+        write_map(code, 4, code);
+    endtask
+
+    // Fill entry i lies at s + 6i + 600 from the send cycle s of the first
+    // fill event. An insert lands 3 ticks after fill entry j, so that
+    // entries 2 to j of the SRAM part lie before it and the rest after.
+    function automatic int search_delay(int entry, int lead);
+        return SEARCH_SPACING * entry + SEARCH_DELAY + 3 - SEARCH_SPACING * SEARCH_FILL - lead;
+    endfunction
+
+    // Insert positions spread over an SRAM part of 48 and then 49 entries,
+    // most of which the search finds only when both of its bounds narrow
+    // at every step. Nothing fires while the inserts run.
+    task automatic search_trials();
+        int     delays [8];
+        longint start;
+
+        foreach (delays[k])
+            delays[k] = SEARCH_DELAY;
+        write_channel_code(8'hD0, delays, 1);
+        foreach (delays[k])
+            delays[k] = search_delay(search_first[k], SEARCH_LEAD);
+        write_channel_code(8'hD8, delays, 2);
+        foreach (delays[k])
+            delays[k] = search_delay(search_second[k], SEARCH_LEAD + SEARCH_GAP);
+        write_channel_code(8'hDC, delays, 3);
+
+        start = cycle + 40;
+        for (int i = 0; i < SEARCH_FILL; i++)
+            plan_event(start + SEARCH_SPACING * i, 8'hD0);
+        plan_event(start + SEARCH_SPACING * SEARCH_FILL + SEARCH_LEAD, 8'hD8);
+        plan_event(start + SEARCH_SPACING * SEARCH_FILL + SEARCH_LEAD + SEARCH_GAP, 8'hDC);
+        run_plan();
+        wait_quiet();
+        check_flags("search over a long SRAM part");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Conflicts that free the channel early
+    // -------------------------------------------------------------------------
+
+    // A conflict found early lets the next action in, and that action is
+    // given a time that is on time only then. Its pulse and a clear LATE
+    // are checked here, because the model keeps such actions optional.
+    // Send cycles follow from the shortest on-time delay of 9 cycles. The
+    // action of word w is examined w cycles later than that of word 0, so
+    // every delay adds w and all channels see the same times.
+    localparam int EARLY_FILL    = 50;
+    localparam int EARLY_SPACING = 6;
+    localparam int EARLY_DELAY   = 600;
+
+    task automatic write_early_code(logic [7:0] code, int delay, int width);
+        int delays [8];
+        foreach (delays[k])
+            delays[k] = delay + k / 2;
+        write_channel_code(code, delays, width);
+    endtask
+
+    // The pulse may join one that ends just before it, so its whole width
+    // is checked rather than its rising edge
+    task automatic expect_pulse(int width, longint low, string what);
+        foreach (model.fires[i])
+            if (model.fires[i].width == width && model.fires[i].start >= low) begin
+                int     k;
+                longint first;
+                k     = model.fires[i].channel;
+                first = model.fires[i].start;
+                for (longint c = first; c < first + width; c++)
+                    if (!observed[c][k]) begin
+                        fail($sformatf("%s: channel %0d has no pulse from cycle %0d", what, k, first));
+                        break;
+                    end
+            end
+    endtask
+
+    task automatic expect_no_late(string what);
+        logic [31:0] data;
+        reg_read(ADDR_FLAGS, data);
+        if (data[FLAG_LATE +: 8] != 8'h00)
+            fail($sformatf("%s: LATE 0x%02h after an action that the conflict let in on time",
+                           what, data[FLAG_LATE +: 8]));
+    endtask
+
+    task automatic early_trials();
+        longint start;
+        longint low;
+
+        write_early_code(8'hE0, EARLY_DELAY, 1);
+
+        // X equals SRAM entry 6 and is examined one cycle before entry 0
+        // fires. The refill moves the lower bound past base, and the search
+        // probes X at its third read. The action behind X lies 13 ticks
+        // after entry 0 and is on time only if X leaves by then.
+        write_early_code(8'hE8, 57, 2);
+        write_early_code(8'hEC, 21, 3);
+        start = cycle + 40;
+        low   = start + EARLY_DELAY;
+        for (int i = 0; i < EARLY_FILL; i++)
+            plan_event(start + EARLY_SPACING * i, 8'hE0);
+        plan_event(start + EARLY_DELAY - 9, 8'hE8);
+        plan_event(start + EARLY_DELAY - 8, 8'hEC);
+        run_plan();
+        wait_quiet();
+        expect_pulse(3, low, "probe finds X after a refill");
+        expect_no_late("probe finds X after a refill");
+        check_flags("probe finds X after a refill");
+
+        // X1 lands after SRAM entry 0 and takes the window slot during its
+        // shift, which then runs on to base. X2 equals the tail and waits for
+        // that shift, and is dropped on the tail compare when it is examined.
+        // The action behind it lies 45 ticks after entry 0 and is on time
+        // only if X2 leaves at once.
+        write_early_code(8'hA0, 54, 2);
+        write_early_code(8'hA4, 332, 2);
+        write_early_code(8'hA8, 82, 3);
+        start = cycle + 40;
+        low   = start + EARLY_DELAY;
+        for (int i = 0; i < EARLY_FILL; i++)
+            plan_event(start + EARLY_SPACING * i, 8'hE0);
+        plan_event(start + EARLY_DELAY - 39, 8'hA0);
+        plan_event(start + EARLY_DELAY - 38, 8'hA4);
+        plan_event(start + EARLY_DELAY - 37, 8'hA8);
+        run_plan();
+        wait_quiet();
+        expect_pulse(3, low, "tail conflict after an abandoned shift");
+        expect_no_late("tail conflict after an abandoned shift");
+        check_flags("tail conflict after an abandoned shift");
     endtask
 
     // -------------------------------------------------------------------------
     // Conflict, late and overflow
     // -------------------------------------------------------------------------
+
+    // Appends far apart on the link, for the pin-to-queue measurement
+    localparam int APPEND_HOLD    = 2000;
+    localparam int APPEND_SPACING = 50;
+    localparam int APPEND_EVENTS  = 32;
 
     task automatic case_limits();
         longint base;
@@ -432,6 +592,23 @@
         run_plan();
         wait_quiet();
         check_flags("shortest delay");
+
+        // Uncontended appends, one event at a time, to a channel whose
+        // window is held by two later entries
+        for (int k = 0; k < 8; k++) begin
+            write_action(8'hB0 + k, 0, make_action(1'b0, k, 1, APPEND_HOLD));
+            write_action(8'hB0 + k, 1, make_action(1'b1, k, 1, APPEND_HOLD + 4));
+            write_map(8'hB0 + k, 1, 8'hB0 + k);
+            write_single(8'hB8 + k, 8'hB8 + k, k, 2, APPEND_HOLD + 100);
+        end
+        base = cycle + 40;
+        for (int k = 0; k < 8; k++)
+            plan_event(base + APPEND_SPACING * k, 8'hB0 + k);
+        for (int j = 0; j < APPEND_EVENTS; j++)
+            plan_event(base + APPEND_SPACING * (8 + j), 8'hB8 + j % 8);
+        run_plan();
+        wait_quiet();
+        check_flags("uncontended appends");
         finish_run();
     endtask
 
