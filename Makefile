@@ -15,20 +15,22 @@ ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sora_evr/eco
 ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 
+include flow/views.mk
+
 # ------------------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------------------
 
 INPUTS_synth     = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk \
                    flow/clock_cells.tcl
-INPUTS_floorplan = flow/parasitics.tcl flow/floorplan.mk flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
+INPUTS_floorplan = constraints/pin_order.txt flow/parasitics.tcl flow/floorplan.mk flow/scan_replace.tcl flow/floorplan.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
-INPUTS_place     = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
+INPUTS_place     = flow/place.mk flow/global_place.tcl flow/lookup_region.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
                    flow/place_repair.tcl flow/supply_connect.tcl
 INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
                    flow/shift_hold.tcl constraints/shift.sdc
 INPUTS_route     = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl flow/supply_connect.tcl
-INPUTS_eco       = flow/eco.tcl flow/eco_route.tcl flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco       = flow/eco.tcl flow/write_routing.tcl flow/route_changes.py flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -41,7 +43,7 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check signoff clean FORCE
+.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check latency signoff clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -81,20 +83,34 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sum
 	touch $@
 
 # Repair on the routed layout with extracted parasitics, in the flow variant
-# 'eco': the func constraints first, then hold in shift mode, then routing
-# again from scratch
+# 'eco': the func constraints first, then hold in shift mode. Each session
+# routes only the nets that it changed, and the nets whose routing differs
+# from the routed stage's are listed afterwards.
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sum
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/sora_evr/eco $(WORK)/reports/ihp-sg13g2/sora_evr/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_EXTRACT=1 \
+	    ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func_extract run
 	$(ORFS) FLOW_VARIANT=eco ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc \
 	    ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func run
+	$(ORFS) FLOW_VARIANT=eco ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_EXTRACT=1 \
+	    ECO_IN=$(ECO_RESULTS)/5_4_eco_func.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift_extract run
 	$(ORFS) FLOW_VARIANT=eco ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/shift.sdc \
-	    ECO_IN=$(ECO_RESULTS)/5_4_eco_func.odb ECO_OUT=$(ECO_RESULTS)/5_5_eco_shift.odb \
+	    ECO_IN=$(ECO_RESULTS)/5_4_eco_func.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift run
-	$(ORFS) FLOW_VARIANT=eco ECO_IN=$(ECO_RESULTS)/5_5_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run
+	$(ORFS) FLOW_VARIANT=eco ROUTING_ODB=$(RESULTS)/5_route.odb ROUTING_DEF=$(ECO_RESULTS)/5_route_before.def \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_routing.tcl RUN_LOG_NAME_STEM=5_6_routing_before run
+	$(ORFS) FLOW_VARIANT=eco ROUTING_ODB=$(ECO_RESULTS)/5_route.odb ROUTING_DEF=$(ECO_RESULTS)/5_route_after.def \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_routing.tcl RUN_LOG_NAME_STEM=5_6_routing_after run
+	mkdir -p $(WORK)/reports/ihp-sg13g2/sora_evr/eco
+	python3 flow/route_changes.py $(ECO_RESULTS)/5_route_before.def $(ECO_RESULTS)/5_route_after.def \
+	    > $(WORK)/reports/ihp-sg13g2/sora_evr/eco/route_changes.txt
+	head -4 $(WORK)/reports/ihp-sg13g2/sora_evr/eco/route_changes.txt
+	rm $(ECO_RESULTS)/5_route_before.def $(ECO_RESULTS)/5_route_after.def
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/eco.done
@@ -125,13 +141,14 @@ trunk:
 check: $(STAMPS)/place.done
 	$(ORFS) RESULT_ODB=$(RESULTS)/3_place.odb FACTS=$(WORK)/placed_facts.json \
 	    RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run
-	python3 flow/check_floorplan.py $(WORK)/placed_facts.json flow/config.mk flow/floorplan.mk flow/place.mk
+	python3 flow/check_floorplan.py $(WORK)/placed_facts.json constraints/pin_order.txt flow/config.mk flow/floorplan.mk flow/place.mk
 
 # The flow through placement with its checks, each of which must pass
 ci-place: test check
 
 test:
 	tests/check_floorplan.sh
+	tests/check_views_cases.sh
 	tests/check_trunk_report.sh
 	BUILD=$(WORK) tests/check_xsim.sh
 	BUILD=$(WORK) tests/check_topmetal2.sh
@@ -149,6 +166,11 @@ scanflush:
 test-scanflush:
 	BUILD=$(WORK) SCAN_ODB=$(SCAN_ODB) tests/check_scan_flush.sh
 
+# Event word at the pins to queue entry, uncontended appends, against the
+# bound of 17 cycles, at four rx_clk phases
+latency:
+	BUILD=$(WORK) tests/unit/run_latency.sh
+
 # Nothing of the block on TopMetal2
 FINAL_GDS ?= $(or $(wildcard $(ECO_RESULTS)/6_final.gds),$(RESULTS)/6_final.gds)
 tm2check:
@@ -164,7 +186,7 @@ clean:
 signoff: $(STAMPS)/finish.done
 	@status=0; \
 	signoff run signoff/sora_evr.toml --record --out $(WORK)/signoff/full || status=1; \
-	for check in check trunk xsim scanflush tm2check; do \
+	for check in check trunk xsim scanflush tm2check latency views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -9,7 +9,10 @@ The Sora-EVR Event Sequencer Specification was reviewed before design work
 against the requirements alone. Each finding is a concrete case worked through
 the design, step by step, that fails. The specification was changed as the fix
 column says, and every fix is covered by the test or run in the last column.
-Rows 13 to 16 are cases found after the first fixes were made.
+Rows 13 to 16 are cases found after the first fixes were made. Rows 17 to 20
+are cases found when the west region was replanned after run r11, before the
+change was built, and the documents that it made false were rewritten. Row 21
+was found after the RTL freeze by a random test and changed the RTL.
 
 A finding is serious when the case loses, duplicates or misorders an action or
 event, or misses a requirement's target. It is minor when the loss is limited
@@ -53,11 +56,12 @@ No.  Failing case                                     Severity  Fix             
      slot eight writes old, so the event fires                  and restarts at half fill. Row 14 refines the    the front-end unit testbench
      twice. After ``ev_rst_n`` alone, words that                order.
      arrived during the reset are decoded.
-6    The 784.48 um action-list SRAM does not fit in   serious   The macro lies on the spine line at the west     runs r01 to r04, their density and congestion
-     the west region, and the centre band was given             end of the centre band, and the trunk's root     and the layout picture. The outline derived
-     whole to two channel regions and the spine.                crosses it on Metal5.                            from the synthesized area left a west region
-     Turned into the west region, it leaves 63 %                                                                 of 739 um, so the macro lies wholly in it
-     local density before the tree and repairs.                                                                  (r03)
+6    The 784.48 um action-list SRAM does not fit in   serious   The macro stands flush west at the north of the  runs r01 to r04, their density and congestion
+     the west region, and the centre band was given             west region, pins facing south, and reaches      and the layout picture. Until run r11 it lay on
+     whole to two channel regions and the spine.                37.8 um into column 0, 40 um below the channel   the spine line with its pins facing north, and
+     Turned into the west region, it leaves 63 %                0 SRAM's pin edge. The map SRAM faces it from    the lookup was placed on both sides of it (rows
+     local density before the tree and repairs.                 the south edge, with the lookup between them     17 and 18)
+                                                                (rows 17 and 18).
 7    In shift mode scan_clk passes all three clock    serious   scan_clk reaches the rx_clk and reg_clk muxes    sign-off timing in shift mode at every corner
      muxes. The ev_clk trees arrive at about 2.6 ns             through a delay line of its own, in shift mode
      and the rx_clk and reg_clk trees at about 0.9              only, so that those trees arrive near the
@@ -112,4 +116,171 @@ No.  Failing case                                     Severity  Fix             
      fills, the decoder cannot stall, and no rule               EVENT_OVERFLOW flag, which can raise the
      said whether an event is dropped, overwritten              interrupt. The elastic buffer's reader is never
      or corrupts the pointers.                                  stalled.
+17   Run r11 placed the lookup's cells on both sides  serious   The two table SRAMs face each other across the   run r12, the placed check's count of lookup
+     of the action-list SRAM on the spine line. The             lookup, the action list at the north of the      cells outside the lookup box, and the global-
+     router took the action-word and table nets                 west region and the map on the south edge, and   route and extracted capacitance of the listed
+     round the macro (0.18 pF at global route, 0.26             the register port's pins lie west of the map.    nets
+     pF extracted), which missed setup by 0.200 ns              No net of the lookup or the register port
+     and the slew and capacitance limits.                       crosses a macro.
+18   An inclusive placement region for the lookup     serious   The lookup box is no placement region. After     run r12, the placed check, and the front end's
+     over 60 % of the west region's rows. In this               global placement the lookup cells outside it     place in the layout picture
+     OpenROAD global placement diverged on it                   are brought inside its nearest edge once, and
+     (GPL-0305), and legalization moved every other             a hard blockage covers the rows north of the
+     cell out of a region in a small case (176 of               action-list SRAM, which reach nothing but round
+     176, up to 116 um), clock and repair buffers               it.
+     included. The front end, the ev_clk mux and the
+     trunk root would have left the west pins and
+     the spine.
+19   With the spine clear of the action-list SRAM,    serious   The trunk pitch is 550 um, which keeps four      run r12, trunk report after the tree and on the
+     the stem from the west pin to the tree root                stem spans.                                      routed layout
+     (2,179 um) takes five spans at the 500 um
+     trunk pitch. The channel gates move from depth
+     8 to 9 and every sink arrives about 0.075 ns
+     later, against 0.054 ns left to the 3.0 ns
+     insertion limit in r07.
+20   The floorplan check's own test passed no pin     minor     The test passes the pin order and plants faults  ``tests/check_floorplan.sh``
+     order once the check came to need one, so it               of the new rules (outline, action-list
+     stopped on its usage message and reported none             orientation, lookup cells outside the box, a
+     of its planted faults.                                     pin off its place).
+21   Window {T, T+1}, SRAM {T+40, T+44} from          serious   When the check drops the action after the first  ``tests/unit/run_channel_late_check.sh``, the
+     ``base`` 1. X = T+3 is examined at T-15 and                move, the other refill is cancelled as when the  action pushed at five times from T-20 to T-16,
+     moves T+44 and T+40 one place. T and T+1 fire,             action takes slot 0, its word stays in the SRAM  checked against the reference model. It failed
+     the first refill lands T+40 and its check                  and ``base`` steps back. A change of the RTL     on the RTL of commit 2af0eb8 (9 errors) and
+     drops X as late. The second refill reads the               after the freeze, for this case.                 passes with the change. Found by a random
+     moved copy of T+40, which fires twice, T+44                                                                 lockstep test of one channel against the model
+     never fires, and the shift that follows wraps                                                               that tripped an assertion of the RTL.
+     round the SRAM while a later action waits and
+     is dropped.
 ===  ===============================================  ========  ===============================================  ===============================================
+
+
+3. Surviving mutants
+====================
+
+3.1 Runs
+--------
+
+The mutants check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and counts a mutant as caught when a run of the
+top-level testbench fails on it. The check was run on the RTL of commit
+69c52d2, once with the testbench of that commit and once with the cases of
+section 3.2 added. The RTL was not changed. The results are listed below.
+
+===================  =================  =================  ===========
+Testbench            All modules        Control logic      Check time
+===================  =================  =================  ===========
+commit 69c52d2       27 of 30 caught    15 of 20 caught    330 s
+with section 3.2     27 of 30 caught    18 of 20 caught    319 s
+===================  =================  =================  ===========
+
+The survivors of the first run were mutants 14, 19 and 20 of the draw over
+all modules and 94, 99, 107, 109 and 111 of the draw in control logic. The
+second run caught 99, 109 and 111.
+
+3.2 Added cases
+---------------
+
+The cases below were added to ``test=order``. Each sends events of four
+action-list words, one action for each channel, so that every channel runs
+the same case.
+
+=======================================  =====================================================================
+Case                                     Content
+=======================================  =====================================================================
+search over a long SRAM part             50 entries 6 ticks apart, then one insert in each channel at a
+                                         position of its own in an SRAM part of 48 entries, and a second
+                                         in 49. Most of the positions are found only when both search
+                                         bounds narrow at every step. Nothing fires during the inserts, and
+                                         the pulses are checked against the reference model.
+probe finds X after a refill             X equals SRAM entry 6 and is examined one cycle before window
+                                         entry 0 fires, so the refill moves the lower bound past ``base``
+                                         and the search probes X at its third read and drops it. The next
+                                         action lies 13 ticks after entry 0. Its pulse and a clear LATE are
+                                         checked.
+tail conflict after an abandoned shift   X1 lands after SRAM entry 0 and takes the window slot during its
+                                         shift, which runs on to ``base``. X2 equals the tail, waits for
+                                         that shift and is dropped at its examination (Sora-EVR Event
+                                         Sequencer Specification, section 3.2, rule 2). The next action
+                                         lies 45 ticks after entry 0. Its pulse and a clear LATE are checked.
+=======================================  =====================================================================
+
+The reference model keeps an action behind a conflict optional, because it
+cannot tell the length of the conflict. The last two cases therefore check
+that action directly. Its time leaves a margin of 2 cycles after its
+examination in the RTL in the first of them and 4 in the second, so a
+conflict that holds the channel for three more search steps or for a whole
+search makes it late.
+
+3.3 Survivors and their answers
+-------------------------------
+
+Each survivor of the first run is listed below with the test that now catches
+it or the reason that no test can.
+
+===  =================  =====================================  ===================================================
+No.  Module             Mutation                               Test, or reason
+===  =================  =====================================  ===================================================
+14   evr_clock_reset    ``~ev_rst_n_ev`` inverted in the       Equivalent at the ports. During ev_clk reset the
+                        channel gate enables, so the eight     channel flops with reset are held by their
+                        gates follow their enables during      asynchronous clear whatever the clock, and the
+                        ev_clk reset and are open at all       queue SRAM enables come from cleared registers.
+                        other times                            The flops without reset are reloaded before their
+                                                               next use. After the reset the gates are open in
+                                                               every cycle, as for mutant 19, on all channels.
+19   evr_clock_gate     SCE of the channel 7 gate inverted,    Equivalent at the ports in functional mode. The
+                        so the gate is open in every           enable is low only when the channel was idle in
+                        functional cycle                       the cycle before (no push, no FIFO entry, no
+                                                               engine activity, pulse low), no push arrives and
+                                                               no host access or flag clear is made. An edge in
+                                                               such a cycle leaves every flop with reset as it
+                                                               is. It changes only flops without reset that are
+                                                               reloaded before their next use: the channel time
+                                                               register, the SRAM read register, the FIFO head
+                                                               word and the words and flags of empty window
+                                                               slots. In shift mode the mutant closes the gate,
+                                                               which only the stitched scan chains of the
+                                                               netlist can show.
+20   evr_sram_action    ``write`` stuck at 0 in the read       Not caught, and not equivalent. A host ACTION
+                        enable, so a host write to the         write then also loads the written word into the
+                        action list also reads                 SRAM output. The lookup never reads that output in
+                                                               the cycle after a host write, so only
+                                                               ``reg_rdata`` of the write's acknowledge changes.
+                                                               The Sora-EVR Interface, section 5.1, defines
+                                                               ``reg_rdata`` for reads alone, so no test written
+                                                               from it can tell the mutant apart.
+94   evr_queue_engine   late check at the final write of an    Equivalent. At a final write no refill is in
+                        insert never taken                     flight, wanted or in its check cycle. Every word
+                                                               refilled during the insert was checked against X,
+                                                               and a word equal to or later than X ends the
+                                                               insert, so every window entry is earlier than X
+                                                               and the SRAM part still holds the entries later
+                                                               than X, the tail among them. With the SRAM part
+                                                               not empty and no refill wanted, the window is
+                                                               full. If X were not ahead of the channel time,
+                                                               window entry 0, being earlier, was due in the
+                                                               cycle before, when it was already in slot 0
+                                                               because a landing then would make this cycle a
+                                                               check cycle. It would have fired and left a free
+                                                               slot. So X is always ahead at its final write,
+                                                               and the late check there never applies. No run
+                                                               reaches that line of the RTL.
+99   evr_queue_engine   tail-equal flag cleared one cycle      ``test=order``, tail conflict after an abandoned
+                        after it is formed unless an action    shift. X2 then runs a full search before it is
+                        is taken                               dropped, and the action behind it is late.
+107  evr_queue_engine   ``!insert_end`` inverted in the late   Equivalent, as for mutant 94. The changed
+                        check at the final write               condition needs an earlier end of the insert in
+                                                               the cycle of the final write, and neither a check
+                                                               cycle nor a search step can fall in that cycle,
+                                                               so the late check is never taken, as in the RTL.
+109  evr_queue_engine   lower search bound does not follow     ``test=order``, probe finds X after a refill. The
+                        ``base`` during the search             search then probes X at its sixth read, and the
+                                                               action behind X is late.
+111  evr_queue_engine   upper search bound never narrows       ``test=order``, search over a long SRAM part. The
+                                                               inserts of channel 5 land at wrong places, fire
+                                                               out of order and set LATE.
+===  =================  =====================================  ===================================================
+
+Mutants 94 and 107 show that the late check at the final write of an insert,
+which the Sora-EVR Event Sequencer Specification gives in sections 3.5 and
+3.6, cannot occur in the RTL. Mutant 20 stays a survivor until the interface
+gives ``reg_rdata`` a value for a write.

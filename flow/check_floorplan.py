@@ -8,6 +8,8 @@ import json
 import re
 import sys
 
+DIE_UM          = (3672.00, 941.22)
+CORE_UM         = (12.00, 15.12, 3660.00, 926.10)
 START_PCT       = 53.0
 START_STEP_PCT  = 0.5
 PLACED_MAX_PCT  = 60.0
@@ -15,6 +17,7 @@ ASPECT          = 4.0
 HALO_UM         = 10.0
 GAP_UM          = 30.0
 SPINE_UM        = 10.0
+PIN_GAP_UM      = 40.0
 CHAINS          = 16
 MAX_FLOPS       = 600
 ROUTING_LAYERS  = ("Metal2", "Metal5")
@@ -53,12 +56,37 @@ def read_settings(path):
 # Inputs
 # ------------------------------------------------------------------------------
 
-if len(sys.argv) < 3:
-    sys.exit("usage: check_floorplan.py FACTS.json SETTINGS.mk...")
+def read_pin_order(path):
+    order = {}
+    pattern = re.compile(r"^(\w+)(?:\[(\d+):(\d+)\])?\s+(west|east|north|south)\s+(\w+)"
+                         r"\s+(-?[\d.]+)(?:\s+(-?[\d.]+))?\s*$")
+    with open(path) as file:
+        for line in file:
+            if re.match(r"^\s*(#|$)", line):
+                continue
+            match = pattern.match(line)
+            if not match:
+                sys.exit(f"check_floorplan: cannot read '{line.rstrip()}' in {path}")
+            base, first, last, edge, layer, position, pitch = match.groups()
+            position = float(position)
+            pitch = float(pitch or 0.0)
+            if first is None:
+                names = [base]
+            else:
+                names = [f"{base}[{bit}]" for bit in range(int(first), int(last) + 1)]
+            for name in names:
+                order[name] = (edge, layer, position)
+                position += pitch
+    return order
+
+
+if len(sys.argv) < 4:
+    sys.exit("usage: check_floorplan.py FACTS.json PIN_ORDER SETTINGS.mk...")
 with open(sys.argv[1]) as file:
     facts = json.load(file)
+pin_order = read_pin_order(sys.argv[2])
 settings = {}
-for path in sys.argv[2:]:
+for path in sys.argv[3:]:
     settings.update(read_settings(path))
 
 die = facts["die"]
@@ -74,6 +102,10 @@ core_middle = (core[1] + core[3]) / 2
 # The target holds for the floorplan, which sizes the core. Placement adds
 # port and repair buffers and merges tie cells, so the placed figure is only
 # held below a ceiling that leaves room for the clock tree and later repair.
+check(all(abs(a - b) < TOLERANCE_UM for a, b in zip(die, (0.0, 0.0) + DIE_UM)),
+      f"die {die} is not the fixed outline 0 0 {DIE_UM[0]} {DIE_UM[1]}")
+check(all(abs(a - b) < TOLERANCE_UM for a, b in zip(core, CORE_UM)),
+      f"core {core} is not the fixed core {CORE_UM}")
 start = facts.get("floorplan_utilization_pct")
 check(start is not None and abs(start - START_PCT) <= START_STEP_PCT,
       f"floorplan utilization {start}% is not {START_PCT}%")
@@ -120,16 +152,31 @@ if len(column_x) == 4:
               f"gap west of column {column} is {gap:.2f} um, not {GAP_UM}")
 
 west_region_x1 = column_x.get(0, core[2])
+map_box = None
 if "u_lookup/u_map_ram/u_macro" in macros:
-    box = macros["u_lookup/u_map_ram/u_macro"]["box"]
-    check(box[2] <= west_region_x1, "map SRAM is not in the west region")
-    check(macros["u_lookup/u_map_ram/u_macro"]["orient"] == "R0", "map SRAM pins do not face south")
+    map_box = macros["u_lookup/u_map_ram/u_macro"]["box"]
+    check(map_box[2] <= west_region_x1 - GAP_UM + TOLERANCE_UM, "map SRAM is not in the west region")
+    check(abs(map_box[1] - core[1]) < TOLERANCE_UM, "map SRAM is not flush south")
+    check(macros["u_lookup/u_map_ram/u_macro"]["orient"] == "MX", "map SRAM pins do not face north")
+action_box = None
 if "u_lookup/u_action_ram/u_macro" in macros:
     action = macros["u_lookup/u_action_ram/u_macro"]
-    box = action["box"]
-    check(box[0] < west_region_x1, "action-list SRAM is not at the west end of the centre band")
-    check(abs((box[1] + box[3]) / 2 - core_middle) < SPINE_UM, "action-list SRAM is off the spine line")
-    check(action["orient"] == "MX", "action-list SRAM pins do not face north")
+    action_box = action["box"]
+    check(abs(action_box[0] - core[0]) < TOLERANCE_UM, "action-list SRAM is not flush west")
+    check(action_box[1] > core_middle + SPINE_UM, "action-list SRAM is not north of the spine")
+    if 0 in queues:
+        check(queues[0]["box"][1] - action_box[3] >= PIN_GAP_UM - TOLERANCE_UM,
+              f"action-list SRAM leaves the channel 0 SRAM's pins less than {PIN_GAP_UM} um")
+    check(action["orient"] == "R0", "action-list SRAM pins do not face south")
+
+# The lookup keeps between the pin edges of the two table SRAMs
+region = facts.get("lookup_region")
+check(region is not None, "no lookup region")
+if region is not None and map_box is not None and action_box is not None:
+    check(region[1] >= map_box[3] and region[3] <= action_box[1] and region[2] <= west_region_x1,
+          "lookup region is not between the table SRAMs' pin edges")
+check(facts.get("lookup_cells_outside") == 0,
+      f"{facts.get('lookup_cells_outside')} lookup cells outside the lookup region")
 
 # ------------------------------------------------------------------------------
 # Keep-outs and channels
@@ -181,10 +228,24 @@ for name, side in sorted(sides.items()):
         check(side == "north", f"{name} is on the {side} edge, not north")
     elif name.startswith("reg_"):
         check(side == "south", f"{name} is on the {side} edge, not south")
-        if side == "south":
-            check(positions[name] < west_region_x1, f"{name} is not at the west end")
+        if side == "south" and map_box is not None:
+            check(positions[name] < map_box[0], f"{name} is not west of the map SRAM")
     else:
         check(False, f"{name} belongs to no edge")
+
+# Every pin where the pin order puts it
+layers_of = {pin["name"]: pin["layer"] for pin in facts["pins"]}
+for name in sorted(set(sides) | set(pin_order)):
+    if name not in pin_order:
+        check(False, f"{name} is not in the pin order")
+    elif name not in sides:
+        check(False, f"{name} of the pin order is not a port")
+    else:
+        edge, layer, position = pin_order[name]
+        check(sides[name] == edge and layers_of[name] == layer
+              and abs(positions[name] - position) < TOLERANCE_UM,
+              f"{name} is at {sides[name]} {positions[name]} on {layers_of[name]}, "
+              f"not at {edge} {position:.2f} on {layer} as the pin order has it")
 
 if sides.get("ev_clk") == "west":
     check(abs(positions["ev_clk"] - core_middle) < SPINE_UM, "ev_clk is not at the spine height")

@@ -208,6 +208,43 @@ foreach inst [$block getInsts] {
 }
 lappend facts "\"cells_in_keepouts\": $intruders"
 
+# Lookup cells outside the lookup box, repair buffers aside. Legalization
+# shifts some of the cells brought to the box's east edge further east at the
+# spine, where the trunk and the gates take rows (100 cells, up to 51 um, in
+# run r12), so the count allows 60 um.
+set box_property [odb::dbStringProperty_find $block lookup_box]
+if {$box_property eq "NULL"} {
+    fail "placement left no lookup box"
+} else {
+    set margin [expr {round(60.0 * $dbu)}]
+    lassign [$box_property getValue] x0 y0 x1 y1
+    set bound_x0 [expr {$x0 - $margin}]
+    set bound_y0 [expr {$y0 - $margin}]
+    set bound_x1 [expr {$x1 + $margin}]
+    set bound_y1 [expr {$y1 + $margin}]
+    set lookup_cells 0
+    set lookup_outside 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![string match u_lookup/* [$inst getName]]} {
+            continue
+        }
+        # Repair buffers take the hierarchy of the net that they serve
+        if {[regexp {/(wire|place|fanout|split|rebuffer|hold|load_slew|input|output)\d+$} [$inst getName]]} {
+            continue
+        }
+        incr lookup_cells
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $bound_x0 || $x > $bound_x1 || $y < $bound_y0 || $y > $bound_y1} {
+            incr lookup_outside
+        }
+    }
+    lappend facts "\"lookup_region\": \[[um $x0], [um $y0], [um $x1], [um $y1]\]"
+    lappend facts "\"lookup_cells\": $lookup_cells"
+    lappend facts "\"lookup_cells_outside\": $lookup_outside"
+}
+
 set entries {}
 set supply_layers {}
 foreach port [$block getBTerms] {

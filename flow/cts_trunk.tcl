@@ -218,6 +218,33 @@ proc pad_insert {net name} {
   set inst [insert_stage $net $::trunk_master $name]
   lappend ::trunk_cells $inst
   lappend ::trunk_nets  [[$inst findITerm X] getNet]
+  puts "ev_clk trunk: [$inst getName] inserted"
+}
+
+# Buffer-to-buffer spans over 100 um from the clock pin back to the root.
+# Each such span of the routed trunk arrived 15 to 31 ps later than the
+# placement estimate in r11 (slow corner), whatever its length: the via
+# stacks and pin access at both ends, which the estimate leaves out. The
+# pads of a branch stand close together and cost nothing of the kind.
+proc long_spans {iterm} {
+  set spans 0
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      return $spans
+    }
+    set from [[$driver getInst] getBBox]
+    set to   [[$iterm getInst] getBBox]
+    set distance [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]
+    if {$distance > [dbu 100.0]} {
+      incr spans
+    }
+    set inst [$driver getInst]
+    if {[clock_cell_class $inst] ne "buffer"} {
+      return $spans
+    }
+    set iterm [$inst findITerm A]
+  }
 }
 
 proc pad_remove {inst} {
@@ -394,7 +421,9 @@ while {1} {
 }
 set mux $inst
 
-set ::trunk_pitch 500.0
+# Four stem spans from the west pin to the tree root. At 500 um the clear
+# spine took a fifth stage, about 0.075 ns more on every sink.
+set ::trunk_pitch 550.0
 set root_out [trunk_buffer ev_clk_trunk_root [expr {$x_root + 12.0}] $pin_y $root_net]
 
 # -----------------------------------------------------------------------------
@@ -520,7 +549,10 @@ set_wire_rc -clock -layer Metal5
 # otherwise reach the clock pins as data through the muxes and gates.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
-# Each round legalizes, measures and moves each branch by at most one stage
+# Each round legalizes, measures and moves each branch by at most one stage.
+# A branch with fewer long spans than the channel gates is held that much
+# later, at 22 ps a span, the mean of the stem and tree spans of r11.
+set ::span_delay 0.022
 for {set round 1} {$round <= 5} {incr round} {
   detailed_placement
   estimate_parasitics -placement
@@ -534,10 +566,12 @@ for {set round 1} {$round <= 5} {incr round} {
   puts [format "ev_clk trunk: round %d, channel gates %.3f to %.3f ns, their outputs %.3f ns, stage %.3f ns" \
           $round $low $high [lindex $targets 1] $stage]
   set changed 0
+  set channel_spans [long_spans [lindex $channel_clocks 0]]
   foreach branch {lookup always_on} clock [list $lookup_clock $always_on_clock] target $targets {
-    set early [expr {$target - [pin_arrival $clock]}]
-    puts [format "ev_clk trunk: round %d, %s branch %+.3f ns from the channel gates" \
-            $round $branch [expr {-$early}]]
+    set span_delay [expr {$::span_delay * ($channel_spans - [long_spans $clock])}]
+    set early [expr {$target + $span_delay - [pin_arrival $clock]}]
+    puts [format "ev_clk trunk: round %d, %s branch %+.3f ns from the channel gates, %.3f ns of spans to make up" \
+            $round $branch [expr {-$early}] $span_delay]
     if {$round == 5} {
       continue
     }

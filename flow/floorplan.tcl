@@ -7,25 +7,21 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set site_width 0.48
-set row_height 3.78
-set track_x    0.48
-set track_y    0.42
-
-proc snap {value pitch} {
-    return [expr {round($value / $pitch) * $pitch}]
-}
 
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
-# Cells and macros as synthesized, with the flops already swapped for their
-# scan twins, over 53% of a 4:1 core. Tie cells are left out, because the
-# stock step gives each tied pin its own and most are merged after global
-# placement.
-set utilization 0.53
-set aspect      4.0
-set margin      $::env(CORE_MARGIN)
+# The outline was derived at RTL freeze from the synthesized area (cells and
+# macros over 53% of a 4:1 core) and is fixed from then on. The cell area is
+# still summed, since the placed check holds the starting utilization to its
+# band.
+set die_width   3672.00
+set die_height  941.22
+set core_x      12.00
+set core_y      15.12
+set core_width  3648.00
+set core_height 910.98
 
 set cell_area  0.0
 set macro_area 0.0
@@ -38,15 +34,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
-set core_x      [expr {ceil($margin / $site_width) * $site_width}]
-set core_y      [expr {ceil($margin / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_x}]
-set die_height  [expr {$core_height + 2 * $core_y}]
-
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
 
@@ -61,7 +48,6 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-set spine_y [snap [expr {($core_y0 + $core_y1) / 2}] $track_y]
 
 # ------------------------------------------------------------------------------
 # SRAMs
@@ -69,7 +55,7 @@ set spine_y [snap [expr {($core_y0 + $core_y1) / 2}] $track_y]
 
 set halo     10.0
 set gap      30.0
-set west_gap 40.0
+set pin_gap  40.0
 
 set queue_rams {}
 set map_ram    NULL
@@ -116,21 +102,26 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set west_region_x1 [lindex $column_x 0]
 
-# The map SRAM sits in the north of the west region, pins facing south.
-set map_master [$map_ram getMaster]
-set map_width  [expr {double([$map_master getWidth]) / $dbu}]
-set map_height [expr {double([$map_master getHeight]) / $dbu}]
-set map_x [snap [expr {($core_x0 + $west_region_x1 - $map_width) / 2}] $site_width]
-place_macro $map_ram $map_x [expr {$core_y1 - $map_height}] R0
-
-# The action-list SRAM lies on the spine line from the west region into column
-# 0, mirrored so that its pins face north toward the lookup logic.
+# The two table SRAMs face each other across the lookup, so that its reads,
+# its host writes and the register port reach both pin edges without going
+# round a macro. The action-list SRAM is wider than the west region, so it
+# lies at the north of the region and reaches into column 0, far enough below
+# the channel 0 SRAM to leave that SRAM's pins a channel.
 set action_master [$action_ram getMaster]
 set action_width  [expr {double([$action_master getWidth]) / $dbu}]
 set action_height [expr {double([$action_master getHeight]) / $dbu}]
-set action_x [expr {$core_x0 + $west_gap}]
-set action_y [snap [expr {$spine_y - $action_height / 2}] $track_y]
-place_macro $action_ram $action_x $action_y MX
+set action_x $core_x0
+set action_y [expr {$core_y1 - $queue_height - $pin_gap - $action_height}]
+place_macro $action_ram $action_x $action_y R0
+
+# The map SRAM stands on the south edge east of the register port's pins,
+# one row gap west of the channel 1 SRAM, pins facing north.
+set map_master [$map_ram getMaster]
+set map_width  [expr {double([$map_master getWidth]) / $dbu}]
+set map_height [expr {double([$map_master getHeight]) / $dbu}]
+set map_x [expr {floor(($west_region_x1 - $gap - $map_width) / $site_width) * $site_width}]
+place_macro $map_ram $map_x $core_y0 MX
+
 
 # ------------------------------------------------------------------------------
 # Keep-outs and routing channels
@@ -145,6 +136,16 @@ foreach inst [concat [dict values $queue_rams] $map_ram $action_ram] {
         [expr {min([$box xMax] + round($halo * $dbu), [$core xMax])}] \
         [expr {min([$box yMax] + round($halo * $dbu), [$core yMax])}]]
 }
+
+# North of the action-list SRAM the west region reaches nothing but round
+# that SRAM, and the placer had put 1,100 channel 0 cells and 470 elastic
+# buffer cells there. The rows under the channel 0 SRAM's west end stay open
+# for its capture registers.
+odb::dbBlockage_create $block \
+    [expr {round($core_x0 * $dbu)}] \
+    [expr {round(($action_y + $action_height + $halo) * $dbu)}] \
+    [expr {round(($west_region_x1 - $gap) * $dbu)}] \
+    [expr {round($core_y1 * $dbu)}]
 
 # The gaps between the SRAMs of a row carry wires only.
 for {set column 1} {$column < 4} {incr column} {
@@ -161,53 +162,46 @@ for {set column 1} {$column < 4} {incr column} {
 # Pins
 # ------------------------------------------------------------------------------
 
-set pin_pitch 5.04
-
-proc place_ports {ports layer edge start step} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set top [expr {double([[[ord::get_db_block] getDieArea] yMax]) / $dbu}]
-    set position $start
-    foreach port $ports {
-        switch $edge {
-            west  { set location [list 0 $position];    set size {0.6 0.3} }
-            north { set location [list $position $top]; set size {0.3 0.6} }
-            south { set location [list $position 0];    set size {0.3 0.6} }
+# Every port is placed from the pin order file alone
+set pin_file $::env(PIN_ORDER_FILE)
+set die_x1   [expr {double([$die xMax]) / $dbu}]
+set die_y1   [expr {double([$die yMax]) / $dbu}]
+set file     [open $pin_file]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {![regexp {^(\w+)(?:\[(\d+):(\d+)\])?\s+(west|east|north|south)\s+(\w+)\s+(-?[\d.]+)(?:\s+(-?[\d.]+))?\s*$} \
+            $line -> base first last edge layer position pitch]} {
+        error "$pin_file: cannot read '$line'"
+    }
+    if {$first eq ""} {
+        set names [list $base]
+    } else {
+        set names {}
+        for {set bit $first} {$bit <= $last} {incr bit} {
+            lappend names [format "%s\[%d\]" $base $bit]
         }
-        place_pin -pin_name $port -layer $layer -location $location -pin_size $size \
+    }
+    if {$pitch eq ""} {
+        set pitch 0.0
+    }
+    foreach name $names {
+        switch $edge {
+            west  { set location [list 0 $position];        set size {0.6 0.3} }
+            east  { set location [list $die_x1 $position];  set size {0.6 0.3} }
+            north { set location [list $position $die_y1];  set size {0.3 0.6} }
+            south { set location [list $position 0];        set size {0.3 0.6} }
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "$pin_file: no port $name"
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
             -force_to_die_boundary
-        set position [expr {$position + $step}]
+        set position [expr {$position + $pitch}]
     }
 }
-
-proc port_names {pattern} {
-    set names {}
-    foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
-    }
-    return [lsort -dictionary $names]
-}
-
-# West edge: ev_clk at the spine, the link above it, resets and test below.
-set link_ports [concat [port_names {link_data[*]}] rx_clk [port_names {link_k[*]}]]
-set test_ports [concat rx_rst_n ev_rst_n reg_rst_n scan_clk scan_mode scan_en \
-                       [port_names {scan_in[*]}] [port_names {scan_out[*]}]]
-place_ports ev_clk Metal3 west $spine_y 0
-place_ports $link_ports Metal3 west [expr {$spine_y + 6 * $pin_pitch}] $pin_pitch
-place_ports $test_ports Metal3 west [expr {$spine_y - 6 * $pin_pitch}] [expr {-$pin_pitch}]
-
-# North edge: each column's two pulses in the gap west of it, so that the
-# outputs keep the driver bank's order.
-for {set column 0} {$column < 4} {incr column} {
-    set x [snap [expr {[lindex $column_x $column] - $gap / 2 - $track_x}] $track_x]
-    place_ports [list "pulse_out\[[expr {2 * $column}]\]" "pulse_out\[[expr {2 * $column + 1}]\]"] \
-        Metal4 north $x [expr {2 * $track_x}]
-}
-
-# South edge: the register port at the west end, reg_clk in its middle.
-set register_ports [concat reg_req reg_wr [port_names {reg_addr[*]}] [port_names {reg_wdata[*]}] \
-                           reg_clk [port_names {reg_rdata[*]}] reg_ack reg_irq]
-set south_step [snap [expr {($west_region_x1 - $core_x0 - 40.0) / [llength $register_ports]}] $track_x]
-place_ports $register_ports Metal4 south [snap [expr {$core_x0 + 20.0}] $track_x] $south_step
+close $file
 
 set unplaced {}
 foreach port [$block getBTerms] {

@@ -6,7 +6,8 @@
 
 cd "$(dirname "$0")/.." || exit 1
 
-output=$(python3 flow/check_floorplan.py tests/cases/floorplan_bad.json tests/cases/floorplan_bad.mk)
+output=$(python3 flow/check_floorplan.py tests/cases/floorplan_bad.json constraints/pin_order.txt \
+    tests/cases/floorplan_bad.mk)
 status=$?
 echo "$output"
 
@@ -18,9 +19,13 @@ fi
 # Each planted fault must be reported.
 missing=0
 for expected in \
+    "die [0.0, 0.0, 3664.8, 941.22] is not the fixed outline" \
     "floorplan utilization 48.0% is not 53.0%" \
     "placed utilization 61.2% is over 60.0%" \
     "channel 3 SRAM is R0, not MX" \
+    "action-list SRAM pins do not face south" \
+    "12 lookup cells outside the lookup region" \
+    "link_data[3] is at west 521.22 on Metal3, not at west 516.18" \
     "reg_ack is on the east edge" \
     "pulse_out is not in channel order" \
     "chain 5 holds 700 flops" \
