@@ -200,8 +200,9 @@ module evr_queue_engine (
     // The read word against the pending action. The search uses it at once
     // to select the next probe. A refill word that lands during an insert is
     // loaded into the window first and checked one cycle later against this
-    // result, registered. A bypassed refill never meets an insert, so the
-    // compare takes the read register alone.
+    // result, registered. The compare takes the read register alone. A
+    // bypassed refill meets an insert only as the second refill behind an
+    // action that its check drops after a move, and that refill is cancelled.
     logic ram_before;
     logic ram_equal;
 
@@ -429,6 +430,7 @@ module evr_queue_engine (
     logic        pending_done;
     logic        insert_end;
     logic        void_other;
+    logic        check_dropped;
     logic [1:0]  add_count;
     logic        tail_from_pending;
     logic        compare_done;
@@ -944,8 +946,11 @@ module evr_queue_engine (
     assign pending_valid_next = (!pending_valid || pending_done) ? action_pop : pending_valid;
 
     // The other refill is cancelled when the held action and the refilled
-    // word take both slots. A landing one is dropped, one in flight is tagged.
-    assign void_other         = window_take && !refill_slot;
+    // word take both slots, and when the check drops the action after a move,
+    // because that refill read behind the moved entry. A landing one is
+    // dropped, one in flight is tagged.
+    assign check_dropped      = refill_check && (refill_equal || (!refill_before && !pending_ahead));
+    assign void_other         = (window_take || (check_dropped && loads_done != 8'd0)) && !refill_slot;
     assign stage1_void_next   = refill_issue && void_other && !other_in_flight;
     assign stage1_bypass_next = refill_issue && refill_clash;
     assign stage2_void_next   = stage1_void || (stage1_refill && void_other && !stage2_live);
