@@ -208,15 +208,15 @@ foreach inst [$block getInsts] {
 }
 lappend facts "\"cells_in_keepouts\": $intruders"
 
-# Lookup cells outside the lookup box, repair buffers aside. Legalization
-# shifts some of the cells brought to the box's east edge further east at the
-# spine, where the trunk and the gates take rows (100 cells, up to 51 um, in
-# run r12), so the count allows 60 um.
+# Lookup cells on the far side of a table SRAM or west of the lookup box,
+# repair buffers aside. Cells east of the box lie along the spine between the
+# SRAM rows and are not counted. Legalization may shift a cell brought to an
+# edge, so the count allows it up to the keep-outs.
 set box_property [odb::dbStringProperty_find $block lookup_box]
 if {$box_property eq "NULL"} {
     fail "placement left no lookup box"
 } else {
-    set margin [expr {round(60.0 * $dbu)}]
+    set margin [expr {round(10.0 * $dbu)}]
     lassign [$box_property getValue] x0 y0 x1 y1
     set bound_x0 [expr {$x0 - $margin}]
     set bound_y0 [expr {$y0 - $margin}]
@@ -236,7 +236,7 @@ if {$box_property eq "NULL"} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x < $bound_x0 || $x > $bound_x1 || $y < $bound_y0 || $y > $bound_y1} {
+        if {$x < $bound_x0 || ($x <= $bound_x1 && ($y < $bound_y0 || $y > $bound_y1))} {
             incr lookup_outside
         }
     }

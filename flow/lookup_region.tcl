@@ -29,18 +29,21 @@ set y1 [expr {[[$action_ram getBBox] yMin] - 2 * $halo}]
 # The box is no placement region. Global placement charged every fixed cell
 # of the core to such a region and diverged (GPL-0305), and legalization
 # keeps every other cell out of it, the front end, clock buffers and repair
-# buffers included. The lookup is therefore placed freely, and its cells
-# outside the box are brought inside its nearest edge once. The crossbar's
-# push registers, which the placer draws toward their channels, then line the
-# box's east edge at the spine. The box is kept with the design for the
-# placed check.
+# buffers included. The lookup is therefore placed freely, and its cells on
+# the far side of either table SRAM, or west of the box, are brought inside
+# its nearest edge once. Cells east of the box stay where the placer put
+# them: they lie along the spine between the SRAM rows, which the crossbar's
+# push registers and their muxes take toward their channels, and no macro
+# stands between them and the lookup. Bringing them in as well packed the box
+# to 64 % and global routing did not converge (run r12). The box is kept with
+# the design for the placed check.
 odb::dbStringProperty_create $block lookup_box "$x0 $y0 $x1 $y1"
 
 # Cells beyond an edge keep their order across it and are spread over a band
-# inside that edge, wide enough to hold them at 30 % density. At 50 % the
-# legalizer pushed 400 of them up to 60 um past the box's east edge.
+# inside that edge, wide enough to hold them at 30 % density, which the
+# legalizer keeps inside the box.
 set density 0.3
-set outside {east {} west {} north {} south {}}
+set outside {west {} north {} south {}}
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -52,7 +55,7 @@ foreach inst [$block getInsts] {
     set width  [$master getWidth]
     set height [$master getHeight]
     if {$x + $width > $x1} {
-        dict lappend outside east [list $inst $x]
+        continue
     } elseif {$x < $x0} {
         dict lappend outside west [list $inst [expr {-$x}]]
     } elseif {$y + $height > $y1} {
@@ -72,7 +75,7 @@ dict for {edge entries} $outside {
         set master [[lindex $entry 0] getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set span [expr {$edge in {east west} ? $y1 - $y0 : $x1 - $x0}]
+    set span [expr {$edge eq "west" ? $y1 - $y0 : $x1 - $x0}]
     set band [expr {$area / $density / $span}]
     set entries [lsort -real -decreasing -index 1 $entries]
     set count [llength $entries]
@@ -83,7 +86,6 @@ dict for {edge entries} $outside {
         lassign [$inst getLocation] x y
         set depth [expr {round($band * ($rank + 0.5) / $count)}]
         switch $edge {
-            east  { set x [expr {$x1 - $depth - [$master getWidth]}] }
             west  { set x [expr {$x0 + $depth}] }
             north { set y [expr {$y1 - $depth - [$master getHeight]}] }
             south { set y [expr {$y0 + $depth}] }
