@@ -16,9 +16,10 @@
 # The extraction uses the kit's OpenRCX rules and per-cut via resistance, at
 # nominal, and the slow and fast corners read it with capacitance times 1.12
 # and 0.88 (the kit's rules are nominal only). Unchanged cells are locked
-# while new and resized ones are legalized, and the wires of every net whose
-# pins changed or whose cells moved are destroyed, so that a later session
-# reads no stale wire. eco_route.tcl then routes the design again.
+# while new and resized ones are legalized. The wires of every net whose pins
+# changed or whose cells moved are destroyed and routed again between
+# global_route -start_incremental and -end_incremental, and the detailed
+# router then completes those nets and keeps the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -49,15 +50,15 @@ set stem  [file rootname $::env(ECO_OUT)]_$mode
 # Extraction
 # -----------------------------------------------------------------------------
 
-proc extract {stem} {
-  set tech [ord::get_db_tech]
+# Extraction runs in a session of its own, which writes only the SPEF files.
+# It reorders the wires of the database that it reads, and the detailed
+# router later stopped on them (DRT-1010, non-orthogonal wires at the SRAM
+# and port pins).
+if {[env_var_exists_and_non_empty ECO_EXTRACT]} {
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [$tech findLayer $layer] setResistance $ohms
   }
-  if {![info exists ::eco_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $stem.spef
   set handle [open $stem.spef]
@@ -71,12 +72,7 @@ proc extract {stem} {
     puts -nonewline $handle $scaled
     close $handle
   }
-  # Every net takes its extracted values; the resizer estimates those that
-  # it changes. (An estimate from placement ahead of the SPEF stops it with
-  # EST-0104.)
-  foreach corner {slow fast} {
-    read_spef -corner $corner ${stem}_$corner.spef
-  }
+  exit
 }
 
 proc report_state {label} {
@@ -87,7 +83,12 @@ proc report_state {label} {
   report_tns -min -digits 3
 }
 
-extract $stem
+# Every net takes its extracted values; the resizer estimates those that it
+# changes. (An estimate from placement ahead of the SPEF stops it with
+# EST-0104.)
+foreach corner {slow fast} {
+  read_spef -corner $corner ${stem}_$corner.spef
+}
 report_state "$mode, routed, before repair"
 if {$mode eq "func"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -114,6 +115,9 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -start_incremental
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -218,4 +222,49 @@ puts "eco: [dict size $touched_insts] cells new, resized or moved; wires of $des
 
 source [file join [file dirname [info script]] supply_connect.tcl]
 report_state "$mode, after repair, changed nets estimated"
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $stem.congestion.rpt
+set route_args [list -output_drc $stem.drc.rpt -verbose 1]
+foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                           DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend route_args $option $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+
+# The router may take a clock net of the trunk on a new path near a changed
+# net, and the antenna repair then stops on its dont_touch mark (ODB-0373).
+# The marks are lifted for the repair alone.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets $net
+  }
+}
+set round 1
+while {[check_antennas] && $round <= 3} {
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $stem.antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+source [file join [file dirname [info script]] supply_connect.tcl]
 write_db $::env(ECO_OUT)
