@@ -311,10 +311,14 @@ for {set round 1} {$round <= 3} {incr round} {
 # Lookup branch
 # -----------------------------------------------------------------------------
 
-# The lookup gate drives three buffers and clocks the largest tree, so its
-# sinks arrive after the channels' although the gates are balanced. Padding
-# stages come off its trunk branch while its gate stays within 0.15 ns of
-# the channel gates, against the gate spread limit of 0.2 ns.
+# The lookup gate drives more buffers than a channel gate and clocks the
+# largest tree, so its sinks may arrive after the channels' although the
+# gates are balanced. Padding stages come off its trunk branch while its
+# gate stays within 0.1 ns of the channel gates as routed, that is with the
+# delay of the long spans that the estimate leaves out (cts_trunk.tcl),
+# against the gate spread limit of 0.2 ns. In r13, judged on the estimate
+# alone at 0.15 ns, two stages came off and left the gate 0.26 ns early as
+# routed.
 set lookup_clock  [[dict get $regions lookup gate] findITerm CLK]
 set channel_clock [[dict get $regions channel0 gate] findITerm CLK]
 set channel_sinks {}
@@ -326,11 +330,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set channel_mean [mean_arrival $channel_sinks]
   set lookup_mean  [mean_arrival [dict get $regions lookup sinks]]
   set stage        [stage_delay $stage_probe]
-  set gate_offset  [expr {[mean_arrival [list $lookup_clock]] - [mean_arrival [list $channel_clock]]}]
-  puts [format "lookup branch: round %d, channel sinks %.3f ns, lookup sinks %.3f ns, gate %+.3f ns" \
-          $round $channel_mean $lookup_mean $gate_offset]
+  set span_delay   [expr {$::span_delay * ([long_spans $channel_clock] - [long_spans $lookup_clock])}]
+  set gate_offset  [expr {[mean_arrival [list $lookup_clock]] - [mean_arrival [list $channel_clock]] - $span_delay}]
+  puts [format "lookup branch: round %d, channel sinks %.3f ns, lookup sinks %.3f ns, gate %+.3f ns with %.3f ns of spans" \
+          $round $channel_mean $lookup_mean $gate_offset $span_delay]
   set pad [[net_driver [$lookup_clock getNet]] getInst]
-  if {$lookup_mean - $channel_mean < 0.6 * $stage || $gate_offset - $stage < -0.15
+  if {$lookup_mean - $channel_mean < 0.6 * $stage || $gate_offset - $stage < -0.10
       || ![string match ev_clk_trunk_lookup_pad_* [$pad getName]] || $round == 3} {
     break
   }

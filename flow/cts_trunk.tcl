@@ -502,6 +502,13 @@ foreach group [lrange $always_on_groups 1 end] {
 # sg13g2_slgcp_1 drives weakly, so each gate sees only trunk buffers beside
 # it. The first takes the largest group of the region's sinks, and every
 # further group gets a branch of its own.
+#
+# A group of more than 800 sinks is halved along its longer side, and the
+# second half gets a driver of its own beside the gate, so that each leaf
+# tree stays as deep as a channel's (about 620 sinks). In r13's tree the
+# lookup's 1,156 sinks under one driver arrived 0.25 ns after the channels'
+# on average.
+set half_limit 800
 set gate_drivers {}
 foreach label $labels {
   if {$label eq "always_on"} {
@@ -516,6 +523,21 @@ foreach label $labels {
   set box [$gate getBBox]
   set x0  [expr {[um [$box xMax]] + 12.0}]
   set y0  [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set first [lindex $groups 0]
+  if {[llength $first] > $half_limit} {
+    set xs     [lmap iterm $first {lindex [$iterm getAvgXY] 1}]
+    set ys     [lmap iterm $first {lindex [$iterm getAvgXY] 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$span_x >= $span_y ? 1 : 2}]
+    set keyed  [lmap iterm $first {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+    set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+    set middle [expr {[llength $sorted] / 2}]
+    set half_net [trunk_buffer ev_clk_gate_driver_${label}_half [expr {[um [$box xMin]] - 18.0}] $y0 $gate_net]
+    move_loads [lrange $sorted $middle end] $half_net
+    lappend ::branch_nets $half_net
+    puts "ev_clk trunk: $label first group halved, [expr {[llength $sorted] - $middle}] sinks on a second driver"
+  }
   set k 0
   foreach group [lrange $groups 1 end] {
     incr k
