@@ -260,8 +260,48 @@ while {[check_antennas] && $round <= 3} {
   incr round
 }
 check_antennas -report_file $stem.antennas.log
+
+proc open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open $net
+    }
+  }
+  return $open
+}
+
+# The router rewrites some clock nets of the trunk near a change, and in
+# r13's shift session it left one branch net of the trunk without a wire
+# while reporting no violation. Such a net is handed to global route again
+# by reconnecting one of its pins, and routed once more.
+set round 1
+while {![design_is_routed] && $round <= 2} {
+  set open [open_nets $block]
+  puts "eco: [llength $open] nets without wires, round $round: [lmap net $open {$net getName}]"
+  global_route -start_incremental
+  foreach net $open {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set iterm [lindex [$net getITerms] end]
+    set inst  [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $fixed
+    $net setDoNotTouch $held
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  incr round
+}
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  set open [open_nets $block]
+  error "eco: [llength $open] nets without wires: [lrange [lmap net $open {$net getName}] 0 19]"
 }
 
 filler_placement $::env(FILL_CELLS)
