@@ -116,10 +116,10 @@ No.  Failing case                                     Severity  Fix             
      fills, the decoder cannot stall, and no rule               EVENT_OVERFLOW flag, which can raise the
      said whether an event is dropped, overwritten              interrupt. The elastic buffer's reader is never
      or corrupts the pointers.                                  stalled.
-17   Run r11 placed the lookup's cells on both sides  serious   The two table SRAMs face each other across the   run r12, the placed check's count of lookup
-     of the action-list SRAM on the spine line. The             lookup, the action list at the north of the      cells outside the lookup box, and the global-
-     router took the action-word and table nets                 west region and the map on the south edge, and   route and extracted capacitance of the listed
-     round the macro (0.18 pF at global route, 0.26             the register port's pins lie west of the map.    nets
+17   Run r11 placed the lookup's cells on both sides  serious   The two table SRAMs face each other across the   runs r12 and r13, the placed check's count of
+     of the action-list SRAM on the spine line. The             lookup, the action list at the north of the      lookup cells outside the lookup box, and the
+     router took the action-word and table nets                 west region and the map on the south edge, and   global-route and extracted capacitance of the
+     round the macro (0.18 pF at global route, 0.26             the register port's pins lie west of the map.    listed nets (r13 record)
      pF extracted), which missed setup by 0.200 ns              No net of the lookup or the register port
      and the slew and capacitance limits.                       crosses a macro.
 18   An inclusive placement region for the lookup     serious   The lookup box is no placement region. After     run r12, the placed check, and the front end's
@@ -131,8 +131,8 @@ No.  Failing case                                     Severity  Fix             
      included. The front end, the ev_clk mux and the
      trunk root would have left the west pins and
      the spine.
-19   With the spine clear of the action-list SRAM,    serious   The trunk pitch is 550 um, which keeps four      run r12, trunk report after the tree and on the
-     the stem from the west pin to the tree root                stem spans.                                      routed layout
+19   With the spine clear of the action-list SRAM,    serious   The trunk pitch is 550 um, which keeps four      runs r12 and r13, trunk report after the tree
+     the stem from the west pin to the tree root                stem spans.                                      and on the routed layout
      (2,179 um) takes five spans at the 500 um
      trunk pitch. The channel gates move from depth
      8 to 9 and every sink arrives about 0.075 ns

@@ -14,23 +14,30 @@ Sequencer Specification, and what is seen at its ports and registers in the
 Sora-EVR Interface. These notes give what the chip needs to place, power,
 clock, constrain and test the block.
 
-The figures below come from run r11, the whole flow built from a clean
-checkout at commit 787a1cb, and are replaced by those of the release run.
-Run r11 is not signed off, and its open items are listed in section 11.
+The figures below come from run r13, the whole flow built from a clean
+checkout at commit 3e0629c, routed, repaired and streamed to GDS. Its RTL
+carries one change made after the RTL freeze, the refill cancel of the
+Sora-EVR Design Review, row 21. The sign-off run of run r13 has not finished,
+so the figures that only the sign-off run gives are still those of run r11,
+built from a clean checkout at commit 787a1cb, and name run r11. These are
+timing slack, slew and capacitance, power, IR drop, DRC, LVS, cell counts and
+areas. The few other figures that run r13 has not yet made, such as the mean
+clock arrivals at the port registers, name run r11 as well. Run r11 is not
+signed off, and its open items are listed in section 11.
 
 The main figures of the block are listed below.
 
 =============================  ==============================================  ======================
 Figure                         Value                                           Run
 =============================  ==============================================  ======================
-die                            3,672.00 x 941.22 um                            r11, fixed at RTL
+die                            3,672.00 x 941.22 um                            r13, fixed at RTL
                                                                                freeze
-core                           3,648.00 x 910.98 um, lower left corner at      r11
+core                           3,648.00 x 910.98 um, lower left corner at      r13
                                (12.00, 15.12) um
 standard cells                 66,511, 1,021,758 um2                           r11
 SRAM macros                    10, 891,441 um2                                 r11
 utilization                    53.1 % at the floorplan, 57.6 % routed          r11
-supply                         VDD and VSS, 1.20 V at the typical corner       r11
+supply                         VDD and VSS, 1.20 V at the typical corner       r13
 power on the workload          59.11 mW at the typical corner (estimate)       r11
 static IR drop in the block    0.33 % (3.99 mV) on VDD, 0.29 % (3.51 mV) on    r11
                                VSS
@@ -50,9 +57,15 @@ order.
 
 The core sits 12.00 um inside the die on the west and east edges and 15.12 um
 on the south and north edges. The eight queue SRAMs stand in two rows along
-the north and south core edges, flush east. The lookup's two SRAMs, the front
-end and the register port lie in the west region, and the action-list SRAM
-reaches from there into the first column. Signals are routed on Metal2 to
+the north and south core edges, flush east, with their pins facing the spine
+at the core's mid-height. The front end, the lookup and the register port
+lie in the west region, the lookup between its two SRAMs. The action-list SRAM
+stands flush with the west core edge at the north of the west region, pins
+facing south, and reaches 37.8 um into the first column. The map SRAM stands
+on the south core edge, 30 um west of the channel 1 SRAM, pins facing north.
+The register port pins lie on the south edge west of the map SRAM. The
+macros of run r13 stand at these places, given in the Sora-EVR Event
+Sequencer Specification, section 9.2. Signals are routed on Metal2 to
 Metal5, and the power grid uses Metal1, Metal4, Metal5 and TopMetal1. Nothing
 of the block is drawn on TopMetal2, which belongs to the chip, and the
 TopMetal2 check of the project found no shape on that layer in the GDS of run
@@ -94,17 +107,14 @@ East   none
 =====  ======================================  ======  ========================  =========
 
 The west pins are 0.6 x 0.3 um on Metal3 and the north and south pins 0.3 x
-0.6 um on Metal4, as in run r11. The link pins sit together with ``rx_clk``,
+0.6 um on Metal4, as in run r13. The link pins sit together with ``rx_clk``,
 because the PHY forwards the clock with the words. Each pair of pulse pins
 lies in the routing gap west of its SRAM column, so the chip reaches them
 between the north SRAMs.
 
-The register port pins were moved west of the map SRAM in the new pin order,
-which places that SRAM on the south edge. They now span 32.16 to 435.36 um,
-with ``reg_clk`` at 272.16 um. Run r11 was built with the earlier order, which
-spread them over the whole west region from 32.16 to 717.60 um with
-``reg_clk`` at 440.16 um. The other pins of run r11 lie where the table above
-places them.
+Run r13 was built with this pin order, and its pins lie where the table above
+places them. Runs up to r11 had the register port pins spread over the south
+edge of the whole west region.
 
 
 4. Power
@@ -116,7 +126,7 @@ places them.
 The block has one supply, VDD, and its ground, VSS. The SRAM supplies (VDD!
 and VDDARRAY! in the macros, VSS!) are joined to them inside the block. The
 supply pins are TopMetal1 stripes that run north to south over the full core
-height, listed below as built in run r11.
+height, listed below as built in run r13.
 
 =====  =======  ==========  ===========  ====================  ===================  ==========
 Net    Stripes  Width (um)  Length (um)  First centre x (um)   Last centre x (um)   Pitch (um)
@@ -189,19 +199,30 @@ build the driver bank's clock to arrive at that time, and any difference
 comes out of the 2.9 ns output budget for setup or out of the hold margin.
 The insertion delay of ev_clk is held at 3.0 ns or less at every flop and
 SRAM clock pin for that reason. The ev_clk figures are listed below, read
-without the OCV derate.
+without the OCV derate. The figures of run r13 are those of its trunk report,
+read on the final routed database with extracted parasitics. The mean arrival
+at the port registers is not part of that report and is still that of run
+r11.
 
-==================================================  =======  =====  =======  =====  ===
-Figure (ns)                                         Target   Slow   Typical  Fast   Run
-==================================================  =======  =====  =======  =====  ===
-mean arrival at the ev_clk port registers                    2.676  1.732    1.199  r11
-worst insertion delay, func                         3.0      2.990  2.017    1.462  r11
-worst insertion delay, shift                        3.0      3.008  2.024    1.470  r11
-skew                                                0.6      0.629  0.454    0.353  r11
-arrival spread at the nine regional gates           0.200    0.224  0.178    0.145  r11
-==================================================  =======  =====  =======  =====  ===
+=================================================  =============  ======  =======  ======  ===
+Figure                                             Target         Slow    Typical  Fast    Run
+=================================================  =============  ======  =======  ======  ===
+mean arrival at the ev_clk port registers (ns)                    2.676   1.732    1.199   r11
+worst insertion delay, func (ns)                   3.0 or less    2.945   1.944    1.375   r13
+worst insertion delay, shift (ns)                  3.0 or less    2.957   1.948    1.380   r13
+skew, func and shift (ns)                          0.6 or less    0.700   0.492    0.351   r13
+arrival spread at the nine regional gates (ns)     0.200 or less  0.030   0.014    0.019   r13
+ev_clk flops behind a regional gate                75 % or more   93.6 %  93.6 %   93.6 %  r13
+=================================================  =============  ======  =======  ======  ===
 
-The slow-corner misses are listed in section 11.
+Run r13 misses the skew target at the slow corner, with 0.700 ns against
+0.6 ns in both modes. The skew lies between the lookup's push registers,
+which arrive last (2.945 ns in func), and the decoder's sequencer time
+registers, which arrive first (2.245 ns in func). At the slow corner run r13
+meets the gate arrival spread, with 0.030 ns, and the insertion delay, with
+2.945 ns in func and 2.957 ns in shift. Every other figure with a target
+meets it at every corner. Of the 6,784 ev_clk flops, 6,350 lie behind a
+regional gate.
 
 5.3 rx_clk, reg_clk and scan_clk
 --------------------------------
@@ -218,7 +239,8 @@ time.
 In shift mode only ``scan_clk`` runs. It reaches the ev_clk mux directly and
 the rx_clk and reg_clk muxes through a delay line of its own, so that the
 three trees arrive together. The rx_clk, reg_clk and scan_clk figures are
-listed below.
+listed below. The two tree offsets are those of the trunk report of run r13,
+and the other figures are still those of run r11.
 
 =====================================================  =======  =====  =======  =====  ===
 Figure (ns)                                            Limit    Slow   Typical  Fast   Run
@@ -226,8 +248,8 @@ Figure (ns)                                            Limit    Slow   Typical  
 mean arrival at the rx_clk port registers                       0.755  0.476    0.315  r11
 mean arrival at the reg_clk port registers                      0.682  0.432    0.289  r11
 mean arrival at the scan_clk port registers, shift              2.684  1.729    1.196  r11
-rx_clk tree from the ev_clk mean, shift                1.2      0.299  0.264    0.241  r11
-reg_clk tree from the ev_clk mean, shift               1.2      0.296  0.258    0.235  r11
+rx_clk tree from the ev_clk mean, shift                1.2      0.290  0.244    0.216  r13
+reg_clk tree from the ev_clk mean, shift               1.2      0.257  0.210    0.179  r13
 scan_clk port registers from their mean, shift         1.2      0.296  0.264    0.235  r11
 =====================================================  =======  =====  =======  =====  ===
 
@@ -304,7 +326,8 @@ reset pin held by the tester cannot stop the chains.
 The flops of the block are scan flops in 16 chains, each inside one clock
 domain and none longer than 600 flops. The flops behind the regional gates count as ev_clk. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and the chains are stitched by
-location after placement. The chains of run r11 are listed below.
+location after placement. The chains of run r13 are listed below, with the
+same lengths as those of run r11.
 
 =========  ========  =====================
 Chain      Domain    Flops
@@ -347,8 +370,8 @@ the testbench's workload run (``test=workload``, rx_clk phase 0.50, seed 10)
 on the final netlist, with ev_clk and rx_clk at 7.142 ns and reg_clk at
 20 ns. This run sustains two actions per cycle spread over the eight channels
 (Sora-EVR Event Sequencer Specification, section 2.8). The simulation has no
-cell delays, so glitch power is left out, and 100 % of the 227,789 pins were
-annotated. The figures are listed below.
+cell delays, so glitch power is left out. In run r11, 100 % of the 227,789
+pins were annotated. The figures are listed below.
 
 =================================  ==========  ===
 Figure                             Value       Run
@@ -369,7 +392,7 @@ The clock network, flop, combinational and SRAM figures add up to the total,
 and so do the internal, switching and leakage power. Every
 figure rests on the typical corner alone and is an estimate for the other
 corners. The idle power between beam cycles has not been computed, and the
-gated-flop share (93.6 % of ev_clk flops behind a regional gate in run r11)
+gated-flop share (93.6 % of ev_clk flops behind a regional gate in run r13)
 is the only figure that bears on it.
 
 
@@ -434,9 +457,15 @@ The sign-off check of the run record also failed, on a stale row of the list
 of pending items, which says nothing about the design. Hold is met in both
 modes at every corner.
 
+These items are those of run r11. The ev_clk figures of run r13 are given in
+section 5.2. The status of run r13 is given in the release note, Sora-EVR
+Release 1.0, and in the README, which are rewritten once its sign-off run has
+finished.
+
 The following have not been run or are not covered by the sign-off run:
 
-- the pin order and floorplan of this document in a routed run
+- sign-off of the pin order and floorplan of this document, which run r13
+  routed and whose sign-off run has not finished
 - DRC and LVS inside the SRAM macros, which the decks take as black boxes,
   and the density rules
 - power and IR drop at the slow and fast corners, and the idle power
