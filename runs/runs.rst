@@ -22,6 +22,11 @@ r08    routed      -0.200    -0.658      met       0           n/r    n/r       
 r09    routed      -0.615    -6.979      -0.057    0           n/r    n/r           r09_r10_eco_attempts
 r10    stopped     n/r       n/r         n/r       n/r         n/r    n/r           r09_r10_eco_attempts
 r11    routed      -0.200    -0.658      +0.020    0           0      1,913,198     r11_clean_checkout
+r12    global rt   n/r       n/r         n/r       5,944       n/r    n/r           r12_west_replan
+r13    global rt   +0.349    0           +0.050    0           n/r    n/r           r13_clean_checkout
+r13    routed      -0.854    -7.569      +0.050    0           0      1,915,002     r13_clean_checkout
+r14    global rt   -0.227    -0.650      +0.047    0           n/r    n/r           r14_far_registers
+r14    routed      -1.064    -30.748     -0.095    0           n/r    n/r           r14_far_registers
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -29,4 +34,7 @@ in that run. The DRC column of r04b is the kit's deck with the extra rules. r04b
 with extracted parasitics, while 193 clock nets lacked them. Routed rows give
 sign-off's slack over both modes; r05's routed hold is in shift mode, and its
 func-mode hold is met. r11 is the whole flow from a clean checkout and
-repeats r08 exactly; its area is sign-off's cell and macro area.
+repeats r08 exactly; its area is sign-off's cell and macro area. r12 stopped
+in global route, and its overflow is the total of the last congestion report.
+r14's routed row is the extraction of the repair stage before any repair, and
+hold there is read in func mode.
