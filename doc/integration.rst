@@ -17,13 +17,11 @@ clock, constrain and test the block.
 The figures below come from run r13, the whole flow built from a clean
 checkout at commit 3e0629c, routed, repaired and streamed to GDS. Its RTL
 carries one change made after the RTL freeze, the refill cancel of the
-Sora-EVR Design Review, row 21. The sign-off run of run r13 has not finished,
-so the figures that only the sign-off run gives are still those of run r11,
-built from a clean checkout at commit 787a1cb, and name run r11. These are
-timing slack, slew and capacitance, power, IR drop, DRC, LVS, cell counts and
-areas. The few other figures that run r13 has not yet made, such as the mean
-clock arrivals at the port registers, name run r11 as well. Run r11 is not
-signed off, and its open items are listed in section 11.
+Sora-EVR Design Review, row 21. The sign-off figures come from the whole
+sign-off run of run r13. A few figures that run r13 did not make, such as the
+mean clock arrivals at the port registers, name run r11, built from a clean
+checkout at commit 787a1cb. Run r13 is not signed off, and its open items
+are listed in section 11.
 
 The main figures of the block are listed below.
 
@@ -34,12 +32,12 @@ die                            3,672.00 x 941.22 um                            r
                                                                                freeze
 core                           3,648.00 x 910.98 um, lower left corner at      r13
                                (12.00, 15.12) um
-standard cells                 66,511, 1,021,758 um2                           r11
-SRAM macros                    10, 891,441 um2                                 r11
-utilization                    53.1 % at the floorplan, 57.6 % routed          r11
+standard cells                 66,827, 1,023,561 um2                           r13
+SRAM macros                    10, 891,441 um2                                 r13
+utilization                    53.1 % at the floorplan, 57.6 % routed          r13
 supply                         VDD and VSS, 1.20 V at the typical corner       r13
-power on the workload          59.11 mW at the typical corner (estimate)       r11
-static IR drop in the block    0.33 % (3.99 mV) on VDD, 0.29 % (3.51 mV) on    r11
+power on the workload          58.74 mW at the typical corner (estimate)       r13
+static IR drop in the block    0.29 % (3.51 mV) on VDD, 0.31 % (3.74 mV) on    r13
                                VSS
 =============================  ==============================================  ======================
 
@@ -69,7 +67,7 @@ Sequencer Specification, section 9.2. Signals are routed on Metal2 to
 Metal5, and the power grid uses Metal1, Metal4, Metal5 and TopMetal1. Nothing
 of the block is drawn on TopMetal2, which belongs to the chip, and the
 TopMetal2 check of the project found no shape on that layer in the GDS of run
-r11.
+r13.
 
 
 3. Pins
@@ -158,16 +156,17 @@ typical supply of 1.20 V.
 ====  ===============  =========================  ==================  ===
 Rail  Limit            Block                      Left for the chip   Run
 ====  ===============  =========================  ==================  ===
-VDD   3 % (36.0 mV)    0.33 % (3.99 mV)           2.67 % (32.0 mV)    r11
-VSS   3 % (36.0 mV)    0.29 % (3.51 mV)           2.71 % (32.5 mV)    r11
+VDD   3 % (36.0 mV)    0.29 % (3.51 mV)           2.71 % (32.5 mV)    r13
+VSS   3 % (36.0 mV)    0.31 % (3.74 mV)           2.69 % (32.3 mV)    r13
 ====  ===============  =========================  ==================  ===
 
 The block's figure is the sign-off run's static drop at the power of the
 workload (section 9), with ideal supplies on its 49 TopMetal1 stripes of each
-net. The largest drops lie in the west region, on the always-on branch of
-the ev_clk tree. The chip's grid must therefore hold the drop from its supply
-to the block's stripes within 2.67 % on both rails. The average supply
-current on the workload is 49.3 mA (59.11 mW at 1.20 V, run r11).
+net. The largest drops lie in the west region, on VSS at the always-on
+branch of the ev_clk tree and on VDD at the rx_clk tree. The chip's grid must
+therefore hold the drop from its supply to the block's stripes within 2.69 %
+on both rails. The average supply current on the workload is 48.9 mA
+(58.74 mW at 1.20 V, run r13).
 
 
 5. Clocks
@@ -354,7 +353,7 @@ and shifts the chains, and ``scan_mode`` holds the synchronized resets
 inactive. A load of the longest chain takes 485 cycles, 19.4 us at 25 MHz.
 
 The project's scan flush shifted 1,503 cycles of 40 ns through every chain of
-the final netlist of run r11, with all 7,050 flops in chains, and passed.
+the final netlist of run r13, with all 7,050 flops in chains, and passed.
 These two timing modes are the only ones constrained. Capture with
 ``scan_mode`` at 1 and ``scan_en`` at 0 is not timed, and the block comes
 with no test patterns (section 11).
@@ -371,21 +370,22 @@ on the final netlist, with ev_clk and rx_clk at 7.142 ns and reg_clk at
 20 ns. This run sustains two actions per cycle spread over the eight channels
 (Sora-EVR Event Sequencer Specification, section 2.8). The simulation has no
 cell delays, so glitch power is left out. In run r11, 100 % of the 227,789
-pins were annotated. The figures are listed below.
+pins were annotated, and run r13 was not read for it. The figures are listed
+below.
 
 =================================  ==========  ===
 Figure                             Value       Run
 =================================  ==========  ===
-total power                        59.11 mW    r11
-clock network                      26.99 mW    r11
-flops                              24.33 mW    r11
-combinational logic                3.51 mW     r11
-SRAM macros                        4.28 mW     r11
-internal power                     47.17 mW    r11
-switching power                    11.92 mW    r11
-leakage power                      0.015 mW    r11
-workload length                    25,220 ns   r11
-energy over the workload           1,490.8 nJ  r11
+total power                        58.74 mW    r13
+clock network                      26.62 mW    r13
+flops                              24.30 mW    r13
+combinational logic                3.54 mW     r13
+SRAM macros                        4.28 mW     r13
+internal power                     47.10 mW    r13
+switching power                    11.63 mW    r13
+leakage power                      0.015 mW    r13
+workload length                    25,220 ns   r13
+energy over the workload           1,481.4 nJ  r13
 =================================  ==========  ===
 
 The clock network, flop, combinational and SRAM figures add up to the total,
@@ -432,40 +432,28 @@ SPEF and the shift-mode SDC.
 11. What is not signed off
 ==========================
 
-The whole sign-off run of run r11 ended SIGNOFF FAIL with 27 checks passed,
+The whole sign-off run of run r13 ended SIGNOFF FAIL with 27 checks passed,
 DRC (0 markers) and LVS among them. The items still open are listed below
 with their figures.
 
 ==============================================  ================  ==========================================  ===
 Item                                            Limit             Figure                                      Run
 ==============================================  ================  ==========================================  ===
-setup, slow corner, func                        slack 0 or more   -0.200 ns on 11 endpoints in the lookup,    r11
-                                                                  -0.658 ns in all
-slew, slow corner, both modes                   2.507 ns          3.244 ns on 8 pins, the lookup's            r11
-                                                                  table-read data into the register port
-capacitance, slow corner, both modes            300 fF            343.6 fF on 7 lookup flop outputs (host     r11
-                                                                  address, write data)
-capacitance, typical corner                     300 fF            308.7 fF on 1 pin                           r11
-ev_clk arrival spread at the gates, slow        200 ps            224 ps                                      r11
-ev_clk skew, slow                               0.6 ns            0.629 ns                                    r11
-ev_clk insertion delay, slow, shift mode        3.0 ns            3.008 ns (2.990 ns in func)                 r11
+setup, slow corner, func                        slack 0 or more   -0.854 ns on 21 endpoints, the sequencer-   r13
+                                                                  time bus into channel 5, -7.569 ns in all
+ev_clk skew, slow, both modes                   0.6 ns            0.700 ns                                    r13
 ==============================================  ================  ==========================================  ===
 
-The setup, slew and capacitance misses all lie on the lookup's nets to and
-from the action-list SRAM, which the detailed router takes around the macro.
-The sign-off check of the run record also failed, on a stale row of the list
-of pending items, which says nothing about the design. Hold is met in both
-modes at every corner.
-
-These items are those of run r11. The ev_clk figures of run r13 are given in
-section 5.2. The status of run r13 is given in the release note, Sora-EVR
-Release 1.0, and in the README, which are rewritten once its sign-off run has
-finished.
+The setup miss was made by the repair on the routed layout, whose hold
+repair put a 1 ns delay cell on the sequencer-time bus while it timed on
+wire-load models. The routed layout before that repair had +0.187 ns. The
+electrical check failed only on a row of the pending list under which
+nothing failed any more, and no pin is over its slew, capacitance or fanout
+limit. Hold is met in both modes at every corner, with 0.050 ns at the fast
+corner. The release note, Sora-EVR Release 1.0, lists the whole result.
 
 The following have not been run or are not covered by the sign-off run:
 
-- sign-off of the pin order and floorplan of this document, which run r13
-  routed and whose sign-off run has not finished
 - DRC and LVS inside the SRAM macros, which the decks take as black boxes,
   and the density rules
 - power and IR drop at the slow and fast corners, and the idle power
