@@ -31,8 +31,10 @@ latency bench                   pass, 17 cycles worst (bound 17)
 hand-off views and read-backs   pass
 ==============================  =======================================================
 
-The project's own checks were run in the same clone on the same build
-folder, alongside the sign-off run.
+``make signoff`` ran the project's own checks after the sign-off run, on the
+same build folder, and they were also run once alongside it, with the same
+results. The target ended with an error for the sign-off verdict and the
+trunk report alone.
 
 
 2. Figures

@@ -75,8 +75,7 @@ What is closed:
   of 67,166 in r13, 6 of them clock nets) and lists them.
 - Hand-off views (`make views`), each read back by a script of its own, the
   pin order, the integration notes and the release note.
-- The project's own checks on r13 (run alongside its sign-off run in the
-  same clone): the placement and floorplan checks, the four-state
+- The project's own checks on r13, run by its `make signoff`: the placement and floorplan checks, the four-state
   simulation, the scan flush through all sixteen chains, the TopMetal2
   check, the latency bench and the hand-off views with their read-backs
   pass; the trunk report fails on the skew at the slow corner.
