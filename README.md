@@ -40,7 +40,7 @@ sign-off command's timing is its flat timing.
 | ev_clk flops behind regional gates | >= 75% | 93.6% | r13 (trunk report) |
 | Static IR drop per rail | <= 3% | 0.31% (3.74 mV) at 58.7 mW on the workload | r13, signoff ir |
 | Sustained appends | >= 2.0 actions per cycle | 2.000 (`test=workload`, RTL and final netlist) | r13, signoff bench and gatesim |
-| Event word at the pins to queue entry, uncontended append | <= 17 cycles | 17 cycles worst, at rx_clk phase 0.00 (16 at the other phases) | `make latency`, latency bench, commit 35e1d19 |
+| Event word at the pins to queue entry, uncontended append | <= 17 cycles | 17 cycles worst, at rx_clk phase 0.00 (16 at the other phases) | r13 (`make latency`, the latency bench) |
 | Starting utilization, 4:1 outline | 53% | 53.1% at the floorplan; die 3,672.00 x 941.22 um (3.4562e6 um2, goal 3.450e6 to 3.460e6), core 3,648.00 x 910.98 um | r13, 3e0629c |
 | Cells | 31,000 planned, ceiling 62,000 | 61,034 synthesized, sign-off's count; 66,827 placed | r13, 3e0629c |
 | DRC, LVS | no error | DRC clean (the kit's deck with the extra rules, 0 markers), LVS clean (12 of 12 items) | r13, 3e0629c |
@@ -58,8 +58,9 @@ What is closed:
 - The self-checking testbench and reference model: the runs pass on the RTL
   and on the final netlist, including the workload run; they catch 27 of 30
   mutants over all modules and 18 of 20 in control logic, and every survivor
-  is answered in the design review (three equivalent, two with the reason
-  that no test can tell them apart); coverage is 97.9% of lines and 97.1% of
+  is answered in the design review (four equivalent at the ports, and
+  mutant 20, which only changes a read-back value that the interface does
+  not define); coverage is 97.9% of lines and 97.1% of
   branches.
 - The floorplan of the closure: the two table SRAMs face each other across
   the lookup, whose cells keep between their pin edges, and no lookup or
@@ -75,8 +76,8 @@ What is closed:
   of 67,166 in r13, 6 of them clock nets) and lists them.
 - Hand-off views (`make views`), each read back by a script of its own, the
   pin order, the integration notes and the release note.
-- The project's own checks on r13, run by its `make signoff`: the placement and floorplan checks, the four-state
-  simulation, the scan flush through all sixteen chains, the TopMetal2
+- The project's own checks on r13, run by its `make signoff`: the placement
+  and floorplan checks, the four-state simulation, the scan flush through all sixteen chains, the TopMetal2
   check, the latency bench and the hand-off views with their read-backs
   pass; the trunk report fails on the skew at the slow corner.
 - `make ci` passed in a fresh clone with an empty HOME at commit caef39d.
