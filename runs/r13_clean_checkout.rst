@@ -147,7 +147,16 @@ first resizer command then stopped, also after a second estimate::
 
   [ERROR EST-0104] inconsistent parasitics state
 
-so the repair stage stayed as r13 ran it. A hold margin raised by 0.10 ns
+A repair on placement parasitics, with the margins raised by 0.15 ns for
+setup and 0.10 ns for hold, got through the func session (538 hold buffers,
+580 nets routed again, 1,309 and then 0 violations), but the detailed route
+of the shift session stopped on a branch net of the trunk that it had
+rewritten::
+
+  [ERROR DRT-0206] checkConnectivity error.
+
+so the repair stage stayed as r13 ran it, and neither variant was checked by
+sign-off. A hold margin raised by 0.10 ns
 in the clock-tree and global-route repairs, where the resizer has its own
 parasitics, would leave the repair on the routed layout no hold to mend; no
 run tested it.

@@ -88,8 +88,11 @@ What is open (each in `signoff/pending` with its figure and cause):
   repair on the routed layout. The resizer timed its hold repair on wire-load
   models, since it had no parasitics of its own with the extraction read in
   (EST-0027). Repairing on global-route parasitics instead stopped the
-  resizer with an inconsistent parasitics state (EST-0104), and no whole
-  run was made with another repair.
+  resizer with an inconsistent parasitics state (EST-0104), and on placement
+  parasitics the detailed route of the shift session stopped on a trunk
+  branch net (DRT-0206), so no other repair reached sign-off. A larger hold
+  margin in the tree and global-route repairs, which would leave the routed
+  layout no hold to mend, is the next step and has not been run.
 - The ev_clk skew at the slow corner, 0.700 ns against 0.6, after three
   attempts: balancing by buffer depth (r11, 0.629 ns), by delay with the
   long spans (r13, 0.700 ns, spread and insertion met), and moving the far
