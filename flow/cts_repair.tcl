@@ -314,11 +314,16 @@ for {set round 1} {$round <= 3} {incr round} {
 # The lookup gate drives more buffers than a channel gate and clocks the
 # largest tree, so its sinks may arrive after the channels' although the
 # gates are balanced. Padding stages come off its trunk branch while its
-# gate stays within 0.1 ns of the channel gates as routed, that is with the
-# delay of the long spans that the estimate leaves out (cts_trunk.tcl),
-# against the gate spread limit of 0.2 ns. In r13, judged on the estimate
-# alone at 0.15 ns, two stages came off and left the gate 0.26 ns early as
-# routed.
+# gate stays within 0.18 ns of the channel gates on the estimate with the
+# delay of the long spans that it leaves out (cts_trunk.tcl), against the
+# gate spread limit of 0.2 ns. The routed gate arrives later than that
+# estimate: in r13 the estimate read -0.061 ns and the routed gate +0.030 ns,
+# and with the limit at 0.10 ns no stage came off, so that the lookup's
+# sinks arrived 0.2 ns after the channels' (mean 2.752 against 2.418 to
+# 2.560 ns at the slow corner) and held the latest sink of the skew. Earlier,
+# judged on the estimate without the span term at 0.15 ns, two stages came
+# off and left the gate 0.26 ns early as routed; one stage is about 0.13 ns
+# as routed.
 set lookup_clock  [[dict get $regions lookup gate] findITerm CLK]
 set channel_clock [[dict get $regions channel0 gate] findITerm CLK]
 set channel_sinks {}
@@ -335,12 +340,103 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "lookup branch: round %d, channel sinks %.3f ns, lookup sinks %.3f ns, gate %+.3f ns with %.3f ns of spans" \
           $round $channel_mean $lookup_mean $gate_offset $span_delay]
   set pad [[net_driver [$lookup_clock getNet]] getInst]
-  if {$lookup_mean - $channel_mean < 0.6 * $stage || $gate_offset - $stage < -0.10
+  if {$lookup_mean - $channel_mean < 0.6 * $stage || $gate_offset - $stage < -0.18
       || ![string match ev_clk_trunk_lookup_pad_* [$pad getName]] || $round == 3} {
     break
   }
   remove_stage $pad
 }
+
+# -----------------------------------------------------------------------------
+# Branches below a gate
+# -----------------------------------------------------------------------------
+
+# A group of sinks far from its gate gets a branch of buffers one branch
+# pitch apart (cts_trunk.tcl), and so arrives a stage or two after the group
+# beside the gate. In r13 the lookup's crossbar registers beside channels 4
+# to 7 (144 sinks, a 2,000 um branch of three buffers) arrived 0.19 ns after
+# the rest of the lookup's sinks and were the latest of the whole tree. A
+# branch whose sinks' mean arrival lies more than 0.6 of a stage after that
+# of the sinks beside its gate loses an inner buffer, so that its first
+# buffer drives the longer wire, and with two left, the one at the group,
+# so that the first drives the group's tree. In r15, with the inner buffer
+# alone removed, the estimate still read the group 0.097 ns late and the
+# routed layout 0.15 ns (2.82 against 2.66 ns), the latest sinks of the
+# tree again.
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    if {[clock_cell_class [$iterm getInst]] eq "buffer"} {
+      lappend sinks {*}[branch_sinks [[output_iterm [$iterm getInst]] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set removed_inner 0
+dict for {label region} $regions {
+  if {$label eq "always_on"} {
+    continue
+  }
+  set gate_net [[output_iterm [dict get $region gate]] getNet]
+  set branches {}
+  foreach iterm [net_loads $gate_net] {
+    set inst [$iterm getInst]
+    if {[regexp "^ev_clk_branch_${label}_(\\d+)_0_cell\$" [$inst getName]]} {
+      lappend branches $inst
+    }
+  }
+  if {[llength $branches] == 0} {
+    continue
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set branch_set [dict create]
+    foreach first $branches {
+      foreach iterm [branch_sinks [[output_iterm $first] getNet]] {
+        dict set branch_set [[$iterm getInst] getName] 1
+      }
+    }
+    set near [lmap iterm [dict get $region sinks] {
+      expr {[dict exists $branch_set [[$iterm getInst] getName]] ? [continue] : $iterm}
+    }]
+    set near_mean [mean_arrival $near]
+    set stage     [stage_delay $stage_probe]
+    set changed 0
+    foreach first $branches {
+      set sinks [branch_sinks [[output_iterm $first] getNet]]
+      set late  [expr {[mean_arrival $sinks] - $near_mean}]
+      # The buffers of the branch in order, the first beside the gate
+      set chain [list $first]
+      while 1 {
+        set loads [net_loads [[output_iterm [lindex $chain end]] getNet]]
+        set next  ""
+        foreach iterm $loads {
+          if {[string match ev_clk_branch_* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        lappend chain $next
+      }
+      puts [format "branch balance: round %d, %s, %d sinks, %d buffers, %+.3f ns from the sinks beside the gate" \
+              $round [$first getName] [llength $sinks] [llength $chain] $late]
+      if {$late > 0.6 * $stage && [llength $chain] >= 2} {
+        remove_stage [lindex $chain [expr {[llength $chain] >= 3 ? 1 : "end"}]]
+        incr removed_inner
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+}
+puts "branch balance: $removed_inner inner branch buffers removed"
 
 unset_case_analysis [get_ports {scan_mode scan_en}]
 

@@ -75,6 +75,142 @@ if {[env_var_exists_and_non_empty ECO_EXTRACT]} {
   exit
 }
 
+# Hold is mended at the endpoints alone. The resizer's own hold repair
+# times the nets that it makes on wire-load models, and in r13 it put a
+# 1 ns delay cell on the sequencer-time bus ahead of a buffer that fed the
+# channels' setup paths (-0.854 ns at sign-off). Here each endpoint pin
+# under the margin gets a delay cell of its own right in front of it, the
+# smallest of the list that lifts its hold slack over the margin, and only
+# while the pin's setup slack stays above a floor that allows for the wire
+# the session does not see.
+set eco_hold_margin 0.05
+set eco_setup_floor 0.30
+set hold_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc pin_slack {pin which} {
+  set slack [get_property $pin $which]
+  if {![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc endpoint_hold_repair {margin setup_floor} {
+  set block [ord::get_db_block]
+  set ends  [dict create]
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    dict set ends [get_full_name $pin] $pin
+  }
+  set fixed    0
+  set left     {}
+  set index    0
+  dict for {name pin} $ends {
+    set hold  [pin_slack $pin slack_min]
+    set setup [pin_slack $pin slack_max]
+    if {[$pin is_top_level_port]} {
+      lappend left "$name (port, hold [format %.3f $hold])"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    lassign [$iterm getAvgXY] -> x y
+    set cell_name eco_hold_[incr index]
+    set net_name  eco_hold_[set index]_net
+    set chosen ""
+    foreach master $::hold_masters {
+      if {$chosen eq ""} {
+        if {[$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] || [catch {
+          insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $cell_name -net_name $net_name
+        } message]} {
+          set inst ""
+          break
+        }
+        # The new cell is the driver of the pin's net now, whatever name the
+        # resizer gave it
+        set inst ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other getIoType] eq "OUTPUT"} {
+            set inst [$other getInst]
+          }
+        }
+        if {$inst eq "" || [[$inst getMaster] getName] ne $master} {
+          error "eco hold: no $master in front of $name after insert_buffer"
+        }
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      set new_hold  [pin_slack $pin slack_min]
+      set new_setup [pin_slack $pin slack_max]
+      if {$new_setup < $setup_floor} {
+        break
+      }
+      set chosen $master
+      if {$new_hold >= $margin} {
+        break
+      }
+    }
+    if {$inst eq ""} {
+      lappend left "$name (held or not buffered, hold [format %.3f $hold])"
+      continue
+    }
+    if {$chosen eq ""} {
+      # Even the smallest cell takes setup under the floor: the cell goes
+      set output [[$inst findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      lappend left "$name (hold [format %.3f $hold], setup [format %.3f $setup])"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $chosen} {
+      $inst swapMaster [[ord::get_db] findMaster $chosen]
+    }
+    puts [format "eco hold: %s %s, hold %.3f -> %.3f ns, setup %.3f -> %.3f ns" $name $chosen \
+            $hold [pin_slack $pin slack_min] $setup [pin_slack $pin slack_max]]
+    incr fixed
+  }
+  puts "eco hold: [dict size $ends] endpoints under [format %.3f $margin] ns, $fixed given a delay cell, [llength $left] left"
+  foreach entry $left {
+    puts "eco hold: left $entry"
+  }
+}
+
+# Pins over a slew or capacitance limit as the checker reports them, and
+# drivers over the kit's fanout limit of 8 with antenna diodes left out, as
+# sign-off counts fanout
+proc electrical_violations {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  set count [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"
+          && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      puts "eco: [$net getName] drives $loads loads besides its diodes"
+      incr count
+    }
+  }
+  return $count
+}
+
 proc report_state {label} {
   puts "eco $label:"
   report_worst_slack -max -digits 3
@@ -162,12 +298,31 @@ if {$mode eq "func"} {
   }
   puts "eco: $port_buffers input ports given a buffer"
 
-  repair_design_helper
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-} else {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # The detailed router's antenna repair hangs diodes on long nets, and the
+  # resizer counts them against the fanout limit (r13: a drive-2 buffer with
+  # six diodes and six gates), where sign-off leaves antenna diodes aside.
+  # The resizer has no parasitics of its own here (EST-0027: wire-load
+  # models) and sees no wire on the nets that it makes: in r13 it split such
+  # a net with a drive-1 buffer that then drove 0.296 pF as extracted, on
+  # the sequencer-time bus (-0.854 ns at sign-off), and in a trial on r13's
+  # layout with the weak buffers barred it took a 1 ns delay cell as the
+  # buffer (-1.199 ns). Design repair therefore runs only when a pin is over
+  # a slew or capacitance limit, or over the fanout limit without counting
+  # diodes, and then with the strong buffers alone.
+  set electrical [electrical_violations $stem.electrical.rpt]
+  puts "eco: $electrical pins over a slew, capacitance or diode-free fanout limit"
+  set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate*}]
+  set_dont_use $weak_buffers
+  if {$electrical > 0} {
+    repair_design_helper
+  }
+  # Setup is repaired by sizing and pin swaps only, which leave every wire
+  # as extracted: a buffer's new nets would be timed without wire.
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  unset_dont_use $weak_buffers
 }
+endpoint_hold_repair $eco_hold_margin $eco_setup_floor
 
 # -----------------------------------------------------------------------------
 # Legalization of what changed

@@ -3,7 +3,7 @@
 # ORFS settings of the routing and finishing stages
 # ==============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/global_route_pre.tcl
 
 # Plain fill only, because the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

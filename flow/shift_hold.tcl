@@ -33,7 +33,14 @@ puts "shift mode before repair:"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Shift-mode hold keeps 0.05 ns, not the 0.15 ns of the func repairs: in
+# r13, repaired to 0.05 ns here, the routed layout read +0.024 ns at worst in
+# shift mode, whereas in r15 the larger margin put a 1 ns delay cell on a
+# register-port address bit (u_reg_port/held_addr[1]) that also starts the
+# func crossing paths into the read data, which then missed their
+# max-delay bound by 0.202 ns on the routed layout.
+set shift_hold_margin 0.05
+repair_timing -hold -hold_margin $shift_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 source [file join [file dirname [info script]] supply_connect.tcl]
