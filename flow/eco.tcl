@@ -184,28 +184,43 @@ proc endpoint_hold_repair {margin setup_floor} {
   }
 }
 
-# Pins over a slew or capacitance limit as the checker reports them, and
-# drivers over the kit's fanout limit of 8 with antenna diodes left out, as
-# sign-off counts fanout
+# Pins over a slew, capacitance or fanout limit as the checker reports them,
+# where a driver counts as over its fanout limit only if it is so without
+# its antenna diodes, as sign-off counts fanout
 proc electrical_violations {report} {
-  report_check_types -max_slew -max_capacitance -violators > $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set handle [open $report]
-  set count [regexp -all -line {VIOLATED} [read $handle]]
+  set lines [split [read $handle] \n]
   close $handle
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+  set count   0
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> which]} {
+      set section $which
       continue
     }
-    set loads 0
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {$section ne "fanout"} {
+      incr count
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit fanout]} {
+      error "eco: unparsed fanout line: $line"
+    }
+    set net    [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set diodes 0
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"
-          && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
       }
     }
-    if {$loads > 8} {
-      puts "eco: [$net getName] drives $loads loads besides its diodes"
+    if {$fanout - $diodes > $limit} {
+      puts "eco: $name drives [expr {$fanout - $diodes}] loads besides its diodes, limit $limit"
       incr count
+    } else {
+      puts "eco: $name over its fanout limit only with its $diodes diodes"
     }
   }
   return $count
