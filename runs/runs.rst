@@ -27,6 +27,8 @@ r13    global rt   +0.349    0           +0.050    0           n/r    n/r       
 r13    routed      -0.854    -7.569      +0.050    0           0      1,915,002     r13_clean_checkout
 r14    global rt   -0.227    -0.650      +0.047    0           n/r    n/r           r14_far_registers
 r14    routed      -1.064    -30.748     -0.095    0           n/r    n/r           r14_far_registers
+r15    global rt   +0.116    0           +0.150    0           n/r    n/r           r15_hold_margin
+r15    routed      -0.202    -0.202      +0.048    0           n/r    1,925,404     r15_hold_margin
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -36,5 +38,6 @@ sign-off's slack over both modes; r05's routed hold is in shift mode, and its
 func-mode hold is met. r11 is the whole flow from a clean checkout and
 repeats r08 exactly; its area is sign-off's cell and macro area. r12 stopped
 in global route, and its overflow is the total of the last congestion report.
-r14's routed row is the extraction of the repair stage before any repair, and
-hold there is read in func mode.
+r14's and r15's routed rows are the extraction of the repair stage before any
+repair, and hold there is read in func mode; r15's area is the detailed
+router's design area.
