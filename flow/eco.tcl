@@ -83,7 +83,12 @@ if {[env_var_exists_and_non_empty ECO_EXTRACT]} {
 # smallest of the list that lifts its hold slack over the margin, and only
 # while the pin's setup slack stays above a floor that allows for the wire
 # the session does not see.
-set eco_hold_margin 0.05
+# The margin is small: the repair stage's extraction matched sign-off's
+# hold to the picosecond in r13 (+0.050 ns, fast corner), and every change
+# here makes the detailed router route again, which also rewrites clock
+# nets of the trunk near the change (r15's trial: 6 clock nets, 0.2 ns on a
+# branch).
+set eco_hold_margin 0.02
 set eco_setup_floor 0.30
 set hold_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -275,43 +280,10 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 
 if {$mode eq "func"} {
-  # Each input port that switches meets a buffer first. In r07 stitching
-  # had joined nine scan inputs straight to their chains' first flops.
-  set clocks        {ev_clk rx_clk reg_clk scan_clk}
-  set port_master   [[ord::get_db] findMaster sg13g2_buf_2]
-  set port_buffers  0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks || $net eq "NULL"
-        || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set loads [$net getITerms]
-    # Buffers, hold delay cells and antenna diodes may stand at a port
-    set bare  0
-    foreach iterm $loads {
-      if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
-    }
-    if {!$bare} {
-      continue
-    }
-    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ safe
-    set buffer [odb::dbInst_create $block $port_master eco_port_${safe}]
-    set output [odb::dbNet_create $block eco_port_${safe}_net]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-  }
-  puts "eco: $port_buffers input ports given a buffer"
+  # The route stage buffers every bare input port; one left bare here gets
+  # its buffer now.
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  buffer_bare_ports eco_port
 
   # The detailed router's antenna repair hangs diodes on long nets, and the
   # resizer counts them against the fanout limit (r13: a drive-2 buffer with
@@ -333,7 +305,8 @@ if {$mode eq "func"} {
   }
   # Setup is repaired by sizing and pin swaps only, which leave every wire
   # as extracted: a buffer's new nets would be timed without wire.
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  # Only negative slack is repaired, for the reason given at the hold margin.
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   unset_dont_use $weak_buffers
 }
@@ -392,6 +365,17 @@ puts "eco: [dict size $touched_insts] cells new, resized or moved; wires of $des
 
 source [file join [file dirname [info script]] supply_connect.tcl]
 report_state "$mode, after repair, changed nets estimated"
+
+# With nothing changed the routed layout is written back as it was, fill
+# again, and the detailed router does not run at all.
+if {[dict size $touched_insts] == 0 && $destroyed == 0} {
+  puts "eco: $mode, nothing to repair, no routing"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  source [file join [file dirname [info script]] supply_connect.tcl]
+  write_db $::env(ECO_OUT)
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Routing of the changed nets

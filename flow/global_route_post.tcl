@@ -6,10 +6,14 @@
 # The flow repairs slew, capacitance and fanout ahead of its timing repair at
 # global route, and the timing repair can then take buffers off long nets. In
 # r05 one buffer was left driving 0.58 pF across the die on the reset. Design
-# repair runs again here, on the global routes, with the flow's margins.
+# repair runs again here, on the global routes, with the flow's margins,
+# after each bare input port has got its buffer (port_buffers.tcl), so that
+# the repair on the routed layout need not add any.
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports grt_port
 repair_design_helper
 detailed_placement
 global_route -end_incremental \
