@@ -14,7 +14,6 @@
 proc buffer_bare_ports {prefix} {
   set block  [ord::get_db_block]
   set clocks {ev_clk rx_clk reg_clk scan_clk}
-  set master [[ord::get_db] findMaster sg13g2_buf_2]
   set count  0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -33,19 +32,15 @@ proc buffer_bare_ports {prefix} {
       continue
     }
     regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ safe
-    set buffer [odb::dbInst_create $block $master ${prefix}_${safe}]
-    set output [odb::dbNet_create $block ${prefix}_${safe}_net]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    # The resizer's own insertion keeps its parasitics consistent; cells
+    # made straight in the database stopped the design repair at global
+    # route with EST-0104 in r17.
     set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name ${prefix}_${safe} -net_name ${prefix}_${safe}_net
     incr count
-    puts "port buffers: [$bterm getName] buffered by ${prefix}_${safe}"
+    puts "port buffers: [$bterm getName] buffered"
   }
   puts "port buffers: $count input ports given a buffer"
   return $count
