@@ -119,7 +119,19 @@ typical extraction with the capacitance scaled by 1.12 and 0.88, with
 resistance unscaled, so their figures are estimates.
 
 
-5. What was not run
+5. Correction
+=============
+
+Run r15 read r13's databases apart (``runs/r15_hold_margin.rst``). The 1 ns
+delay cell on the sequencer-time bus was already in the routed layout before
+the repair on it: the hold repair at global route placed it, on the
+estimate, for a scan-data pin on the same net. The repair on the routed
+layout added the drive-1 buffer, splitting a net whose fanout of 9 counted
+three antenna diodes, which sign-off leaves out of fanout, and timed it
+without wire. Section 3 above gives the cause as first written.
+
+
+6. What was not run
 ===================
 
 The following were not run for this release. No whole run was made after
