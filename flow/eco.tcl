@@ -83,12 +83,13 @@ if {[env_var_exists_and_non_empty ECO_EXTRACT]} {
 # smallest of the list that lifts its hold slack over the margin, and only
 # while the pin's setup slack stays above a floor that allows for the wire
 # the session does not see.
-# The margin is small: the repair stage's extraction matched sign-off's
-# hold to the picosecond in r13 (+0.050 ns, fast corner), and every change
-# here makes the detailed router route again, which also rewrites clock
-# nets of the trunk near the change (r15's trial: 6 clock nets, 0.2 ns on a
-# branch).
-set eco_hold_margin 0.02
+# Only negative hold is mended. Every change here makes the detailed router
+# route again, and it also rewrites clock nets of the trunk near the change:
+# in r15's trial 6 clock nets, one of them moved by 0.2 ns, and in r17, for
+# two hold cells at +0.015 and +0.017 ns under a margin of 0.02 ns, 5 clock
+# nets, three of which it left in two pieces each (sign-off LVS: 3 opens)
+# while reporting no violation.
+set eco_hold_margin 0.0
 set eco_setup_floor 0.30
 set hold_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -305,7 +306,8 @@ if {$mode eq "func"} {
   }
   # Setup is repaired by sizing and pin swaps only, which leave every wire
   # as extracted: a buffer's new nets would be timed without wire.
-  # Only negative slack is repaired, for the reason given at the hold margin.
+  # Only negative slack is repaired, for the reasons given at the hold
+  # margin.
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   unset_dont_use $weak_buffers
