@@ -14,14 +14,13 @@ Sequencer Specification, and what is seen at its ports and registers in the
 Sora-EVR Interface. These notes give what the chip needs to place, power,
 clock, constrain and test the block.
 
-The figures below come from run r13, the whole flow built from a clean
-checkout at commit 3e0629c, routed, repaired and streamed to GDS. Its RTL
-carries one change made after the RTL freeze, the refill cancel of the
-Sora-EVR Design Review, row 21. The sign-off figures come from the whole
-sign-off run of run r13. A few figures that run r13 did not make, such as the
-mean clock arrivals at the port registers, name run r11, built from a clean
-checkout at commit 787a1cb. Run r13 is not signed off, and its open items
-are listed in section 11.
+The figures below come from run r18, the build of Release 1.1: the flow
+built in a fresh clone, with the stages up to the clock tree taken from
+earlier builds of equal inputs, routed and streamed to GDS, and signed off
+by ``make signoff`` at commit 7f2f92d with SIGNOFF PASS. Its RTL carries one
+change made after the RTL freeze, the refill cancel of the Sora-EVR Design
+Review, row 21. The sign-off figures come from the whole sign-off run of
+run r18. A few figures that run r18 did not make name the run that did.
 
 The main figures of the block are listed below.
 
@@ -32,12 +31,12 @@ die                            3,672.00 x 941.22 um                            r
                                                                                freeze
 core                           3,648.00 x 910.98 um, lower left corner at      r13
                                (12.00, 15.12) um
-standard cells                 66,827, 1,023,561 um2                           r13
-SRAM macros                    10, 891,441 um2                                 r13
-utilization                    53.1 % at the floorplan, 57.6 % routed          r13
-supply                         VDD and VSS, 1.20 V at the typical corner       r13
-power on the workload          58.74 mW at the typical corner (estimate)       r13
-static IR drop in the block    0.29 % (3.51 mV) on VDD, 0.31 % (3.74 mV) on    r13
+standard cells                 67,446, 1,033,511 um2                           r18
+SRAM macros                    10, 891,441 um2                                 r18
+utilization                    53.1 % at the floorplan, 57.9 % routed          r18
+supply                         VDD and VSS, 1.20 V at the typical corner       r18
+power on the workload          58.78 mW at the typical corner (estimate)       r18
+static IR drop in the block    0.29 % (3.52 mV) on VDD, 0.31 % (3.76 mV) on    r18
                                VSS
 =============================  ==============================================  ======================
 
@@ -156,8 +155,8 @@ typical supply of 1.20 V.
 ====  ===============  =========================  ==================  ===
 Rail  Limit            Block                      Left for the chip   Run
 ====  ===============  =========================  ==================  ===
-VDD   3 % (36.0 mV)    0.29 % (3.51 mV)           2.71 % (32.5 mV)    r13
-VSS   3 % (36.0 mV)    0.31 % (3.74 mV)           2.69 % (32.3 mV)    r13
+VDD   3 % (36.0 mV)    0.29 % (3.52 mV)           2.71 % (32.5 mV)    r18
+VSS   3 % (36.0 mV)    0.31 % (3.76 mV)           2.69 % (32.2 mV)    r18
 ====  ===============  =========================  ==================  ===
 
 The block's figure is the sign-off run's static drop at the power of the
@@ -165,8 +164,8 @@ workload (section 9), with ideal supplies on its 49 TopMetal1 stripes of each
 net. The largest drops lie in the west region, on VSS at the always-on
 branch of the ev_clk tree and on VDD at the rx_clk tree. The chip's grid must
 therefore hold the drop from its supply to the block's stripes within 2.69 %
-on both rails. The average supply current on the workload is 48.9 mA
-(58.74 mW at 1.20 V, run r13).
+on both rails. The average supply current on the workload is 49.0 mA
+(58.78 mW at 1.20 V, run r18).
 
 
 5. Clocks
@@ -198,30 +197,25 @@ build the driver bank's clock to arrive at that time, and any difference
 comes out of the 2.9 ns output budget for setup or out of the hold margin.
 The insertion delay of ev_clk is held at 3.0 ns or less at every flop and
 SRAM clock pin for that reason. The ev_clk figures are listed below, read
-without the OCV derate. The figures of run r13 are those of its trunk report,
-read on the final routed database with extracted parasitics. The mean arrival
-at the port registers is not part of that report and is still that of run
-r11.
+without the OCV derate. The figures of run r18 are those of its trunk report,
+read on the final routed database with extracted parasitics, and the mean
+arrival at the port registers is that of its sign-off run's clock check.
 
 =================================================  =============  ======  =======  ======  ===
 Figure                                             Target         Slow    Typical  Fast    Run
 =================================================  =============  ======  =======  ======  ===
-mean arrival at the ev_clk port registers (ns)                    2.676   1.732    1.199   r11
-worst insertion delay, func (ns)                   3.0 or less    2.945   1.944    1.375   r13
-worst insertion delay, shift (ns)                  3.0 or less    2.957   1.948    1.380   r13
-skew, func and shift (ns)                          0.6 or less    0.700   0.492    0.351   r13
-arrival spread at the nine regional gates (ns)     0.200 or less  0.030   0.014    0.019   r13
-ev_clk flops behind a regional gate                75 % or more   93.6 %  93.6 %   93.6 %  r13
+mean arrival at the ev_clk port registers (ns)                    2.616   1.688    1.165   r18
+worst insertion delay, func (ns)                   3.0 or less    2.710   1.812    1.299   r18
+worst insertion delay, shift (ns)                  3.0 or less    2.729   1.821    1.307   r18
+skew, func and shift (ns)                          0.6 or less    0.452   0.351    0.266   r18
+arrival spread at the nine regional gates (ns)     0.200 or less  0.112   0.099    0.081   r18
+ev_clk flops behind a regional gate                75 % or more   93.6 %  93.6 %   93.6 %  r18
 =================================================  =============  ======  =======  ======  ===
 
-Run r13 misses the skew target at the slow corner, with 0.700 ns against
-0.6 ns in both modes. The skew lies between the lookup's push registers,
-which arrive last (2.945 ns in func), and the decoder's sequencer time
-registers, which arrive first (2.245 ns in func). At the slow corner run r13
-meets the gate arrival spread, with 0.030 ns, and the insertion delay, with
-2.945 ns in func and 2.957 ns in shift. Every other figure with a target
-meets it at every corner. Of the 6,784 ev_clk flops, 6,350 lie behind a
-regional gate.
+Run r18 meets every target at every corner and mode. At the slow corner the
+skew, 0.452 ns, lies between a crossbar register of the lookup, which
+arrives last (2.710 ns in func), and the decoder's ``seq_time[2]``, which
+arrives first (2.258 ns). Of the 6,784 ev_clk flops, 6,350 lie behind a regional gate.
 
 5.3 rx_clk, reg_clk and scan_clk
 --------------------------------
@@ -238,18 +232,18 @@ time.
 In shift mode only ``scan_clk`` runs. It reaches the ev_clk mux directly and
 the rx_clk and reg_clk muxes through a delay line of its own, so that the
 three trees arrive together. The rx_clk, reg_clk and scan_clk figures are
-listed below. The two tree offsets are those of the trunk report of run r13,
-and the other figures are still those of run r11.
+listed below. The two tree offsets are those of the trunk report of run r18,
+and the other figures those of its sign-off run's clock check.
 
 =====================================================  =======  =====  =======  =====  ===
 Figure (ns)                                            Limit    Slow   Typical  Fast   Run
 =====================================================  =======  =====  =======  =====  ===
-mean arrival at the rx_clk port registers                       0.755  0.476    0.315  r11
-mean arrival at the reg_clk port registers                      0.682  0.432    0.289  r11
-mean arrival at the scan_clk port registers, shift              2.684  1.729    1.196  r11
-rx_clk tree from the ev_clk mean, shift                1.2      0.290  0.244    0.216  r13
-reg_clk tree from the ev_clk mean, shift               1.2      0.257  0.210    0.179  r13
-scan_clk port registers from their mean, shift         1.2      0.296  0.264    0.235  r11
+mean arrival at the rx_clk port registers                       0.690  0.439    0.295  r18
+mean arrival at the reg_clk port registers                      0.729  0.473    0.327  r18
+mean arrival at the scan_clk port registers, shift              2.630  1.690    1.166  r18
+rx_clk tree from the ev_clk mean, shift                1.2      0.226  0.208    0.194  r18
+reg_clk tree from the ev_clk mean, shift               1.2      0.196  0.174    0.159  r18
+scan_clk port registers from their mean, shift         1.2      0.215  0.208    0.192  r18
 =====================================================  =======  =====  =======  =====  ===
 
 
@@ -288,11 +282,11 @@ shift              every port                                      scan_clk  16.
 
 Every input is driven by an sg13g2_buf_4 and every output loaded with 10 fF
 in the constraints. The port registers of each clock lie within 0.5 ns of its
-mean arrival (1.2 ns for scan_clk). In run r11 they lay within 0.152 ns for
-ev_clk, 0.005 ns for rx_clk, 0.016 ns for reg_clk and 0.296 ns for scan_clk
+mean arrival (1.2 ns for scan_clk). In run r18 they lay within 0.129 ns for
+ev_clk, 0.006 ns for rx_clk, 0.026 ns for reg_clk and 0.215 ns for scan_clk
 at the slow corner. Every path from or to a port met setup and hold at every
-corner in run r11. The worst output setup slack was +1.502 ns (``scan_out[14]``,
-slow corner) and the worst pulse output hold slack +0.163 ns (fast corner).
+corner in run r18. The worst output setup slack was +1.277 ns (``scan_out[14]``,
+slow corner) and the worst pulse output hold slack +0.237 ns (fast corner).
 
 
 7. Resets
@@ -325,8 +319,8 @@ reset pin held by the tester cannot stop the chains.
 The flops of the block are scan flops in 16 chains, each inside one clock
 domain and none longer than 600 flops. The flops behind the regional gates count as ev_clk. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and the chains are stitched by
-location after placement. The chains of run r13 are listed below, with the
-same lengths as those of run r11.
+location after placement. The chains of run r18 are listed below, with the
+same lengths as those of runs r11 and r13.
 
 =========  ========  =====================
 Chain      Domain    Flops
@@ -353,7 +347,7 @@ and shifts the chains, and ``scan_mode`` holds the synchronized resets
 inactive. A load of the longest chain takes 485 cycles, 19.4 us at 25 MHz.
 
 The project's scan flush shifted 1,503 cycles of 40 ns through every chain of
-the final netlist of run r13, with all 7,050 flops in chains, and passed.
+the final netlist of run r18, with all 7,050 flops in chains, and passed.
 These two timing modes are the only ones constrained. Capture with
 ``scan_mode`` at 1 and ``scan_en`` at 0 is not timed, and the block comes
 with no test patterns (section 11).
@@ -369,30 +363,30 @@ the testbench's workload run (``test=workload``, rx_clk phase 0.50, seed 10)
 on the final netlist, with ev_clk and rx_clk at 7.142 ns and reg_clk at
 20 ns. This run sustains two actions per cycle spread over the eight channels
 (Sora-EVR Event Sequencer Specification, section 2.8). The simulation has no
-cell delays, so glitch power is left out. In run r11, 100 % of the 227,789
-pins were annotated, and run r13 was not read for it. The figures are listed
+cell delays, so glitch power is left out. In run r18, 100 % of the 230,278
+pins were annotated. The figures are listed
 below.
 
 =================================  ==========  ===
 Figure                             Value       Run
 =================================  ==========  ===
-total power                        58.74 mW    r13
-clock network                      26.62 mW    r13
-flops                              24.30 mW    r13
-combinational logic                3.54 mW     r13
-SRAM macros                        4.28 mW     r13
-internal power                     47.10 mW    r13
-switching power                    11.63 mW    r13
-leakage power                      0.015 mW    r13
-workload length                    25,220 ns   r13
-energy over the workload           1,481.4 nJ  r13
+total power                        58.78 mW    r18
+clock network                      26.59 mW    r18
+flops                              24.30 mW    r18
+combinational logic                3.61 mW     r18
+SRAM macros                        4.28 mW     r18
+internal power                     47.09 mW    r18
+switching power                    11.67 mW    r18
+leakage power                      0.016 mW    r18
+workload length                    25,220 ns   r18
+energy over the workload           1,482.4 nJ  r18
 =================================  ==========  ===
 
 The clock network, flop, combinational and SRAM figures add up to the total,
 and so do the internal, switching and leakage power. Every
 figure rests on the typical corner alone and is an estimate for the other
 corners. The idle power between beam cycles has not been computed, and the
-gated-flop share (93.6 % of ev_clk flops behind a regional gate in run r13)
+gated-flop share (93.6 % of ev_clk flops behind a regional gate in run r18)
 is the only figure that bears on it.
 
 
@@ -429,28 +423,16 @@ mode alone, so timing of scan shift at the chip level uses the netlist, the
 SPEF and the shift-mode SDC.
 
 
-11. What is not signed off
-==========================
+11. Sign-off and what it leaves out
+===================================
 
-The whole sign-off run of run r13 ended SIGNOFF FAIL with 27 checks passed,
-DRC (0 markers) and LVS among them. The items still open are listed below
-with their figures.
-
-==============================================  ================  ==========================================  ===
-Item                                            Limit             Figure                                      Run
-==============================================  ================  ==========================================  ===
-setup, slow corner, func                        slack 0 or more   -0.854 ns on 21 endpoints, the sequencer-   r13
-                                                                  time bus into channel 5, -7.569 ns in all
-ev_clk skew, slow, both modes                   0.6 ns            0.700 ns                                    r13
-==============================================  ================  ==========================================  ===
-
-The setup miss was made by the repair on the routed layout, whose hold
-repair put a 1 ns delay cell on the sequencer-time bus while it timed on
-wire-load models. The routed layout before that repair had +0.187 ns. The
-electrical check failed only on a row of the pending list under which
-nothing failed any more, and no pin is over its slew, capacitance or fanout
-limit. Hold is met in both modes at every corner, with 0.050 ns at the fast
-corner. The release note, Sora-EVR Release 1.0, lists the whole result.
+The whole sign-off run of run r18 ended SIGNOFF PASS for sora_evr, with 29
+checks passed, DRC (0 markers) and LVS among them, and nothing listed as
+pending. Setup is met at every corner and mode, with +0.132 ns at the slow
+corner in func mode (a crossing path of the register port into its read
+data, under its max-delay bound), and hold with +0.015 ns at the fast corner
+in shift mode and +0.087 ns in func mode. The release note, Sora-EVR
+Release 1.1, lists the whole result.
 
 The following have not been run or are not covered by the sign-off run:
 

@@ -29,6 +29,11 @@ r14    global rt   -0.227    -0.650      +0.047    0           n/r    n/r       
 r14    routed      -1.064    -30.748     -0.095    0           n/r    n/r           r14_far_registers
 r15    global rt   +0.116    0           +0.150    0           n/r    n/r           r15_hold_margin
 r15    routed      -0.202    -0.202      +0.048    0           n/r    1,925,404     r15_hold_margin
+r16    global rt   +0.278    0           +0.150    0           n/r    n/r           r16_r17_closure
+r16    routed      +0.191    0           +0.045    0           n/r    1,924,848     r16_r17_closure
+r17    global rt   +0.278    0           +0.150    0           n/r    n/r           r16_r17_closure
+r17    routed      +0.152    0           +0.009    0           n/r    n/r           r16_r17_closure
+r18    routed      +0.132    0           +0.015    0           0      1,924,952     r16_r17_closure
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -38,6 +43,9 @@ sign-off's slack over both modes; r05's routed hold is in shift mode, and its
 func-mode hold is met. r11 is the whole flow from a clean checkout and
 repeats r08 exactly; its area is sign-off's cell and macro area. r12 stopped
 in global route, and its overflow is the total of the last congestion report.
-r14's and r15's routed rows are the extraction of the repair stage before any
-repair, and hold there is read in func mode; r15's area is the detailed
-router's design area.
+r14's, r15's and r16's routed rows are the extraction of the repair stage
+before any repair, and hold there is read in func mode; their areas are the
+detailed router's design area. r17's and r18's routed rows are sign-off's,
+over both modes; r17's come from a run of the timing checks alone, on a
+layout that LVS then failed (three open clock nets), and r18's area is
+sign-off's cell and macro area.
