@@ -2,10 +2,11 @@
 Runs r16, r17 and r18: the closure
 ===============================================================================
 
-Both runs are ``make`` in a fresh clone of the repository, at 8 threads, with
+Each run is ``make`` in a fresh clone of the repository, at 8 threads, with
 the stages before the changed one copied from an earlier build whose input
 files are equal in content (the stage checksums of the Makefile compare
-them; the copies were checked the same way):
+them; the copies were checked the same way). No run of this record built
+every stage from an empty build folder:
 
 - r16: clone at commit 422efc4 (its repair stage would have run 2b15888);
   synthesis, floorplan and placement from r13's build (commit 3e0629c);
@@ -50,9 +51,9 @@ All of them follow runs r13 and r15 (``runs/r15_hold_margin.rst``):
 6. The repair on the routed layout repairs only real misses: design repair
    only for a pin over a slew or capacitance limit or over the fanout
    limit without its antenna diodes, with strong buffers alone; setup under
-   0 ns by sizing alone; hold under 0.02 ns by a delay cell in front of
-   each endpoint pin. With nothing to change it writes the layout back
-   without routing.
+   0 ns by sizing alone; hold under a margin by a delay cell in front of
+   each endpoint pin (0.02 ns in r17, 0 ns from r18 on). With nothing to
+   change it writes the layout back without routing.
 
 r16
 ---
