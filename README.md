@@ -116,6 +116,11 @@ so that they are not lost:
   that the interface does not define (design review, section 3).
 - The specification and the interface describe a late check at the final
   write that the RTL cannot reach (design review, section 3).
+- No `make signoff` of Release 1.1 started from an empty build folder: r18
+  took synthesis to placement from r13's build and the clock tree from
+  r16's, each built from input files equal in content. The flow repeats
+  exactly at a fixed thread count (r11 repeated r08), but a run from an
+  empty folder has not been made to show it for this release.
 - CI (`make ci`) covers the flow through placement and an early sign-off run
   on the placed database; the clock tree, routing and repair stages are
   exercised only by `make signoff`.
