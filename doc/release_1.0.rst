@@ -122,7 +122,7 @@ resistance unscaled, so their figures are estimates.
 5. Correction
 =============
 
-Run r15 read r13's databases apart (``runs/r15_hold_margin.rst``). The 1 ns
+Run r15 read r13's databases apart (run record of run r15). The 1 ns
 delay cell on the sequencer-time bus was already in the routed layout before
 the repair on it: the hold repair at global route placed it, on the
 estimate, for a scan-data pin on the same net. The repair on the routed

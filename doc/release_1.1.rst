@@ -5,8 +5,8 @@ Sora-EVR Release 1.1
 1. Release
 ==========
 
-Release 1.1 of Sora-EVR is the block of run r18 (record
-``runs/r16_r17_closure.rst``): ``make`` in a fresh clone, with synthesis,
+Release 1.1 of Sora-EVR is the block of run r18 (run record of runs r16 to
+r18): ``make`` in a fresh clone, with synthesis,
 floorplan and placement taken from run r13's build and the clock tree from
 run r16's, each built from input files equal in content to those of the
 release; global and detailed route built at commit 17e2691 (run r17); and
