@@ -90,9 +90,9 @@ What is closed:
   through all sixteen chains (7,050 flops), the TopMetal2 check, the latency
   bench (17 cycles worst) and the hand-off views with their read-backs. The
   target ended without error.
-- `make ci` passed in a fresh clone with an empty HOME at commit 0f46499
-  (ci: 3 passed, 0 failed, 12 min 6 s); the one later flow change is in the
-  repair stage, which CI does not run.
+- `make ci` passed in a fresh clone with an empty HOME at commit 10bd110,
+  the release commit (ci: 3 passed, 0 failed, 12 min 30 s); later commits
+  change documents only.
 
 What is open:
 
