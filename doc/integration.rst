@@ -223,7 +223,7 @@ arrives first (2.258 ns). Of the 6,784 ev_clk flops, 6,350 lie behind a regional
 The link inputs are timed against the ``rx_clk`` pin, because the PHY
 forwards its clock with the words. The chip must route ``rx_clk``,
 ``link_data`` and ``link_k`` from the PHY as a matched group, and the skew
-between them counts against the link input window (section 6). The block
+between them counts against the link input window (section 6.1). The block
 absorbs its own rx_clk tree, and hold on the link inputs is mended inside the
 block against that tree. The register port is timed from the mean arrival of
 reg_clk at its port registers, so the host's clock should arrive at that
@@ -247,8 +247,11 @@ scan_clk port registers from their mean, shift         1.2      0.215  0.208    
 =====================================================  =======  =====  =======  =====  ===
 
 
-6. Port budgets
-===============
+6. Port budgets and register port
+==================================
+
+6.1 Port budgets
+----------------
 
 The constraints of the block give the port budgets below by interface. The
 link inputs count from the ``rx_clk`` pin, and the other ports from the mean
@@ -287,6 +290,36 @@ ev_clk, 0.006 ns for rx_clk, 0.026 ns for reg_clk and 0.215 ns for scan_clk
 at the slow corner. Every path from or to a port met setup and hold at every
 corner in run r18. The worst output setup slack was +1.277 ns (``scan_out[14]``,
 slow corner) and the worst pulse output hold slack +0.237 ns (fast corner).
+
+6.2 Read data on the host bus
+-----------------------------
+
+The receiver's host bus ORs the read data of all its blocks. From release
+1.2, the first ECO of the block, ``reg_rdata`` is 0 in every reg_clk cycle
+except those in which ``reg_ack`` is high for a read, and in those it holds
+the data word read. It is 0 during a write's acknowledge, throughout
+``reg_rst_n`` and after its release until the next read is acknowledged. The
+chip can therefore OR ``reg_rdata`` onto the bus without a gate of its own.
+The exact timing is given in the Sora-EVR Interface, section 5.1, Handshake.
+
+``reg_rdata`` stays a flop output of reg_clk, so the chip's path from the
+pin through the OR to the host controller's capture register must stay within
+the 8 ns output delay of section 6.1. Release 1.1 held ``reg_rdata`` at the
+last value loaded, also after a write's acknowledge, so its read data had to
+be gated before the OR.
+
+6.3 Register port latencies
+---------------------------
+
+The latency of each phase of the handshake, in reg_clk cycles at ev_clk
+140 MHz and reg_clk 50 MHz, is given in the Sora-EVR Interface, section 5.1,
+Handshake, and that of ``reg_irq`` in section 5.3, Interrupt. Their figures
+are derived from the RTL and the clock periods, and the measured figures are
+still pending. Every figure can move by one cycle with the phase between the
+clocks, so the host controller must follow the four-phase handshake rather
+than count cycles. A chip that runs either clock at another frequency must
+derive the figures again, as the Sora-EVR Event Sequencer Specification,
+section 2.9, does.
 
 
 7. Resets

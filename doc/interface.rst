@@ -46,7 +46,7 @@ Port           Dir  Width  Clock     Edge   Function
 ``reg_wr``     in   1      reg_clk   south  1 for a write, input delay 0 to 9 ns
 ``reg_addr``   in   16     reg_clk   south  word address, input delay 0 to 9 ns
 ``reg_wdata``  in   32     reg_clk   south  write data, input delay 0 to 9 ns
-``reg_rdata``  out  32     reg_clk   south  read data, output delay 0 to 8 ns
+``reg_rdata``  out  32     reg_clk   south  read data while a read is acknowledged, 0 otherwise, output delay 0 to 8 ns
 ``reg_ack``    out  1      reg_clk   south  acknowledge, output delay 0 to 8 ns
 ``reg_irq``    out  1      reg_clk   south  interrupt, active high level, output delay 0 to 8 ns
 =============  ===  =====  ========  =====  =============================================================================
@@ -99,9 +99,14 @@ the pulse then stays high until W cycles after the last fire.
 
 Each channel compares with its channel time, which is the sequencer time of
 the cycle before. An action is dropped and flagged late when T is not ahead of
-the channel time when the channel examines it, or at the final write of an
-insert. The shortest delay that is never late for an uncontended event is 9
-cycles (Sora-EVR Event Sequencer Specification, section 2.7). A queued entry
+the channel time when the channel examines it. During an insert by search it
+is also dropped and flagged late when a refilled word later than the action
+is checked against it and T is no longer ahead of the channel time (section
+7). An action is never dropped at the final write of its insert, because it
+is always ahead of the channel time there (Sora-EVR Event Sequencer
+Specification, section 3.6). The shortest delay that is never late for an
+uncontended event is 9 cycles (Sora-EVR Event Sequencer Specification, section
+2.7). A queued entry
 that is behind the channel time when it fires still fires at once and sets
 LATE.
 
@@ -125,8 +130,8 @@ Every transfer is one 32-bit register access.
    and raises ``reg_req``. These inputs must stay stable while ``reg_req`` is
    high.
 2. The block performs the access and raises ``reg_ack``. For a read,
-   ``reg_rdata`` is valid from the cycle in which ``reg_ack`` rises until
-   ``reg_ack`` falls.
+   ``reg_rdata`` holds the data word in every cycle in which ``reg_ack`` is
+   high.
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host raises ``reg_req`` again only after
    it has seen ``reg_ack`` low.
@@ -136,15 +141,72 @@ the ev_clk side is out of reset. It then captures the address, the write flag
 and the data into held registers and raises an internal request, which
 crosses into ev_clk through a two-flop synchronizer. The ev_clk side performs
 the access and raises a done flag, which crosses back through a two-flop
-synchronizer. The reg_clk side then loads ``reg_rdata``, raises ``reg_ack``
+synchronizer. The reg_clk side then raises ``reg_ack``, loads ``reg_rdata``
 and drops its internal request. ``reg_ack`` falls once ``reg_req`` is low and
 the done flag has fallen.
 
 A register access takes two ev_clk cycles on the ev_clk side. A MAP or ACTION
-access is granted in the first ev_clk cycle in which the lookup sees it, takes
-its SRAM in the next cycle, and its done flag follows the table acknowledge
-three cycles after the grant. The latency of each phase in reg_clk cycles is
-pending the testbench register port runs.
+access is granted in the first ev_clk cycle in which the lookup sees it,
+whatever the lookup is doing, takes its SRAM in the next cycle, and its done
+flag follows the table acknowledge three cycles after the grant.
+
+The latency of each phase is listed below in reg_clk cycles, outside resets,
+at ev_clk 140 MHz and reg_clk 50 MHz and at any phase between them. A latency counts
+from the first reg_clk cycle in which the input has changed at its port to
+the first cycle in which the output has changed. The derived figures come from
+the RTL and the two clock periods (Sora-EVR Event Sequencer Specification,
+section 2.9) and are not measurements. The lower bound holds when each
+synchronizer passes its input at the first edge that samples it, and each one
+whose first flop resolves late adds a cycle, up to the upper bound. The
+measured figures are pending the testbench register port runs.
+
+====================================================  ==============  ========
+Phase                                                 Derived         Measured
+====================================================  ==============  ========
+``reg_req`` rise to ``reg_ack`` rise, register read   5 to 6          pending
+``reg_req`` rise to ``reg_ack`` rise, register write  5 to 6          pending
+``reg_req`` rise to ``reg_ack`` rise, MAP access      6 to 7          pending
+``reg_req`` rise to ``reg_ack`` rise, ACTION access   6 to 7          pending
+``reg_req`` fall to ``reg_ack`` fall                  1 to 4          pending
+====================================================  ==============  ========
+
+``reg_ack`` falls only after the done flag has fallen, which the reg_clk side
+sees 2 to 4 cycles after ``reg_ack`` rose, so the fall latency depends on the
+host. It is 2 to 4 cycles when the host drops ``reg_req`` in the cycle after
+it samples ``reg_ack`` high, and 1 cycle when ``reg_req`` is first low 4 or
+more cycles after the cycle in which ``reg_ack`` rose. The host must follow
+the handshake rather than count cycles, because every figure can move by one
+cycle with the clock phase.
+
+``reg_rdata`` is driven by flops of reg_clk with no logic after them and is
+timed against the 8 ns output delay of section 2. It can change only at the
+reg_clk edges at which ``reg_ack`` rises or falls, and at the assertion of
+``reg_rst_n``. At the edge at which ``reg_ack`` rises for a read it takes the
+data word, at the edge at which ``reg_ack`` rises for a write it is loaded
+with 0, and at the edge at which ``reg_ack`` falls it is loaded with 0. Its
+value in each reg_clk cycle is listed below.
+
+=============================  ==============
+reg_clk cycle                  ``reg_rdata``
+=============================  ==============
+``reg_rst_n`` low              0
+``reg_ack`` high for a read    data word read
+``reg_ack`` high for a write   0
+every other cycle              0
+=============================  ==============
+
+The data word is therefore present from the cycle in which a read's
+``reg_ack`` rises to the last cycle before ``reg_ack`` falls, and ``reg_rdata``
+is 0 again in the first cycle in which ``reg_ack`` is low. ``reg_rst_n``
+clears ``reg_rdata`` asynchronously together with ``reg_ack``, so it is 0
+throughout that reset and after the release until a read is acknowledged.
+``ev_rst_n`` does not act on ``reg_rdata``, and the rule above holds through
+an ev_clk reset, in which ``reg_ack`` is raised only as section 6 allows.
+
+This is the behaviour of release 1.2, the first ECO of the block. Release 1.1
+loaded ``reg_rdata`` at every rise of ``reg_ack``, for a write as well, and
+held that value until the next rise, so its value was defined only while a
+read's ``reg_ack`` was high.
 
 5.2 Register map
 ----------------
@@ -223,8 +285,24 @@ passed through a two-flop synchronizer into reg_clk, whose second flop drives
 the port. It is a level and stays high until every enabled flag is cleared or
 disabled. The interrupt level follows a clear on ev_clk after the done flag of
 the clearing write is raised, so ``reg_irq`` can still be high in the cycle in
-which ``reg_ack`` rises. The latencies in reg_clk cycles are pending
-the testbench register port runs.
+which ``reg_ack`` rises.
+
+The latencies of ``reg_irq`` are listed below in reg_clk cycles, at the clock
+frequencies and with the bounds of section 5.1, for an enabled flag and with
+no other enabled flag set. The rise counts from the reg_clk cycle in which
+the ev_clk edge that sets the flag falls. The fall counts from the cycle in
+which ``reg_ack`` rises for the write that clears the flag, and a negative
+figure means that ``reg_irq`` is low before that cycle.
+
+=====================================================================  ==============  ========
+Phase                                                                  Derived         Measured
+=====================================================================  ==============  ========
+``reg_irq`` rise after a flag is set                                   2 to 4          pending
+``reg_irq`` fall after the ``reg_ack`` rise of the clearing write      -2 to 1         pending
+=====================================================================  ==============  ========
+
+``reg_irq`` is therefore low at the latest in the cycle after the one in
+which the clearing write's ``reg_ack`` rises.
 
 
 6. Resets
@@ -324,10 +402,12 @@ Fire and push on one channel in one cycle                Both take effect. An ac
                                                          wait.
 Refill meeting an insert                                 The refilled word enters the window and is checked against the action one
                                                          cycle later. An earlier word stays and the insert goes on. An equal word
-                                                         stays and the action is dropped with CONFLICT. A later word makes the action
-                                                         the earliest entry, so the action takes the word's window slot, the insert
-                                                         ends and every entry fires exactly once. Each refill can lengthen the insert
-                                                         by up to four cycles.
+                                                         stays and the action is dropped with CONFLICT. A later word stays and the
+                                                         action is dropped with LATE when the action is no longer ahead of the
+                                                         channel time. Otherwise a later word makes the action the earliest entry,
+                                                         so the action takes the word's window slot, the insert ends and every entry
+                                                         fires exactly once. Each refill can lengthen the insert by up to four
+                                                         cycles.
 Action arriving at a queue of 256 SRAM entries           OVERFLOW is set and the latest entry held, counting the new action, is
                                                          dropped. That is the new action for an append, and the last SRAM entry both
                                                          for an insert by search and for an action earlier than window entry 1, which
