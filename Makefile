@@ -16,6 +16,7 @@ ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 
 include flow/views.mk
+include eco/eco1/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -150,6 +151,7 @@ test:
 	tests/check_floorplan.sh
 	tests/check_views_cases.sh
 	tests/check_trunk_report.sh
+	tests/check_trunk_compare.sh
 	BUILD=$(WORK) tests/check_xsim.sh
 	BUILD=$(WORK) tests/check_topmetal2.sh
 
@@ -179,14 +181,28 @@ tm2check:
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
 
-# Whole sign-off run on the finished layout, then the project's own checks on
-# the same layout. Every one of them runs, and the target fails if any fails.
-# The run renews runs/signoff.csv, the record of its main figures, which is
-# committed after a change that moves them.
-signoff: $(STAMPS)/finish.done
+# Whole sign-off runs of release 1.1 and of the first ECO, side by side, then
+# the project's own checks on each layout. Every one of them runs, and the
+# target fails if any fails. Each run renews its rows of runs/signoff.csv,
+# the record of its main figures, which is committed after a change that
+# moves them.
+signoff: $(STAMPS)/finish.done $(STAMPS)/eco1_finish.done
 	@status=0; \
-	signoff run signoff/sora_evr.toml --record --out $(WORK)/signoff/full || status=1; \
-	for check in check trunk xsim scanflush tm2check latency views; do \
+	mkdir -p $(WORK)/signoff; \
+	signoff run signoff/sora_evr.toml --record --out $(WORK)/signoff/full \
+	    > $(WORK)/signoff/full.log 2>&1 & release=$$!; \
+	signoff run signoff/sora_evr_eco1.toml --record --out $(WORK)/signoff/eco1 \
+	    > $(WORK)/signoff/eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(WORK)/signoff/full.log $(WORK)/signoff/eco1.log; \
+	for check in check trunk xsim scanflush tm2check latency; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on release 1.1"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS=$(WORK)/views_1.1 \
+	    VIEWS_OBJECTS=$(WORK)/objects/ihp-sg13g2/sora_evr/views_1.1 \
+	    || { echo "signoff: views failed on release 1.1"; status=1; }; \
+	for check in eco1-check eco1-trunk eco1-xsim eco1-scanflush eco1-tm2check eco1-latency eco1-views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
