@@ -46,10 +46,19 @@ No.  Failing case                                     Severity  Fix             
      ever.                                                                                                       an empty credit counter
 4    Channel 2 holds 1000 and 1001 in the window and  serious   An entry fires when its time is not ahead of     ``test=limits`` and the channel unit cases of
      1002 in the SRAM. The refill of 1002 lands two             the sequencer time and sets LATE when it is      entries on consecutive ticks and of an action
-     cycles after 1000 fires, so 1002 is first                  behind. Late is checked at insertion, at the     due during a 180-entry shift
-     compared at 1003. An equality compare then                 final write of an insert and at firing. The
-     waits about 120 ms for the time to wrap and                specification states the on-time spacing.
-     blocks the channel.
+     cycles after 1000 fires, so 1002 is first                  behind. Late is checked when an action is        due during a 180-entry shift
+     compared at 1003. An equality compare then                 examined, in the check cycle of each word
+     waits about 120 ms for the time to wrap and                refilled during its insert, and at firing. An
+     blocks the channel.                                        action due during a long insert meets such a
+                                                                check, because the earlier window entries fire
+                                                                first and their refills are checked against it.
+                                                                The RTL also holds a late check at the final
+                                                                write of an insert. It is never taken, because
+                                                                the window is then full of earlier entries that
+                                                                have not fired, so the action is still ahead of
+                                                                the channel time (Sora-EVR Event Sequencer
+                                                                Specification, section 3.6). The specification
+                                                                states the on-time spacing.
 5    Write pointer 6 (Gray 0101), read pointer 2.     serious   ``rx_rst_n`` and ``ev_rst_n`` each reset both    ``test=reset_rx``, ``test=reset_ev`` and
      ``rx_rst_n`` clears two pointer bits together,             sides of the elastic buffer, and the reader      ``test=reset_all``, each reset in each cycle of
      the ev_clk side can see Gray 0100 and reads a              stays empty until both sides are out of reset    a word's way through the elastic buffer, and
@@ -93,9 +102,9 @@ No.  Failing case                                     Severity  Fix             
 13   Window {100, 200}, SRAM {300, 400, 500} from     serious   The shift runs on to ``base`` and then ``base``  ``test=order`` and the channel unit case of a
      ``base``. 250 searches to ``base`` and the                 advances past the stale copy, so the count is    shift overtaken at ten fire phases, checked
      shift moves 500 and 400 down. 100 fires, the               unchanged and every action fires exactly once.   against the queue model
-     refill of 300 meets 250, which takes the window            The same is done when the action is found late
-     slot and ends the insert. 400 is left twice in             at its final write.
-     the SRAM and fires twice.
+     refill of 300 meets 250, which takes the window            The RTL would do the same for an action dropped
+     slot and ends the insert. 400 is left twice in             by its late check at the final write, but that
+     the SRAM and fires twice.                                  check is never taken (row 4).
 14   ``rx_rst_n`` asserts between two ev_clk edges    serious   ``rx_rst_n`` never clears an ev_clk register     ``test=reset_rx`` in each cycle of a word's way
      and clears the buffer's read-side registers                asynchronously. Its synchronized view stops the  through the buffer, and the front-end unit
      asynchronously, while the decoder takes their              reader first, the writer is cleared only after   testbench at 35 points over 5 cycles
@@ -240,30 +249,37 @@ No.  Module             Mutation                               Test, or reason
                                                                slots. In shift mode the mutant closes the gate,
                                                                which only the stitched scan chains of the
                                                                netlist can show.
-20   evr_sram_action    ``write`` stuck at 0 in the read       Not caught, and not equivalent. A host ACTION
-                        enable, so a host write to the         write then also loads the written word into the
-                        action list also reads                 SRAM output. The lookup never reads that output in
-                                                               the cycle after a host write, so only
-                                                               ``reg_rdata`` of the write's acknowledge changes.
-                                                               The Sora-EVR Interface, section 5.1, defines
-                                                               ``reg_rdata`` for reads alone, so no test written
-                                                               from it can tell the mutant apart.
-94   evr_queue_engine   late check at the final write of an    Equivalent. At a final write no refill is in
-                        insert never taken                     flight, wanted or in its check cycle. Every word
-                                                               refilled during the insert was checked against X,
-                                                               and a word equal to or later than X ends the
-                                                               insert, so every window entry is earlier than X
-                                                               and the SRAM part still holds the entries later
-                                                               than X, the tail among them. With the SRAM part
-                                                               not empty and no refill wanted, the window is
-                                                               full. If X were not ahead of the channel time,
-                                                               window entry 0, being earlier, was due in the
-                                                               cycle before, when it was already in slot 0
-                                                               because a landing then would make this cycle a
-                                                               check cycle. It would have fired and left a free
-                                                               slot. So X is always ahead at its final write,
-                                                               and the late check there never applies. No run
-                                                               reaches that line of the RTL.
+20   evr_sram_action    ``write`` stuck at 0 in the read       Not caught, and not proved equivalent. A host
+                        enable, so a host write to the         ACTION write then also reads the SRAM. The lookup
+                        action list also reads                 never reads the SRAM output in the cycle after a
+                                                               host write, so the word read reaches only the read
+                                                               data register of the port's ev_clk side. From
+                                                               release 1.2 ``reg_rdata`` is 0 in a write's
+                                                               acknowledge (Sora-EVR Interface, section 5.1), and
+                                                               every later read loads that register again before
+                                                               its own acknowledge, so the mutant changes no
+                                                               port. The sign-off bench's mutants of the ECO
+                                                               configuration still count it as a survivor,
+                                                               because the sign-off command's own proof did not
+                                                               finish within its time limit.
+94   evr_queue_engine   late check at the final write of an    Equivalent. The RTL drops X with LATE and ends the
+                        insert never taken                     insert when X is not ahead of the channel time at
+                                                               its final write (Sora-EVR Event Sequencer
+                                                               Specification, section 3.6), but that case never
+                                                               arises. At a final write no refill is in flight,
+                                                               wanted or in its check cycle. Every word refilled
+                                                               during the insert was checked against X, and a
+                                                               word equal to or later than X ends the insert, so
+                                                               every window entry is earlier than X and the SRAM
+                                                               part still holds the entries later than X, the
+                                                               tail among them. With the SRAM part not empty and
+                                                               no refill wanted, the window is full. If X were
+                                                               not ahead of the channel time, window entry 0,
+                                                               being earlier, was due in the cycle before, when
+                                                               it was already in slot 0 because a landing then
+                                                               would make this cycle a check cycle. It would have
+                                                               fired and left a free slot. So X is always ahead
+                                                               at its final write, and no run takes the check.
 99   evr_queue_engine   tail-equal flag cleared one cycle      ``test=order``, tail conflict after an abandoned
                         after it is formed unless an action    shift. X2 then runs a full search before it is
                         is taken                               dropped, and the action behind it is late.
@@ -280,7 +296,10 @@ No.  Module             Mutation                               Test, or reason
                                                                out of order and set LATE.
 ===  =================  =====================================  ===================================================
 
-Mutants 94 and 107 show that the late check at the final write of an insert,
-which the Sora-EVR Event Sequencer Specification gives in sections 3.5 and
-3.6, cannot occur in the RTL. Mutant 20 stays a survivor until the interface
-gives ``reg_rdata`` a value for a write.
+Mutants 94 and 107 change only the late check at the final write of an
+insert, which the RTL holds and never takes (Sora-EVR Event Sequencer
+Specification, sections 3.4 and 3.6). Mutant 20 changes no port from release
+1.2 on, but stays a survivor, because the sign-off command has not proved it
+equivalent. The sign-off bench's mutants of the ECO configuration caught 27 of
+30 over all modules and 18 of 20 in control logic, with the same survivors as
+the release (14, 19, 20, 94 and 107).

@@ -313,13 +313,17 @@ be gated before the OR.
 
 The latency of each phase of the handshake, in reg_clk cycles at ev_clk
 140 MHz and reg_clk 50 MHz, is given in the Sora-EVR Interface, section 5.1,
-Handshake, and that of ``reg_irq`` in section 5.3, Interrupt. Their figures
-are derived from the RTL and the clock periods, and the measured figures are
-still pending. Every figure can move by one cycle with the phase between the
-clocks, so the host controller must follow the four-phase handshake rather
-than count cycles. A chip that runs either clock at another frequency must
-derive the figures again, as the Sora-EVR Event Sequencer Specification,
-section 2.9, does.
+Handshake, and that of ``reg_irq`` in section 5.3, Interrupt. Their bounds
+are derived from the RTL and the clock periods. The testbench runs of release
+1.2 measured figures within those bounds at the nominal periods, for example
+5 cycles from ``reg_req`` to ``reg_ack`` for a register access and 6 for a
+MAP or ACTION access. Those simulations have ideal synchronizers, so the
+measured figures are not bounds, and the chip must be designed to the derived
+ones. Every figure can move by one cycle with the phase between the clocks,
+so the host controller must follow the four-phase handshake rather than count
+cycles. A chip that runs either clock at another frequency must derive the
+figures again, as the Sora-EVR Event Sequencer Specification, section 2.9,
+does.
 
 
 7. Resets

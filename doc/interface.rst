@@ -13,8 +13,7 @@ requests can meet on one address or resource. The internal design is given in
 the Sora-EVR Event Sequencer Specification.
 
 Times are in cycles of the clock named, and in ev_clk cycles where no clock is
-named. A figure marked as pending is settled by the run named in the Sora-EVR
-Event Sequencer Specification, section 13.
+named.
 
 
 2. Ports
@@ -157,26 +156,42 @@ the first cycle in which the output has changed. The derived figures come from
 the RTL and the two clock periods (Sora-EVR Event Sequencer Specification,
 section 2.9) and are not measurements. The lower bound holds when each
 synchronizer passes its input at the first edge that samples it, and each one
-whose first flop resolves late adds a cycle, up to the upper bound. The
-measured figures are pending the testbench register port runs.
+whose first flop resolves late adds a cycle, up to the upper bound.
 
-====================================================  ==============  ========
-Phase                                                 Derived         Measured
-====================================================  ==============  ========
-``reg_req`` rise to ``reg_ack`` rise, register read   5 to 6          pending
-``reg_req`` rise to ``reg_ack`` rise, register write  5 to 6          pending
-``reg_req`` rise to ``reg_ack`` rise, MAP access      6 to 7          pending
-``reg_req`` rise to ``reg_ack`` rise, ACTION access   6 to 7          pending
-``reg_req`` fall to ``reg_ack`` fall                  1 to 4          pending
-====================================================  ==============  ========
+The measured figures come from the twelve runs of the top-level testbench on
+the sources of release 1.2, at the nominal periods (ev_clk 7.142 ns, reg_clk
+20 ns). The testbench counts the rising reg_clk edges after the start of a
+phase up to and including the edge at which it ends, which gives the count
+defined above, and leaves out transfers whose ``reg_req`` rises within 16
+edges of a reset or of scan mode. The simulation is of the RTL, in which every
+synchronizer is ideal and its first flop never resolves late, so the measured
+figures lie within the derived bounds and are not bounds themselves. Each
+figure is the range over every run that made the transfer.
+
+====================================================  =======  ========  ============================================
+Phase                                                 Derived  Measured  Runs
+====================================================  =======  ========  ============================================
+``reg_req`` rise to ``reg_ack`` rise, register read   5 to 6   5         all twelve
+``reg_req`` rise to ``reg_ack`` rise, register write  5 to 6   5         all twelve
+``reg_req`` rise to ``reg_ack`` rise, MAP write       6 to 7   6         all twelve
+``reg_req`` rise to ``reg_ack`` rise, MAP read        6 to 7   6         ``test=host``, ``test=port``,
+                                                                         ``test=reset_ev``, ``test=reset_reg``
+``reg_req`` rise to ``reg_ack`` rise, ACTION write    6 to 7   6         all twelve
+``reg_req`` rise to ``reg_ack`` rise, ACTION read     6 to 7   6         the four MAP read runs and
+                                                                         ``test=reset_all``
+``reg_req`` fall to ``reg_ack`` fall                  1 to 4   1 to 4    ``test=port``, 3 to 4 in the other eleven
+====================================================  =======  ========  ============================================
 
 ``reg_ack`` falls only after the done flag has fallen, which the reg_clk side
 sees 2 to 4 cycles after ``reg_ack`` rose, so the fall latency depends on the
 host. It is 2 to 4 cycles when the host drops ``reg_req`` in the cycle after
 it samples ``reg_ack`` high, and 1 cycle when ``reg_req`` is first low 4 or
-more cycles after the cycle in which ``reg_ack`` rose. The host must follow
-the handshake rather than count cycles, because every figure can move by one
-cycle with the clock phase.
+more cycles after the cycle in which ``reg_ack`` rose. The host of every run
+drops ``reg_req`` in the cycle after it samples ``reg_ack`` high, which gave 3
+to 4 cycles. In ``test=port`` it also holds ``reg_req`` high for one or two
+cycles more, which gave the fall latencies down to 1 cycle. The host must
+follow the handshake rather than count cycles, because every figure can move
+by one cycle with the clock phase.
 
 ``reg_rdata`` is driven by flops of reg_clk with no logic after them and is
 timed against the 8 ns output delay of section 2. It can change only at the
@@ -288,21 +303,35 @@ the clearing write is raised, so ``reg_irq`` can still be high in the cycle in
 which ``reg_ack`` rises.
 
 The latencies of ``reg_irq`` are listed below in reg_clk cycles, at the clock
-frequencies and with the bounds of section 5.1, for an enabled flag and with
-no other enabled flag set. The rise counts from the reg_clk cycle in which
-the ev_clk edge that sets the flag falls. The fall counts from the cycle in
-which ``reg_ack`` rises for the write that clears the flag, and a negative
-figure means that ``reg_irq`` is low before that cycle.
+frequencies and with the bounds and measurements of section 5.1, for an
+enabled flag and with no other enabled flag set. The rise after a flag is set
+counts from the reg_clk cycle in which the ev_clk edge that sets the flag
+falls. The other phases count from the cycle in which ``reg_ack`` rises for
+the write named, and a negative figure means that ``reg_irq`` changes before
+that cycle (-1 is one reg_clk edge before the edge at which ``reg_ack``
+rises). Every measured figure comes from ``test=port``, which raises LATE of
+channel 3 in 32 rounds with an event whose only action has a delay of 0.
 
-=====================================================================  ==============  ========
-Phase                                                                  Derived         Measured
-=====================================================================  ==============  ========
-``reg_irq`` rise after a flag is set                                   2 to 4          pending
-``reg_irq`` fall after the ``reg_ack`` rise of the clearing write      -2 to 1         pending
-=====================================================================  ==============  ========
+==================================================================================  ===========  ============
+Phase                                                                               Derived      Measured
+==================================================================================  ===========  ============
+``reg_irq`` rise after a flag is set                                                2 to 4       not measured
+``reg_irq`` rise after the event word of a late action is at the link pins          not derived  7 to 8
+``reg_irq`` rise after the ``reg_ack`` rise of an IRQ_ENABLE write for a set flag   -2 to 1      -1
+``reg_irq`` fall after the ``reg_ack`` rise of the clearing write                   -2 to 1      -1 to 0
+==================================================================================  ===========  ============
 
-``reg_irq`` is therefore low at the latest in the cycle after the one in
-which the clearing write's ``reg_ack`` rises.
+The setting of a flag is not seen at the ports, so the testbench measures the
+rise from the reg_clk cycle in which the event word is at the link pins
+instead. That figure also holds the event's way through the elastic buffer,
+the decoder, the lookup and the channel up to the examination that drops the
+action, and no bound is derived for it. The derived rise after a flag is set
+is kept, and has no measured figure. An IRQ_ENABLE write takes effect at the
+ev_clk edge that raises its done flag, as a LINK_ERROR clear does, so its
+bound is that of the fall.
+
+By the derived bound of the fall, ``reg_irq`` is low at the latest in the
+cycle after the one in which the clearing write's ``reg_ack`` rises.
 
 
 6. Resets
