@@ -181,9 +181,9 @@ tm2check:
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
 
-# Whole sign-off runs of release 1.1 and of the first ECO, side by side, then
-# the project's own checks on each layout. Every one of them runs, and the
-# target fails if any fails. Each run renews its rows of runs/signoff.csv,
+# Whole sign-off runs of release 1.1 and of the first ECO, side by side and
+# beside the project's own checks on each layout. Every one of them runs,
+# and the target fails if any fails. Each run renews its rows of runs/signoff.csv,
 # the record of its main figures, which is committed after a change that
 # moves them.
 signoff: $(STAMPS)/finish.done $(STAMPS)/eco1_finish.done
@@ -193,9 +193,6 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/eco1_finish.done
 	    > $(WORK)/signoff/full.log 2>&1 & release=$$!; \
 	signoff run signoff/sora_evr_eco1.toml --record --out $(WORK)/signoff/eco1 \
 	    > $(WORK)/signoff/eco1.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat $(WORK)/signoff/full.log $(WORK)/signoff/eco1.log; \
 	for check in check trunk xsim scanflush tm2check latency; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on release 1.1"; status=1; }; \
 	done; \
@@ -205,6 +202,9 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/eco1_finish.done
 	for check in eco1-check eco1-trunk eco1-xsim eco1-scanflush eco1-tm2check eco1-latency eco1-views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(WORK)/signoff/full.log $(WORK)/signoff/eco1.log; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -78,14 +78,21 @@ $(STAMPS)/eco1_layout.done: $(STAMPS)/finish.done $(STAMPS)/eco1_synth.done $(ST
 	    ECO1_PLACED=$(ECO1_RESULTS)/5_1_eco1_placed.odb ECO1_NETS=$(ECO1)/layout/nets.txt \
 	    ECO1_REMOVED=$(ECO1_REPORTS)/removed.txt ECO1_SDC=$(CURDIR)/constraints/func.sdc \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1/edit.tcl RUN_LOG_NAME_STEM=5_1_eco1_edit run
-	$(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED_DEF=$(ECO1_RESULTS)/5_1_eco1_placed.def ECO1_NETS=$(ECO1)/layout/nets.txt \
-	    ECO1_DRC_REPORT=$(ECO1_REPORTS)/route_drc.rpt ECO1_ROUTED_DEF=$(ECO1)/layout/routed.def \
-	    ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt ECO1_ROUTED_NETS=$(ECO1)/layout/routed_nets.txt \
-	    RUN_SCRIPT=$(CURDIR)/eco/eco1/route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route run
+	for attempt in 1 2 3 4; do \
+	    before=$$(cat $(ECO1_REPORTS)/moved_nets.txt 2>/dev/null | wc -l); \
+	    $(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED_DEF=$(ECO1_RESULTS)/5_1_eco1_placed.def ECO1_NETS=$(ECO1)/layout/nets.txt \
+	        ECO1_DRC_REPORT=$(ECO1_REPORTS)/route_drc_$$attempt.rpt ECO1_ROUTED_DEF=$(ECO1)/layout/routed.def \
+	        ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt ECO1_ROUTED_NETS=$(ECO1)/layout/routed_nets.txt \
+	        ECO1_DIODES=$(ECO1_REPORTS)/diodes.txt \
+	        RUN_SCRIPT=$(CURDIR)/eco/eco1/route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt run && break; \
+	    after=$$(cat $(ECO1_REPORTS)/moved_nets.txt 2>/dev/null | wc -l); \
+	    if [ $$attempt -eq 4 ] || [ $$after -eq $$before ]; then exit 1; fi; \
+	done
+	touch $(ECO1_REPORTS)/moved_nets.txt
 	python3 eco/eco1/routes.py $(ECO1)/layout/routed.def $(ECO1)/layout/routed_nets.txt $(ECO1)/layout/routes.txt
 	$(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED=$(ECO1_RESULTS)/5_1_eco1_placed.odb ECO1_ROUTES=$(ECO1)/layout/routes.txt \
-	    ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt \
-	    ECO1_ANTENNA_REPORT=$(ECO1_REPORTS)/antenna.rpt ECO1_ROUTED=$(ECO1_RESULTS)/5_route.odb \
+	    ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt ECO1_DIODES=$(ECO1_REPORTS)/diodes.txt \
+	    ECO1_REMOVED=$(ECO1_REPORTS)/removed.txt ECO1_ANTENNA_REPORT=$(ECO1_REPORTS)/antenna.rpt ECO1_ROUTED=$(ECO1_RESULTS)/5_route.odb \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1/splice.tcl RUN_LOG_NAME_STEM=5_3_eco1_splice run
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco1 ROUTING_ODB=$(ECO_RESULTS)/6_final.odb ROUTING_DEF=$(ECO1)/layout/released.def \

@@ -27,6 +27,29 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# Released nets of an earlier attempt are routed again with the patch's nets
+set upper_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+set moved {}
+if {[file exists $::env(ECO1_MOVED)]} {
+  set handle [open $::env(ECO1_MOVED)]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      error "route: $name cannot be released"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed $name 1
+    lappend moved $name
+  }
+  close $handle
+}
+puts "route: [dict size $routed] nets to route, [llength $moved] of them released nets"
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -117,21 +140,32 @@ proc violation_nets {report} {
   list [regexp -all {violation type} $text] [lsort -unique $names]
 }
 
-# A held net that the router still meets at a pin is released to it when it
-# is a signal net without shapes from Via4 up, so that both can be routed on
-# Metal2 to Metal4. Clock nets and the grid are never released. Each such
-# net is listed, and the record counts it among the nets routed again.
-set upper_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
-set moved {}
+# Held nets near a violation that the router could not clear are released
+# to it in the next attempt, when they are signal nets without shapes from
+# Via4 up, so that they can be routed again on Metal2 to Metal4 with the
+# patch's nets. Clock nets and the grid are never released. Releasing only
+# the nets named in the violations moved the violations to their neighbours
+# in the trials, so every such net within 3 um of a violation goes. The
+# router cannot run a second time in one session after nets change
+# (DRT-0053), so each attempt is a session of its own, and the record counts
+# every released net among the nets routed again.
 lassign [violation_nets $::env(ECO1_DRC_REPORT)] violations names
-for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+if {$violations > 0} {
+  set halo [ord::microns_to_dbu 3]
+  set boxes {}
+  set handle [open $::env(ECO1_DRC_REPORT)]
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $handle]] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $halo}] [expr {[ord::microns_to_dbu $y0] - $halo}] \
+                        [expr {[ord::microns_to_dbu $x1] + $halo}] [expr {[ord::microns_to_dbu $y1] + $halo}]]
+  }
+  close $handle
   set released 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $routed $name] || ![$net isSpecial]
-        || [$net getSigType] ne "SIGNAL"} {
+  set handle [open $::env(ECO1_MOVED) a]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $routed [$net getName]]} {
       continue
     }
+    set near 0
     set upper 0
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -149,37 +183,70 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
             set upper 1
           }
         }
+        foreach area $boxes {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set near 1
+          }
+        }
       }
     }
-    if {$upper} {
-      puts "route: $name stays held, it has shapes from Via4 up"
+    if {!$near} {
       continue
     }
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
+    if {$upper} {
+      puts "route: [$net getName] stays held, it has shapes from Via4 up"
+      continue
     }
-    $net clearSpecial
-    dict set routed $name 1
-    lappend moved $name
+    puts $handle [$net getName]
+    puts "route: [$net getName] released to the router in the next attempt"
     incr released
-    puts "route: $name released to the router, round $round"
   }
-  if {$released == 0} {
-    break
-  }
-  global_route -verbose
+  close $handle
+  error "route: $violations violations left by the detailed router, $released held nets released for the next attempt"
+}
+puts "route: [llength $moved] released nets routed again"
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Nets routed on Metal2 to Metal4 alone can break the antenna rule where the
+# released route jumped to Metal5 (3 nets in r20). Diodes go in here, with
+# the fill of this session out of their way, and splice.tcl places the same
+# diodes in the database.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+remove_fillers
+set round 1
+while {[check_antennas] && $round <= 3} {
+  repair_antennas
   detailed_route {*}$route_args
-  lassign [violation_nets $::env(ECO1_DRC_REPORT)] violations names
+  incr round
 }
+if {[check_antennas -report_file $::env(ECO1_DIODES).rpt]} {
+  error "route: antenna violations left after [expr {$round - 1}] repairs"
+}
+lassign [violation_nets $::env(ECO1_DRC_REPORT)] violations names
 if {$violations > 0} {
-  error "route: $violations violations left by the detailed router, listed in $::env(ECO1_DRC_REPORT)"
+  error "route: $violations violations left by the detailed router after antenna repair"
 }
-set handle [open $::env(ECO1_MOVED) w]
-foreach name $moved {
-  puts $handle $name
+set handle [open $::env(ECO1_DIODES) w]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set pins [lmap iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    string cat [[$iterm getMTerm] getName] = [[$iterm getNet] getName]
+  }]
+  puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] {*}$pins] \t]
+  dict set routed [[[lindex [$inst getITerms] 0] getNet] getName] 1
 }
 close $handle
-puts "route: [llength $moved] released nets routed again"
 
 set open {}
 dict for {name -} $routed {

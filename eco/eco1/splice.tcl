@@ -96,6 +96,49 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# Diodes of the antenna repair, where the routing session put them
+set fill_removed {}
+set handle [open $::env(ECO1_DIODES)]
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  lassign $fields name master_name x y orient
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach pair [lrange $fields 5 end] {
+    lassign [split $pair =] pin net_name
+    [$inst findITerm $pin] connect [$block findNet $net_name]
+  }
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set fill [$other getBBox]
+    if {[$fill xMax] > [$box xMin] && [$fill xMin] < [$box xMax]
+        && [$fill yMax] > [$box yMin] && [$fill yMin] < [$box yMax]} {
+      lappend fill_removed [$other getName]
+      odb::dbInst_destroy $other
+    }
+  }
+  puts "splice: diode $name ($master_name) on [lrange $fields 5 end]"
+}
+close $handle
+if {[llength $fill_removed] > 0} {
+  filler_placement $::env(FILL_CELLS)
+  set handle [open $::env(ECO1_REMOVED) a]
+  foreach name $fill_removed {
+    puts $handle "$name\tfill\tfill"
+  }
+  close $handle
+}
+check_placement
+source [file join [file dirname [info script]] ../../flow/supply_connect.tcl]
+
 set count 0
 set handle [open $::env(ECO1_ROUTES)]
 foreach line [split [read $handle] \n] {
@@ -135,7 +178,9 @@ foreach net [$block getNets] {
 if {[llength $open] > 0} {
   error "splice: [llength $open] nets without wires: [lrange $open 0 19]"
 }
-check_antennas -report_file $::env(ECO1_ANTENNA_REPORT)
+if {[check_antennas -report_file $::env(ECO1_ANTENNA_REPORT)]} {
+  error "splice: antenna violations, listed in $::env(ECO1_ANTENNA_REPORT)"
+}
 
 write_db $::env(ECO1_ROUTED)
 write_def [file rootname $::env(ECO1_ROUTED)].def
