@@ -9,7 +9,7 @@ register: 482 endpoints are written in the patched file, 211 of them differ
 in structure after synthesis, 32 in function, 137 are equal over every input
 and 42 are equal on 4,096 random patterns (over 20 leaves). The patched
 netlist's cone is 106 gates (36 inverters, 33 nand2, 32 o21ai, an inv_8 and
-four others), and the old one, 32 mux2, an a21oi, a nor2 and three buffers,
+four others), and the old one, 31 mux2, an a21oi, a nor2 and three buffers,
 is swept. Design repair buffered the two select nets of fanout 32 (10
 buffers), so 116 cells are added and 36 removed. 190 nets are routed: 116
 new ones and 74 released nets whose pins changed (the read-data and

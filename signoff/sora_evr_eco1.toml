@@ -24,6 +24,18 @@ gds   = "build/results/ihp-sg13g2/sora_evr/eco1/6_final.gds"
 start  = "build/results/ihp-sg13g2/sora_evr/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the released cone of reg_rdata (31 mux2, an a21oi, a nor2 and three buffers) drives nothing once the patched cone drives the flops, and is removed"
+except = [
+    "u_reg_port._1191_", "u_reg_port._1193_", "u_reg_port._1194_", "u_reg_port._1195_",
+    "u_reg_port._1196_", "u_reg_port._1197_", "u_reg_port._1198_", "u_reg_port._1199_",
+    "u_reg_port._1201_", "u_reg_port._1202_", "u_reg_port._1203_", "u_reg_port._1204_",
+    "u_reg_port._1205_", "u_reg_port._1206_", "u_reg_port._1207_", "u_reg_port._1208_",
+    "u_reg_port._1209_", "u_reg_port._1210_", "u_reg_port._1212_", "u_reg_port._1213_",
+    "u_reg_port._1214_", "u_reg_port._1215_", "u_reg_port._1216_", "u_reg_port._1217_",
+    "u_reg_port._1218_", "u_reg_port._1219_", "u_reg_port._1220_", "u_reg_port._1221_",
+    "u_reg_port._1222_", "u_reg_port._1223_", "u_reg_port._1224_", "u_reg_port._1225_",
+    "u_reg_port._2069_", "u_reg_port.place21797", "u_reg_port.place21798", "u_reg_port.place21799",
+]
 
 # ---------------------------------------------------------------- macros
 
