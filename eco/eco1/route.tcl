@@ -244,7 +244,9 @@ foreach inst [$block getInsts] {
     string cat [[$iterm getMTerm] getName] = [[$iterm getNet] getName]
   }]
   puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] {*}$pins] \t]
-  dict set routed [[[lindex [$inst getITerms] 0] getNet] getName] 1
+  foreach pair $pins {
+    dict set routed [lindex [split $pair =] 1] 1
+  }
 }
 close $handle
 
