@@ -3,6 +3,12 @@
 # Sign-off configuration of the first ECO
 # ------------------------------------------------------------------------------
 
+# The ECO's targets, beside the locked limits: SIGNOFF PASS with every check
+# of sora_evr; the frozen items below unchanged; no clock net routed again;
+# the trunk report's figures equal to release 1.1's within 2 ps at every
+# corner and mode (make eco1-trunk); setup and hold met in both modes at
+# every corner.
+
 include = "signoff/sora_evr.limits.toml"
 name    = "sora_evr-eco1"
 design  = "eco/eco1/design.json"
