@@ -15,6 +15,9 @@ ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sora_evr/eco
 ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 
+# Release 1.2 hands over the views of the first ECO's database
+VIEWS_ODB ?= $(WORK)/results/ihp-sg13g2/sora_evr/eco1/6_final.odb
+
 include flow/views.mk
 include eco/eco1/eco1.mk
 

@@ -12,7 +12,10 @@ column says, and every fix is covered by the test or run in the last column.
 Rows 13 to 16 are cases found after the first fixes were made. Rows 17 to 20
 are cases found when the west region was replanned after run r11, before the
 change was built, and the documents that it made false were rewritten. Row 21
-was found after the RTL freeze by a random test and changed the RTL.
+was found after the RTL freeze by a random test and changed the RTL. Rows 22
+to 27 were found by a fresh review of the first ECO (release 1.2) before it
+was built, against the requirements, the interface change and the ECO plan.
+Rows 22 and 23 are not fixed yet, and the cover of row 26 has not been run.
 
 A finding is serious when the case loses, duplicates or misorders an action or
 event, or misses a requirement's target. It is minor when the loss is limited
@@ -160,7 +163,77 @@ No.  Failing case                                     Severity  Fix             
      never fires, and the shift that follows wraps                                                               that tripped an assertion of the RTL.
      round the SRAM while a later action waits and
      is dropped.
+22   The ECO routes each released net whose pins      serious   None yet. The ECO stage still routes a changed   the frozen check of ``sora_evr-eco1`` on the
+     change again as a whole, on Metal2 to Metal4.              released net again whole. The fix routes only a  ECO database of the development build, run r21,
+     Ten of the 74 such nets carry Via4 and Metal5              branch from each new pin onto the kept released  which fails with 10 changes on Via4 and 10 on
+     shapes in release 1.1 (``read_data`` bits 0, 4,            wire, and it is not built. The miss stands as    Metal5
+     8, 9, 12, 14, 19, 21 and 22, and the net from              the pending row
+     the ``scan_mode`` port buffer to the three                 ``sora_evr-eco1:frozen:layer/*`` of the ECO's
+     clock muxes). Those shapes are lost, so the                sign-off.
+     frozen layers Via4 and Metal5 fail.
+23   The patched netlist's cone holds two gates that  minor     None yet. The cone script copies every gate of   the cone report of the ECO stage (``cone.txt``
+     release 1.1 already has with the same cell and             the patched netlist's cone. The fix stops the    among the build reports, 106 gates now) and the
+     inputs, the inv_8 on ``scan_mode``                         cone at a gate equal to a released gate present  frozen check of row 22
+     (``u_clock_reset/_12_``) and the nand2b that               in the database, so ``ev_rst_n_reg`` becomes a
+     drives ``ev_rst_n_reg``                                    leaf and the ``scan_mode`` net leaves row 22.
+     (``u_clock_reset/_34_``). The ECO places copies
+     of both, which adds a second inv_8 load to the
+     select net of the three clock muxes and makes
+     that net a changed net (row 22).
+24   The ECO removes the 36 released gates that the   serious   The 36 gates are listed as exceptions of the     the frozen check of ``sora_evr-eco1``, run r21
+     patched cone replaces (31 mux2, an a21oi, a                frozen table of ``sora_evr-eco1``, with their
+     nor2 and three buffers). The frozen placement              reason. The frozen check showed that the fill
+     check fails on any start cell moved or removed,            cells removed under the new gates are not
+     and the ECO's frozen table kept placement with             counted, so no fill is listed.
+     no exception.
+25   From release 1.2 a write's acknowledge loads 0   minor     The answer for mutant 20 and the text after the  the mutants check of ``sora_evr-eco1``, 27 of
+     into ``reg_rdata``, and every read loads the               table of section 3.3 are rewritten for release   30 caught over all modules and 18 of 20 in
+     ev_clk side's read data register again before              1.2. The mutant changes no port and stays a      control logic
+     its own acknowledge. The extra SRAM read that              survivor, because the sign-off command has not
+     mutant 20 makes on an ACTION write then reaches            proved it equivalent.
+     no port, and the answer for that mutant in
+     section 3.3 no longer held.
+26   A register access starts in ev_clk cycle E0 and  minor     Sora-EVR Interface, section 6, now says that     not run. The register port unit testbench
+     ``reg_rst_n`` clears the request just before               the done flag of an access in flight can still   asserts ``reg_rst_n`` at 60 points across a
+     edge E1. The synchronized request lags by two              rise or stay high for a few ev_clk cycles,       register write, but checks only the transfers
+     edges, so the access registered at E1 raises               which has no effect, because ``reg_rst_n``       after the reset, not the done flag.
+     its done flag at E2, and the flag falls at E3.             holds the done synchronizer of the reg_clk side
+     The interface said that the ev_clk side raises             in reset. This holds for a table access too,
+     no done flag after ``reg_rst_n``.                          when the reset asserts about one ev_clk cycle
+                                                                or less before its table acknowledge. A comment
+                                                                in the released register port RTL still states
+                                                                the old rule.
+27   The host drops ``reg_req`` in cycle n and reads  minor     Sora-EVR Integration Notes, section 6.2, now     no test, a change of the documents alone
+     another block in cycle n+1. The word of                    says that the host must see ``reg_ack`` low
+     Sora-EVR stays on ``reg_rdata`` until                      before it captures the read data of another
+     ``reg_ack`` falls, up to 4 cycles after                    block.
+     ``reg_req``, so the host bus ORs the two words.
+     Sora-EVR Integration Notes, section 6.2, let
+     the chip OR ``reg_rdata`` onto the bus and gave
+     the host no rule for this.
 ===  ===============================================  ========  ===============================================  ===============================================
+
+The review of the first ECO also examined the items below and found no fault
+in them. Its figures come from its own static timing on the routed database
+of release 1.1, not from sign-off.
+
+- the qualified crossing of ``read_data`` into ``reg_rdata``, whose bits
+  still reach each flop only through a gate opened by the synchronized done
+  flag
+- ``read_data`` held stable at capture, through ``ev_rst_n`` and
+  ``reg_rst_n`` and for an abandoned transfer (the timing of the ``ev_rst_n``
+  assertion was not run on its own)
+- a stale done flag, which cannot answer a new request
+- the resets, after which ``reg_rdata`` is non-zero only while a read's
+  ``reg_ack`` is high, as Sora-EVR Interface, section 5.1, states
+- scan shift, in which the chain order is unchanged and the rerouted Q nets
+  of ``reg_rdata`` can only add to the +0.16 ns hold margin of release 1.1
+  (the scan flush of the ECO was not run by the review)
+- hold on the new paths, which have at least as many stages as the released
+  ones, although only sign-off can confirm it because the ECO has no hold
+  repair
+- the clock nets, none of which is among the changed released nets, and the
+  clock spine, which lies far from the new cells
 
 
 3. Surviving mutants

@@ -300,7 +300,10 @@ except those in which ``reg_ack`` is high for a read, and in those it holds
 the data word read. It is 0 during a write's acknowledge, throughout
 ``reg_rst_n`` and after its release until the next read is acknowledged. The
 chip can therefore OR ``reg_rdata`` onto the bus without a gate of its own.
-The exact timing is given in the Sora-EVR Interface, section 5.1, Handshake.
+The data word stays on ``reg_rdata`` until ``reg_ack`` falls, which can be up
+to 4 cycles after the host drops ``reg_req``. The host must therefore see
+``reg_ack`` low before it captures the read data of another block, or the two
+words are ORed. The exact timing is given in the Sora-EVR Interface, section 5.1, Handshake.
 
 ``reg_rdata`` stays a flop output of reg_clk, so the chip's path from the
 pin through the OR to the host controller's capture register must stay within

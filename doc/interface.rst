@@ -362,10 +362,14 @@ ev_rst_n   The buffer's write pointer clears and   Everything clears: sequencer 
                                                                                                 within three reg_clk cycles.
                                                                                                 ``reg_irq`` falls.
 reg_rst_n  none                                    The ev_clk side completes an access that it  The request, ``reg_ack``,
-                                                   has started but raises no done flag, and     ``reg_rdata`` and ``reg_irq``
-                                                   starts none while ``reg_rst_n_ev`` is low.   clear. A transfer in progress is
-                                                   The registers keep their values.             abandoned, and its write may or
-                                                                                                may not take effect.
+                                                   has started and starts none while            ``reg_rdata`` and ``reg_irq``
+                                                   ``reg_rst_n_ev`` is low. The done flag of a  clear. A transfer in progress is
+                                                   register or table access in flight can       abandoned, and its write may or
+                                                   still rise or stay high for a few cycles,    may not take effect.
+                                                   which has no effect, because ``reg_rst_n``
+                                                   holds the done synchronizer of the reg_clk
+                                                   side in reset. The registers keep their
+                                                   values.
 =========  ======================================  ===========================================  =================================
 
 No port accepts a transfer while the logic behind it is in reset. Link words

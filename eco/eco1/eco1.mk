@@ -71,7 +71,7 @@ $(STAMPS)/eco1_layout.done: $(STAMPS)/finish.done $(STAMPS)/eco1_synth.done $(ST
 	yosys -q -p "$(ECO1_FLATTEN); write_json $(ECO1)/layout/released.json" $(RESULTS)/1_2_yosys.v
 	yosys -q -p "$(ECO1_FLATTEN); write_json $(ECO1)/layout/patched.json" $(ECO1_RESULTS)/1_2_yosys.v
 	python3 eco/eco1/cone.py $(ECO1)/layout/released.json $(ECO1)/layout/patched.json \
-	    --liberty $(ECO1_LIBERTY) --patch $(sort $(wildcard eco/eco1/*.patch)) \
+	    --liberty $(ECO1_LIBERTY) --patch eco/eco1/rtl.patch \
 	    --out $(ECO1)/layout/cone.txt > $(ECO1_REPORTS)/cone.txt
 	tail -3 $(ECO1_REPORTS)/cone.txt
 	$(ORFS) FLOW_VARIANT=eco1 ECO1_RELEASED=$(ECO_RESULTS)/6_final.odb ECO1_CONE=$(ECO1)/layout/cone.txt \
@@ -117,6 +117,9 @@ $(STAMPS)/eco1_finish.done: $(STAMPS)/eco1_layout.done
 
 ECO1_ODB := $(ECO1_RESULTS)/6_final.odb
 ECO1_GDS := $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_ODB) $(ECO1_GDS): $(STAMPS)/eco1_finish.done
+	@test -f $@
 
 .PHONY: eco1-check eco1-trunk eco1-xsim eco1-scanflush eco1-tm2check eco1-latency eco1-views
 
