@@ -34,6 +34,11 @@ r16    routed      +0.191    0           +0.045    0           n/r    1,924,848 
 r17    global rt   +0.278    0           +0.150    0           n/r    n/r           r16_r17_closure
 r17    routed      +0.152    0           +0.009    0           n/r    n/r           r16_r17_closure
 r18    routed      +0.132    0           +0.015    0           0      1,924,952     r16_r17_closure
+r19    routed      +0.132    0           +0.015    0           0      n/r           r19_release_1_1_empty_folder
+r20    ECO routed  n/r       n/r         n/r       0           n/r    n/r           r20_eco1_routing
+r21    routed      +0.132    0           +0.015    0           0      1,924,952     r21_release_1_2
+r21    ECO routed  {{R21E_WNS}}    {{R21E_TNS}}           {{R21E_HOLD}}    0           {{R21E_DRC}}      {{R21E_AREA}}     r21_release_1_2
+r22    ECO routed  n/r       n/r         n/r       0           n/r    n/r           r21_release_1_2
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -48,4 +53,8 @@ before any repair, and hold there is read in func mode; their areas are the
 detailed router's design area. r17's and r18's routed rows are sign-off's,
 over both modes; r17's come from a run of the timing checks alone, on a
 layout that LVS then failed (three open clock nets), and r18's area is
-sign-off's cell and macro area.
+sign-off's cell and macro area. r19's figures are those reported for it, and
+its logs are not kept. The ECO rows are the first ECO's layout on release
+1.1's routed database: r20 the development build's trials, r21 the ECO of
+the clean-folder run, r22 its routing with the held wires' patches, in the
+development build.

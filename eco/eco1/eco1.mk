@@ -56,7 +56,7 @@ ECO1_SRAM_LIBS = $(foreach m,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x6
 ECO1_FLATTEN = read_liberty -lib $(ECO1_LIBERTY); $(foreach lib,$(ECO1_SRAM_LIBS),read_liberty -lib $(lib);) \
                hierarchy -top sora_evr; setattr -mod -unset keep_hierarchy *; flatten -separator /
 
-INPUTS_eco1_layout = eco/eco1/cone.py eco/eco1/edit.tcl eco/eco1/route.tcl eco/eco1/routes.py \
+INPUTS_eco1_layout = eco/eco1/cone.py eco/eco1/edit.tcl eco/eco1/route.tcl eco/eco1/routes.py eco/eco1/patches.py \
                      eco/eco1/splice.tcl eco/eco1/changes.py flow/supply_connect.tcl flow/fastroute.tcl \
                      flow/write_routing.tcl
 
@@ -78,12 +78,13 @@ $(STAMPS)/eco1_layout.done: $(STAMPS)/finish.done $(STAMPS)/eco1_synth.done $(ST
 	    ECO1_PLACED=$(ECO1_RESULTS)/5_1_eco1_placed.odb ECO1_NETS=$(ECO1)/layout/nets.txt \
 	    ECO1_REMOVED=$(ECO1_REPORTS)/removed.txt ECO1_SDC=$(CURDIR)/constraints/func.sdc \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1/edit.tcl RUN_LOG_NAME_STEM=5_1_eco1_edit run
+	python3 eco/eco1/patches.py $(ECO1_RESULTS)/5_1_eco1_placed.def $(ECO1)/layout/patches.txt
 	for attempt in 1 2 3 4; do \
 	    before=$$(cat $(ECO1_REPORTS)/moved_nets.txt 2>/dev/null | wc -l); \
 	    $(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED_DEF=$(ECO1_RESULTS)/5_1_eco1_placed.def ECO1_NETS=$(ECO1)/layout/nets.txt \
 	        ECO1_DRC_REPORT=$(ECO1_REPORTS)/route_drc_$$attempt.rpt ECO1_ROUTED_DEF=$(ECO1)/layout/routed.def \
 	        ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt ECO1_ROUTED_NETS=$(ECO1)/layout/routed_nets.txt \
-	        ECO1_DIODES=$(ECO1_REPORTS)/diodes.txt \
+	        ECO1_DIODES=$(ECO1_REPORTS)/diodes.txt ECO1_PATCHES=$(ECO1)/layout/patches.txt \
 	        RUN_SCRIPT=$(CURDIR)/eco/eco1/route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt run && break; \
 	    after=$$(cat $(ECO1_REPORTS)/moved_nets.txt 2>/dev/null | wc -l); \
 	    if [ $$attempt -eq 4 ] || [ $$after -eq $$before ]; then exit 1; fi; \

@@ -76,6 +76,18 @@ dict for {name -} $routed {
 # Held nets as special wiring
 # ------------------------------------------------------------------------------
 
+# The wire path iterator leaves out the patches that the router added for
+# minimum area (DEF RECT), so they are read from the DEF apart. Without them
+# the router came within spacing of 15 patches of held nets (sign-off
+# routing check of run r21).
+set patches [dict create]
+set handle [open $::env(ECO1_PATCHES)]
+foreach line [split [string trim [read $handle]] \n] {
+  lassign [split $line \t] name layer x0 y0 x1 y1
+  dict lappend patches $name [list $layer $x0 $y0 $x1 $y1]
+}
+close $handle
+
 set held 0
 set shapes 0
 set path  [odb::dbWirePath]
@@ -105,6 +117,13 @@ foreach net [$block getNets] {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
           [$shape xMax] [$shape yMax] NONE
       }
+      incr shapes
+    }
+  }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
       incr shapes
     }
   }
