@@ -202,7 +202,7 @@ signoff: $(STAMPS)/finish.done $(STAMPS)/eco1_finish.done
 	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS=$(WORK)/views_1.1 \
 	    VIEWS_OBJECTS=$(WORK)/objects/ihp-sg13g2/sora_evr/views_1.1 \
 	    || { echo "signoff: views failed on release 1.1"; status=1; }; \
-	for check in eco1-check eco1-trunk eco1-xsim eco1-scanflush eco1-tm2check eco1-latency eco1-views; do \
+	for check in eco1-trunk eco1-xsim eco1-scanflush eco1-tm2check eco1-latency eco1-views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	wait $$release || status=1; \

@@ -22,6 +22,15 @@ change made after the RTL freeze, the refill cancel of the Sora-EVR Design
 Review, row 21. The sign-off figures come from the whole sign-off run of
 run r18. A few figures that run r18 did not make name the run that did.
 
+Release 1.2, the first ECO, changes only what ``reg_rdata`` shows outside
+a read's acknowledge (section 6.2). Its layout is Release 1.1's routed
+database with the patch's gates added (116 cells) and the released cone
+removed (36 cells). It is not signed off: its misses are listed in the
+Sora-EVR Release 1.2 note, and Release 1.1 stays the signed-off layout.
+Pins, outline, placement of every released cell, the clock tree and the
+grid are those of Release 1.1, so the figures below hold for both releases
+within the changes listed in that note.
+
 The main figures of the block are listed below.
 
 =============================  ==============================================  ======================

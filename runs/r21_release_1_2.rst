@@ -61,4 +61,60 @@ route record::
     special nets (supply grid) unchanged: yes
     clock nets among them: 0
 
-{{ECO_RESULTS}}
+The sign-off run of the ECO ended SIGNOFF FAIL with 26 checks passed. Its
+misses:
+
+- routing and drc: 15 Metal2 spacing errors (M2.b, 0.21 um), each between a
+  route of the ECO and a held net, at the end of a minimum-area patch of the
+  held net (for example ``clknet_4_2__leaf_reg_clk_root``'s Metal2 patch at
+  367.58 to 367.78 x 80.91 to 81.48 um, with ``net8262`` 0.06 um below it).
+  The routing session built the held nets' special wiring from the wire path
+  iterator, which leaves out the patches (DEF RECT); the detailed router saw
+  no metal there and reported no violation.
+- frozen (open, ``signoff/pending``): Via4 and Metal5 changed on ten released
+  nets that are routed again whole, nine read-data bits and the scan_mode
+  port net.
+
+Every other check passed, among them slack (setup +0.136 ns, hold +0.016 ns
+at worst), electrical, clocks, equivalence and RTL against the patched
+sources, gate simulation, crossings, antenna, LVS, power (58.78 mW) and IR
+drop (3.76 mV). Frozen placement passed with the 36 removed gates excepted,
+and frozen ports, pins, pin order, outline and clock tree passed.
+
+The project's own checks on the ECO's layout passed except the trunk
+comparison: every trunk target is met, but the figures moved by up to 6.7 ps
+(reg_clk tree in shift mode at the slow corner), and by 3.2 to 3.4 ps
+uniformly over the gates and regions at the slow corner. The ECO changed no
+clock net, so the shift comes from a neighbour; the scan_mode port net, which
+was routed again on Metal2 to Metal4 past the clock muxes near the west
+edge, is the likely cause, not confirmed by a run. The placed check was also
+run on the ECO's database and found the scan chains broken at their hold
+buffers (551 of 7,050 flops), because it traces chains flop to flop as they
+stand after placement; the scan flush traced all sixteen chains of the same
+database and passed, and ``make signoff`` no longer runs the placed check on
+the ECO.
+
+Run r22
+-------
+
+Run r22 is the ECO stage of the development build with the held wires'
+patches read from the DEF (``eco/eco1/patches.py``, 111,540 patches), at the
+commit after r21. It took three routing attempts as r21 did (6 violations,
+then 8, then none; 72 held nets released in all) and 3 diodes, and changed
+no clock net (136 nets routed again, 116 added, 36 removed). The sign-off
+checks run on it:
+
+=====================================  ==================  ==================
+Check                                  r21                 r22
+=====================================  ==================  ==================
+routing                                FAIL (15 spacing)   PASS (6 of 6)
+antenna                                PASS                PASS
+slack                                  PASS                PASS
+electrical                             PASS                PASS
+frozen                                 open (10 nets)      open (10 nets)
+LVS                                    PASS                PASS
+DRC                                    FAIL (15 M2.b)      not finished
+trunk comparison (own)                 6.7 ps              6.4 ps
+=====================================  ==================  ==================
+
+The whole sign-off run of r22's layout has not been made.

@@ -37,8 +37,8 @@ r18    routed      +0.132    0           +0.015    0           0      1,924,952 
 r19    routed      +0.132    0           +0.015    0           0      n/r           r19_release_1_1_empty_folder
 r20    ECO routed  n/r       n/r         n/r       0           n/r    n/r           r20_eco1_routing
 r21    routed      +0.132    0           +0.015    0           0      1,924,952     r21_release_1_2
-r21    ECO routed  {{R21E_WNS}}    {{R21E_TNS}}           {{R21E_HOLD}}    0           {{R21E_DRC}}      {{R21E_AREA}}     r21_release_1_2
-r22    ECO routed  n/r       n/r         n/r       0           n/r    n/r           r21_release_1_2
+r21    ECO routed  +0.136    0           +0.016    0           15     1,925,222     r21_release_1_2
+r22    ECO routed  +0.131    0           +0.016    0           n/r    n/r           r21_release_1_2
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read

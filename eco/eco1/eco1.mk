@@ -124,6 +124,10 @@ $(ECO1_ODB) $(ECO1_GDS): $(STAMPS)/eco1_finish.done
 
 .PHONY: eco1-check eco1-trunk eco1-xsim eco1-scanflush eco1-tm2check eco1-latency eco1-views
 
+# The placed check traces the chains flop to flop, as they stand after
+# placement; on a routed database the hold buffers in the chains stop it
+# (run r21: 551 of 7,050 flops found), so make signoff leaves it out and the
+# scan flush traces the ECO's chains.
 eco1-check: $(STAMPS)/eco1_finish.done
 	$(ORFS) FLOW_VARIANT=eco1 RESULT_ODB=$(ECO1_ODB) FACTS=$(ECO1)/placed_facts.json \
 	    RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run

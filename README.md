@@ -10,122 +10,163 @@ SG13G2 with ten SRAMs, closed at 140 MHz on `ev_clk` around a planned,
 regionally gated clock trunk, and built from RTL to GDS with
 OpenROAD-flow-scripts and the project's own Tcl.
 
-![Routed layout of run r18: channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
+## Release 1.2
 
-The block is **signed off**: `make signoff` on the build of run r18 ends
-SIGNOFF PASS for sora_evr, and every project script that it runs passes on
-that build (`runs/r16_r17_closure.rst`, `doc/release_1.1.rst`). Run r18 is
-`make` in a fresh clone: synthesis, floorplan and placement come from run
-r13's build and the clock tree from run r16's, each built from input files
-equal in content to the release's (the Makefile's stage checksums compare
-them); the clone built global and detailed route at commit 17e2691, whose
-route inputs equal the release's, and at commit 7f2f92d the repair stage,
-fill, GDS, the sign-off run and the project's own checks. The whole
-sign-off run passed 29 checks, among them DRC (0 markers) and LVS, and
-found 5 not applicable: `frozen`, `rebuilt`, `levels` and `faults` (the
-configuration freezes nothing and lists no rebuilt view, hardened block or
-fault) and `record` (its figures are written to `runs/signoff.csv`, not
-compared). The table below gives the targets of the specification against
-what has been measured, with the run and commit of each figure. The block
-is one flat level, so the sign-off command's timing is its flat timing.
+Release 1.2 is the first ECO of the signed-off release 1.1. The host bus of
+the receiver ORs the read data of its blocks, so `reg_rdata` is now 0 in every
+reg_clk cycle except while a read is acknowledged (Sora-EVR Interface,
+section 5.1). Before, it held the last value loaded, a write's acknowledge
+included. The change is a patch of the register port (`eco/eco1/rtl.patch`)
+and of the testbench (`eco/eco1/tb.patch`), which `make` applies to a copy
+under `build/eco1/src`. The released RTL, scripts and constraints are as they
+were, and `make` still builds release 1.1's database.
 
-| Target | Limit | Measured | Run, commit |
+The ECO is a scripted stage on release 1.1's final routed database
+(`eco/eco1/`). It synthesizes the patched copy with the release's settings,
+finds the changed registers by comparing the two netlists (the 32 `reg_rdata`
+flops), brings their fan-in cones into the database, sweeps the gates that no
+longer drive anything, places only the new cells with every released cell in
+place, and routes the nets that the patch changed on Metal2 to Metal4 with
+every other wire held. Where the router cannot reach a pin past the held
+wires, the held signal nets near it that have no shape from Via4 up are
+released to it in the next attempt (73 in run r21); clock nets and the grid
+never are. The stage's route record lists every net whose wiring changed and
+fails on any clock net or any change of the grid. Release 1.2 hands over the views
+of the ECO's database (`make views`).
+
+![Routed layout of the ECO's database: channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
+
+**Release 1.2 is not signed off.** Run r21 is one clone with a build folder
+that was empty when it began: `make finish` of release 1.1 (commit
+a6ee781), its sign-off run, and then `make signoff` at the ECO's commits
+(d174981, with b84e25d from the second routing attempt of the ECO stage on),
+which built the ECO in the same folder and signed off both configurations
+side by side (`runs/r21_release_1_2.rst` gives each part). Its verdicts:
+
+- sora_evr (release 1.1): SIGNOFF PASS, 28 checks passed (not applicable: lock, frozen, rebuilt, levels, faults, record; the clone had no locked files beside it, and the run wrote its figures with `--record`), every figure equal to r18's. The separate sign-off run of part 2 gave SIGNOFF PASS with 29 passed, the record check among them.
+- sora_evr-eco1 (release 1.2): SIGNOFF FAIL, 26 checks passed; failed: routing and drc (the same 15 Metal2 spacing errors, M2.b); open: frozen (Via4 and Metal5 of ten released nets); not applicable: lock, rebuilt, levels, faults, record. The project's own checks passed on both databases (trunk report, four-state simulation, scan flush, TopMetal2 check, latency bench with 17 cycles worst, hand-off views and read-backs) except the ECO's trunk comparison (6.7 ps against 2 ps).
+
+Two of the ECO's misses have their cause found and the third its likely
+cause. The router's Metal2 spacing errors came from the held wires' missing
+minimum-area patches: the committed stage keeps them, and run r22 of the
+development build routed the ECO again with them and passed sign-off's
+routing, antenna, slack and electrical checks. The frozen layers and the
+trunk comparison come from released nets that are routed again whole, the
+scan_mode port net among them, and their fix is not built. Release 1.1
+stays the signed-off release of the block; `make signoff` at the current
+commit has not been run whole.
+
+The ECO's targets are stated in `signoff/sora_evr_eco1.toml`: SIGNOFF PASS
+with every check of sora_evr, the frozen items unchanged, no clock net
+routed again, the trunk report's figures equal to release 1.1's within 2 ps
+at every corner and mode, and setup and hold met in both modes at every
+corner. The table below gives the specification's targets and the ECO's own
+against what run r21 measured on each database.
+
+| Target | Limit | Release 1.1: r21, a6ee781 | Release 1.2 (ECO): r21, b84e25d |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, routed and extracted | slack >= 0 | met: func +0.132 / +1.921 / +2.463 ns, shift +19.345 / +20.920 / +21.805 ns (slow / typical / fast) | r18, 7f2f92d |
-| Hold, every corner and mode, routed and extracted | slack >= 0 | met: func +0.239 / +0.187 / +0.087 ns, shift +0.213 / +0.116 / +0.015 ns (slow / typical / fast) | r18, 7f2f92d |
-| Slew, capacitance, fanout | no pin over | none over, both modes, every corner (antenna diodes aside in fanout, as sign-off counts it) | r18, 7f2f92d |
-| ev_clk insertion delay, routed | <= 3.0 ns | 2.710 ns slow (2.729 in shift mode), 1.812 typical, 1.299 fast | r18 (trunk report) |
-| ev_clk skew, routed | <= 0.6 ns | 0.452 ns slow, 0.351 typical, 0.266 fast | r18 (trunk report) |
-| Arrival spread at the nine regional gates, routed | <= 200 ps | 112 ps slow, 99 typical, 81 fast; the lookup gate leads the channel gates by design (specification, section 6.3) | r18 (trunk report) |
-| ev_clk flops behind regional gates | >= 75% | 93.6% | r18 (trunk report) |
-| Static IR drop per rail | <= 3% | 0.31% on VSS (3.76 mV), 0.29% on VDD (3.52 mV), at 58.8 mW on the workload | r18, signoff ir |
-| Sustained appends | >= 2.0 actions per cycle | 2.000 (`test=workload`, RTL and final netlist) | r18, signoff bench and gatesim |
-| Event word at the pins to queue entry, uncontended append | <= 17 cycles | 17 cycles worst, at rx_clk phase 0.00 (16 at the other phases) | r18 (`make latency`, the latency bench) |
-| Starting utilization, 4:1 outline | 53% | 53.1% at the floorplan; die 3,672.00 x 941.22 um (3.4562e6 um2, goal 3.450e6 to 3.460e6), core 3,648.00 x 910.98 um | r18, 7f2f92d |
-| Cells | 31,000 planned, ceiling 62,000 | 61,034 synthesized (55,991 without buffers and ties, sign-off's count); 67,446 placed | r18, 7f2f92d |
-| DRC, LVS | no error | DRC clean (the kit's deck, 862 rules, 0 markers), LVS clean (12 of 12 items) | r18, 7f2f92d |
+| Setup, func, slow / typical / fast, 5% OCV, extracted | slack >= 0 | +0.132 / +1.921 / +2.463 ns | +0.136 / +1.919 / +2.462 ns |
+| Setup, shift | slack >= 0 | +19.345 / +20.920 / +21.805 ns | +19.368 / +20.934 / +21.790 ns |
+| Hold, func | slack >= 0 | +0.239 / +0.187 / +0.087 ns | +0.239 / +0.187 / +0.087 ns |
+| Hold, shift | slack >= 0 | +0.213 / +0.116 / +0.015 ns | +0.213 / +0.116 / +0.016 ns |
+| Slew, capacitance, fanout | no pin over | none over | none over |
+| ev_clk insertion delay, func (trunk report) | <= 3.0 ns | 2.710 / 1.812 / 1.299 ns | 2.713 / 1.814 / 1.300 ns |
+| ev_clk skew | <= 0.6 ns | 0.452 / 0.351 / 0.266 ns | 0.453 / 0.352 / 0.267 ns |
+| Arrival spread at the nine regional gates | <= 200 ps | 112 / 99 / 81 ps | 112 / 99 / 81 ps |
+| ev_clk flops behind regional gates | >= 75% | 93.6% | 93.6% |
+| Static IR drop per rail | <= 3% | 0.31% (3.76 mV) | 0.31% (3.76 mV) |
+| Sustained appends (workload run) | >= 2.0 actions a cycle | 2.000 | 2.000 |
+| Event word to queue entry, uncontended append | <= 17 cycles | 17 worst | 17 worst |
+| Die area (outline fixed at the freeze) | 3.450e6 to 3.460e6 um2 | 3.4562e6 um2 | 3.4562e6 um2 |
+| Cells | ceiling 62,000 | 61,034 synthesized (55,991 without buffers and ties), 67,446 placed | 61,311 synthesized (56,238), 67,529 placed |
+| DRC, LVS | no error | 0 markers, clean | **15 markers (M2.b)**, clean |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged | | unchanged (36 removed gates excepted) |
+| ECO: frozen layers Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 | unchanged | | **Via4 and Metal5 of 10 nets changed** |
+| ECO: clock nets routed again | none | | none (289 nets changed: 116 added, 36 removed, 137 routed again) |
+| ECO: trunk figures against release 1.1 | within 2 ps | | **6.7 ps** (all trunk targets met) |
+| ECO: sign-off | SIGNOFF PASS | | **SIGNOFF FAIL** (routing, drc; frozen open) |
+
+The power on the workload is 58.78 mW in both (typical corner, an
+estimate). Coverage of the patched sources is 97.9% of lines and 97.1% of
+branches, and the mutants are caught at the bars (27 of 30, 18 of 20).
 
 ## Status
 
 What is closed:
 
-- The RTL of every unit at full size, with all ten SRAMs and eight channels.
-  **RTL freeze: commit 2af0eb8**, with one change since, at commit 9822e2f:
-  a refill check that drops the held action after the first move now
-  cancels the other refill, which had read the moved copy (row 21 of the
-  design review, found by a random test, covered by the late-check channel
-  bench). The whole testbench, coverage and mutants were run again on it.
-- The self-checking testbench and reference model: the runs pass on the RTL
-  and on the final netlist, including the workload run; they catch 27 of 30
-  mutants over all modules and 18 of 20 in control logic, and every survivor
-  is answered in the design review (four equivalent at the ports, and
-  mutant 20, which only changes a read-back value that the interface does
-  not define); coverage is 97.9% of lines and 97.1% of branches.
-- The floorplan of the closure: the two table SRAMs face each other across
-  the lookup, whose cells keep between their pin edges, and no lookup or
-  register-port net crosses a macro. The outline is fixed at the freeze
-  numbers, and every pin is placed from the team-written pin order.
-- Timing at every corner and mode, closed before detailed routing: hold is
-  repaired to 0.15 ns after the tree and at global route (0.05 ns in the
-  shift-mode session), setup to 0.2 ns at global route, and each bare input
-  port gets its buffer there. The routed layout of r17 and r18 read
-  +0.132 ns of setup and +0.087 ns of hold in func mode, and +0.015 ns of
-  hold in shift mode, on the repair stage's extraction, and sign-off read
-  the same figures.
-- The trunk, balanced by delay with the long spans that the estimate
-  misses: the lookup gate leads the channel gates by about 0.1 ns on purpose,
-  since it drives the largest tree, and the branch of the lookup's crossbar
-  registers beside channels 4 to 7 loses the stages that put it 0.19 ns
-  behind the rest of the lookup (r13). Every trunk target is met at every
-  corner and mode, after three attempts at the skew that did not close it
-  (r11, r13, r14; `runs/r14_far_registers.rst`).
-- The repair on the routed layout repairs only real misses, with no blind
-  buffering: in r18 neither of its sessions changed anything, and it did not
-  route (0 of 67,834 nets routed again).
-- Hand-off views (`make views`), each read back by a script of its own, the
-  pin order, the integration notes and the release notes.
-- The project's own checks on r18, run by its `make signoff` after the
-  sign-off run on the same build, all pass: the placement and floorplan
-  checks, the trunk report, the four-state simulation, the scan flush
-  through all sixteen chains (7,050 flops), the TopMetal2 check, the latency
-  bench (17 cycles worst) and the hand-off views with their read-backs. The
-  target ended without error.
-- `make ci` passed in a fresh clone with an empty HOME at commit 10bd110,
-  the release commit (ci: 3 passed, 0 failed, 12 min 30 s); later commits
-  change documents only.
+- Release 1.1 is signed off, and r21 built it again from an empty build
+  folder with the same database (the DEF of its final layout equals r18's)
+  and SIGNOFF PASS. Run r19, the same from another empty folder, gave the
+  same figures (`runs/r19_release_1_1_empty_folder.rst`).
+- The `reg_rdata` change of release 1.2 in the documents (Sora-EVR
+  Interface, section 5.1; specification, section 2.9; integration notes,
+  section 6), with the phase latencies of the register port and the
+  interrupt, derived from the RTL and measured by the testbench's port runs.
+  The late check at the final write of an insert is stated as the RTL has
+  it: present and never taken.
+- The testbench patch checks `reg_rdata` against the new definition in every
+  reg_clk cycle of every run and adds the directed port run; all twelve runs
+  fail on the released RTL. Mutants of the patched sources: 27 of 30 and 18
+  of 20, the same survivors as the release.
+- The ECO stage and its record: the 32 changed flops found by comparing the
+  netlists, 116 cells added (106 of the cone, 10 buffers), 36 removed, 3
+  antenna diodes, no released cell moved, no clock net and no grid shape
+  routed again (`build/reports/ihp-sg13g2/sora_evr/eco1/route_changes.txt`).
+- A fresh review of the ECO plan before it was built (design review, rows
+  22 to 27), with each finding's fix or the reason for none.
 
 What is open:
 
-Nothing is open in `signoff/pending`. Weaknesses found on the way, listed
-so that they are not lost:
+- The ECO's sign-off in run r21 (`signoff/pending` holds the frozen row):
+  routing and DRC failed on 15 Metal2 spacing
+  errors between the ECO's routes and minimum-area patches of held wires,
+  which the routing session did not see; the committed stage includes the
+  patches, and run r22 (development build, the same ECO) passed sign-off's
+  routing, antenna, slack, electrical and LVS checks (its DRC run had not finished when this was written). The frozen
+  layers fail for ten released nets routed again whole (pending row); its
+  fix, routing only a branch onto the kept wire, and stopping the cone at
+  the gates that the released netlist already has, is not built.
+- The ECO's trunk comparison (`make eco1-trunk`): every trunk target is met
+  at every corner and mode, but the figures moved by up to 6.7 ps against
+  the 2 ps of the ECO's target (r21; 6.4 ps in r22), a uniform shift of the
+  whole tree of about 3 ps at the slow corner. The scan_mode port net, routed
+  again past the clock muxes on Metal2 to Metal4, is the likely cause; this
+  has not been confirmed by a run.
+- `make signoff` at the current commit has not been run whole: the commits
+  after r21 change the ECO's routing (patches of the held wires, r22), the
+  default database of `make views`, the placed check's place in `make
+  signoff`, and documents.
 
-- The repair on the routed layout routes again whenever it changes a cell,
-  and OpenROAD's detailed router then also rewrites clock nets of the trunk
-  near the change: in r17, for two hold cells, it routed 5 clock nets again
-  and left three of them in two pieces while it reported no violation;
-  sign-off LVS found the opens, and the stage's own check for nets without
-  wires did not. The stage now acts only on negative slack and did not
-  route in r18; a layout that needs it would meet the same router.
-- Hold at the fast corner in shift mode is met by 0.015 ns at worst (the
-  register port's `table_wdata[7]` into the lookup's `write_data[7]`), the
-  thinnest margin of the block; r17's repair stage mended it with a delay
-  cell, and that repair's routing broke three clock nets.
+Weaknesses found on the way, listed so that they are not lost:
+
+- The ECO routes a changed released net again whole. Nine read-data bits
+  and the scan_mode port net had Metal5 and Via4 in their released routes,
+  so the frozen layers differ there (`signoff/pending`). The fix, routing
+  only a branch from the new pins onto the kept released wire, is not built.
+- The ECO's cone copies two gates that the released netlist already has (an
+  inv_8 on scan_mode and a nand2b of the ev-reset view in reg_clk), which is
+  why the scan_mode net changed (design review, finding of the ECO review).
+- The detailed router could not reach every new pin with all other wires
+  held: the stage releases held signal nets within 3 um of a violation that
+  it cannot clear, in up to four attempts. In r21, 73 such nets were routed
+  again on Metal2 to Metal4 beside the patch's 190 (`runs/r20_eco1_routing.rst`).
+  No clock net and no shape from Via4 up was among them.
+- The router of OpenROAD cannot run a second time in one session after nets
+  change (DRT-0053), so each attempt of the ECO's routing is a session of
+  its own and takes about ten minutes.
+- Hold at the fast corner in shift mode is the thinnest margin of release
+  1.1 (+0.015 ns, the register port's `table_wdata[7]` into the lookup's
+  `write_data[7]`); the run records of r16 to r18 give the router's
+  behaviour when the repair stage mends it.
 - The cell count is about twice the first estimate of 31,000, within the
   ceiling of 62,000 (specification, section 14).
-- Mutant 20 survives: it changes only a read-back value after a table write
-  that the interface does not define (design review, section 3).
-- The specification and the interface describe a late check at the final
-  write that the RTL cannot reach (design review, section 3).
-- No `make signoff` of Release 1.1 started from an empty build folder: r18
-  took synthesis to placement from r13's build and the clock tree from
-  r16's, each built from input files equal in content. The flow repeats
-  exactly at a fixed thread count (r11 repeated r08), but a run from an
-  empty folder has not been made to show it for this release.
-- CI (`make ci`) covers the flow through placement and an early sign-off run
-  on the placed database; the clock tree, routing and repair stages are
-  exercised only by `make signoff`.
-- The register port's phase latencies and the interrupt latency are still
-  pending in the specification (section 13).
+- Mutant 20 survives: since release 1.2 it changes no port, but the sign-off
+  command's proof does not finish, so it counts as a survivor (design
+  review, section 3).
+- CI (`make ci`) covers the flow through placement, an early sign-off run
+  on the placed database and the ECO's sources, bench, coverage and mutants;
+  the ECO's layout stage, the clock tree and routing run only in `make
+  signoff`.
 
 ## Documents
 
@@ -137,8 +178,10 @@ so that they are not lost:
   each finding, and the surviving mutants.
 - `doc/integration.rst`: what chip integration needs: outline, pins, power,
   clocks, port budgets, resets, scan and the hand-off views.
-- `doc/release_1.1.rst`: the release of run r18, its verdict and views;
-  `doc/release_1.0.rst`: the earlier release of run r13.
+- `doc/release_1.2.rst`: the release of run r21, the first ECO, its verdicts
+  and views; `doc/release_1.1.rst` and `doc/release_1.0.rst`: the earlier
+  releases of runs r18 and r13.
+- `eco/eco1/`: the first ECO's patches and scripts.
 - `constraints/pin_order.txt`: the pin order, from which the floorplan places
   every port.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided
@@ -150,14 +193,17 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`), Verilator, Icarus
 Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff`
-counts as signed off.
+counts as signed off. The sign-off configurations are `signoff/sora_evr.toml`
+(release 1.1) and `signoff/sora_evr_eco1.toml` (the first ECO, release 1.2).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants; the flow through placement with its checks and the read-back scripts' bad cases; the early sign-off run |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of sora_evr and, on the patched copy, of sora_evr-eco1; the flow through placement with its checks and the read-back scripts' bad cases; the early sign-off run |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages into `build/`, each rerun when the content of its inputs changes; `eco` repairs negative slack on the routed layout with its own extraction, routes only the nets that it changed (none when it changes nothing), in the flow variant `eco`, and lists the nets routed again; `finish` streams that variant to GDS |
-| `make signoff` | outside CI: the flow to GDS where its inputs changed, the whole sign-off run with `--record` (renewing `runs/signoff.csv`), then the placement checks, the trunk report, the four-state simulation, the scan flush, the TopMetal2 check, the latency bench and the hand-off views with their read-backs; it fails if any of them fails |
-| `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) into `build/views`, each read back |
+| `make signoff` | outside CI: the flow to GDS and the ECO where their inputs changed, the whole sign-off runs of sora_evr and sora_evr-eco1 side by side with `--record` (renewing their rows of `runs/signoff.csv`), and beside them the placement checks, the trunk report, the four-state simulation, the scan flush, the TopMetal2 check, the latency bench and the hand-off views with their read-backs, on each database; it fails if any of them fails |
+| `make eco1-source`, `make eco1-synth`, `make eco1-layout`, `make eco1-finish` | the first ECO: the patches of `eco/eco1/` applied to a copy of the sources under `build/eco1/src`, its synthesis, the cone edit, placement and routing on release 1.1's final database with the route record, and fill and GDS, in the flow variant `eco1` |
+| `make eco1-trunk`, `eco1-xsim`, `eco1-scanflush`, `eco1-tm2check`, `eco1-latency`, `eco1-views` | the project's own checks on the ECO's layout and patched sources; `eco1-trunk` also compares the trunk figures with release 1.1's within 2 ps. `make eco1-check` runs the placed check on the ECO's database, where it stops at the hold buffers in the chains, so `make signoff` leaves it out |
+| `make views` | the hand-off views of release 1.2, the ECO's database (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), into `build/views`, each read back |
 | `make trunk` | the trunk report at every corner and mode |
 | `make latency` | the pin-to-queue latency of uncontended appends against the bound of 17 cycles |
 | `make picture` | the layout picture of the newest database |
