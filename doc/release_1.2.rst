@@ -118,8 +118,10 @@ routing rules, Metal2 spacing (15)       The held wires in the routing session h
                                          out), so new routes came within spacing of them. Fixed in
                                          the committed stage, which reads the patches from the DEF;
                                          run r22 (development build) passed
-                                         sign-off's routing and LVS; its DRC run
-                                         had not finished.
+                                         sign-off's routing and LVS. Its DRC run
+                                         had not finished; the decks that had
+                                         ended, the metal deck among them, found
+                                         no marker.
 trunk figures within 2 ps                Every trunk target is met, but the figures moved by up to 6.7 ps
                                          (2 ps allowed), about 3 ps uniformly at the slow corner. The
                                          scan_mode port net, routed again past the clock muxes, is the

@@ -113,8 +113,13 @@ slack                                  PASS                PASS
 electrical                             PASS                PASS
 frozen                                 open (10 nets)      open (10 nets)
 LVS                                    PASS                PASS
-DRC                                    FAIL (15 M2.b)      not finished
+DRC                                    FAIL (15 M2.b)      not finished [1]
 trunk comparison (own)                 6.7 ps              6.4 ps
 =====================================  ==================  ==================
+
+[1] When this record was written the DRC run of r22 had not finished. The
+decks that had ended found no marker: the metal deck, which found the 15
+M2.b markers in r21, and the front-end, well and four of the six extra rule
+decks.
 
 The whole sign-off run of r22's layout has not been made.

@@ -122,7 +122,7 @@ What is open:
   errors between the ECO's routes and minimum-area patches of held wires,
   which the routing session did not see; the committed stage includes the
   patches, and run r22 (development build, the same ECO) passed sign-off's
-  routing, antenna, slack, electrical and LVS checks (its DRC run had not finished when this was written). The frozen
+  routing, antenna, slack, electrical and LVS checks (its DRC run had not finished when this was written; the decks that had ended, among them the metal deck that found the 15 M2.b markers in r21, found none). The frozen
   layers fail for ten released nets routed again whole (pending row); its
   fix, routing only a branch onto the kept wire, and stopping the cone at
   the gates that the released netlist already has, is not built.
