@@ -114,6 +114,9 @@ What is closed:
   routed again (`build/reports/ihp-sg13g2/sora_evr/eco1/route_changes.txt`).
 - A fresh review of the ECO plan before it was built (design review, rows
   22 to 27), with each finding's fix or the reason for none.
+- `make ci` passed in a fresh clone with an empty HOME at commit c4fc586
+  (ci: 5 passed, 0 failed), with the ECO's sources, bench, coverage and
+  mutants; later commits change documents only.
 
 What is open:
 
