@@ -155,6 +155,7 @@ test:
 	tests/check_views_cases.sh
 	tests/check_trunk_report.sh
 	tests/check_trunk_compare.sh
+	tests/check_eco1_scripts.sh
 	BUILD=$(WORK) tests/check_xsim.sh
 	BUILD=$(WORK) tests/check_topmetal2.sh
 

@@ -60,8 +60,14 @@ print(f"special nets (supply grid) unchanged: {'yes' if before_special == after_
 print(f"clock nets among them: {len(clocks)}")
 for name in clocks:
     print(f"clock net changed: {name}")
+# For each net, how much of its released wiring stays: DEF paths (a wire
+# piece, a via or a patch each) equal in both files, as text
 for name in changed:
-    print(f"routed again: {name}")
+    kept = len(before[name] & after[name])
+    print(f"routed again: {name} (released paths kept {kept} of {len(before[name])}, "
+          f"new {len(after[name] - before[name])})")
+partly = sum(1 for name in changed if before[name] & after[name])
+print(f"nets routed again that keep part of their released wiring: {partly} of {len(changed)}")
 for name in added:
     print(f"added: {name}")
 for name in removed:

@@ -303,13 +303,32 @@ for name, pin in changed:
 # Cone of the changed endpoints in the patched netlist
 # ------------------------------------------------------------------------------
 
+# Logic that the released netlist already has, with equal structure down to
+# the same leaves, is not copied: its released gate's output becomes a leaf.
+# Without this the copy of the scan-mode inverter and the reset gate behind
+# it put new pins on the scan_mode port's net, which carries the clock
+# multiplexers' selects.
+released_logic = {}
+for name in sorted(released.cells):
+    if released.kind(name) != "gate":
+        continue
+    cell = released.cells[name]
+    for pin in sorted(cell["connections"]):
+        if cell["port_directions"].get(pin) == "output":
+            released_logic.setdefault(released.signature(cell["connections"][pin][0]), (name, pin))
+
 gates = {}
 nets = {}
 leaves = {}
+reused = set()
 
 
 def net_of(bit):
     source, leaf = patched.source(bit)
+    if leaf is None and patched.signature(source) in released_logic:
+        name, pin = released_logic[patched.signature(source)]
+        leaf = ("gate", name, pin)
+        reused.add(name)
     if leaf is not None:
         leaves.setdefault(leaf, f"eco1_leaf_{len(leaves)}")
         return leaves[leaf]
@@ -348,4 +367,7 @@ with open(arguments.out, "w") as handle:
         handle.write("\t".join(["gate", f"eco1_cell_{index}", patched.cells[name]["type"], name, pins]) + "\n")
     for name, pin, net in outputs:
         handle.write("\t".join(["endpoint", name, pin, net]) + "\n")
-print(f"cone: {len(gates)} gates, {len(nets)} nets, {len(leaves)} leaves, {len(outputs)} endpoints")
+for name in sorted(reused):
+    print(f"cone: released gate {name} kept as a leaf")
+print(f"cone: {len(gates)} gates, {len(nets)} nets, {len(leaves)} leaves ({len(reused)} of them released gates), "
+      f"{len(outputs)} endpoints")

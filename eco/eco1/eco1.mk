@@ -56,7 +56,8 @@ ECO1_SRAM_LIBS = $(foreach m,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x6
 ECO1_FLATTEN = read_liberty -lib $(ECO1_LIBERTY); $(foreach lib,$(ECO1_SRAM_LIBS),read_liberty -lib $(lib);) \
                hierarchy -top sora_evr; setattr -mod -unset keep_hierarchy *; flatten -separator /
 
-INPUTS_eco1_layout = eco/eco1/cone.py eco/eco1/edit.tcl eco/eco1/route.tcl eco/eco1/routes.py eco/eco1/patches.py \
+INPUTS_eco1_layout = eco/eco1/cone.py eco/eco1/edit.tcl eco/eco1/branch.py eco/eco1/encode.tcl eco/eco1/route.tcl \
+                     eco/eco1/routes.py eco/eco1/patches.py \
                      eco/eco1/splice.tcl eco/eco1/changes.py flow/supply_connect.tcl flow/fastroute.tcl \
                      flow/write_routing.tcl
 
@@ -77,14 +78,21 @@ $(STAMPS)/eco1_layout.done: $(STAMPS)/finish.done $(STAMPS)/eco1_synth.done $(ST
 	$(ORFS) FLOW_VARIANT=eco1 ECO1_RELEASED=$(ECO_RESULTS)/6_final.odb ECO1_CONE=$(ECO1)/layout/cone.txt \
 	    ECO1_PLACED=$(ECO1_RESULTS)/5_1_eco1_placed.odb ECO1_NETS=$(ECO1)/layout/nets.txt \
 	    ECO1_REMOVED=$(ECO1_REPORTS)/removed.txt ECO1_SDC=$(CURDIR)/constraints/func.sdc \
+	    ECO1_BRANCH_PINS=$(ECO1)/layout/branch_pins.txt \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1/edit.tcl RUN_LOG_NAME_STEM=5_1_eco1_edit run
 	python3 eco/eco1/patches.py $(ECO1_RESULTS)/5_1_eco1_placed.def $(ECO1)/layout/patches.txt
+	python3 eco/eco1/branch.py $(ECO1_RESULTS)/5_1_eco1_placed.def $(ECO1)/layout/branch_pins.txt \
+	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(ECO1)/layout/branch.txt \
+	    > $(ECO1_REPORTS)/branch.txt
+	tail -1 $(ECO1_REPORTS)/branch.txt
 	for attempt in 1 2 3 4; do \
 	    before=$$(cat $(ECO1_REPORTS)/moved_nets.txt 2>/dev/null | wc -l); \
 	    $(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED_DEF=$(ECO1_RESULTS)/5_1_eco1_placed.def ECO1_NETS=$(ECO1)/layout/nets.txt \
 	        ECO1_DRC_REPORT=$(ECO1_REPORTS)/route_drc_$$attempt.rpt ECO1_ROUTED_DEF=$(ECO1)/layout/routed.def \
 	        ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt ECO1_ROUTED_NETS=$(ECO1)/layout/routed_nets.txt \
 	        ECO1_DIODES=$(ECO1_REPORTS)/diodes.txt ECO1_PATCHES=$(ECO1)/layout/patches.txt \
+	        ECO1_BRANCH=$(ECO1)/layout/branch.txt ECO1_BRANCH_PINS=$(ECO1)/layout/branch_pins.txt \
+	        ECO1_BRANCH_NETS=$(ECO1)/layout/branch_nets.txt \
 	        RUN_SCRIPT=$(CURDIR)/eco/eco1/route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt run && break; \
 	    after=$$(cat $(ECO1_REPORTS)/moved_nets.txt 2>/dev/null | wc -l); \
 	    if [ $$attempt -eq 4 ] || [ $$after -eq $$before ]; then exit 1; fi; \
@@ -93,7 +101,7 @@ $(STAMPS)/eco1_layout.done: $(STAMPS)/finish.done $(STAMPS)/eco1_synth.done $(ST
 	python3 eco/eco1/routes.py $(ECO1)/layout/routed.def $(ECO1)/layout/routed_nets.txt $(ECO1)/layout/routes.txt
 	$(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED=$(ECO1_RESULTS)/5_1_eco1_placed.odb ECO1_ROUTES=$(ECO1)/layout/routes.txt \
 	    ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt ECO1_DIODES=$(ECO1_REPORTS)/diodes.txt \
-	    ECO1_REMOVED=$(ECO1_REPORTS)/removed.txt ECO1_ANTENNA_REPORT=$(ECO1_REPORTS)/antenna.rpt ECO1_ROUTED=$(ECO1_RESULTS)/5_route.odb \
+	    ECO1_BRANCH=$(ECO1)/layout/branch.txt ECO1_BRANCH_NETS=$(ECO1)/layout/branch_nets.txt ECO1_REMOVED=$(ECO1_REPORTS)/removed.txt ECO1_ANTENNA_REPORT=$(ECO1_REPORTS)/antenna.rpt ECO1_ROUTED=$(ECO1_RESULTS)/5_route.odb \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1/splice.tcl RUN_LOG_NAME_STEM=5_3_eco1_splice run
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco1 ROUTING_ODB=$(ECO_RESULTS)/6_final.odb ROUTING_DEF=$(ECO1)/layout/released.def \

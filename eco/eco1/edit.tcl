@@ -87,15 +87,16 @@ if {[llength $gate_lines] == 0 || [llength $endpoint_lines] == 0} {
 # Leaves
 # ------------------------------------------------------------------------------
 
-# A register leaf is its output net as released. A port leaf is the output
-# of the port's buffer, so that the port keeps driving one buffer alone.
+# A register leaf, or a gate leaf (logic that the released netlist already
+# has), is its output net as released. A port leaf is the output of the
+# port's buffer, so that the port keeps driving one buffer alone.
 set nets [dict create]
 set new_insts {}
 set tie_count 0
 foreach fields $leaf_lines {
   lassign $fields - name kind ref pin
   switch $kind {
-    register {
+    register - gate {
       set iterm [[find_inst $ref] findITerm $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
@@ -598,8 +599,51 @@ source [file join [file dirname [info script]] ../../flow/supply_connect.tcl]
 # Nets to route
 # ------------------------------------------------------------------------------
 
-# Every net whose pins changed loses its wires and is routed again whole
+# A new net is routed whole. A released net whose pins changed keeps its
+# wires here: branch.py trims the branches that led to removed pins, and the
+# routing session connects the added pins to what stays, so that the
+# released wire, its Via4 and Metal5 shapes included, is kept. The pins of
+# each such net go to ECO1_BRANCH_PINS, with their shapes, for branch.py.
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x0 y0
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      set xa [$box xMin]
+      set xb [$box xMax]
+      set ya [$box yMin]
+      set yb [$box yMax]
+      switch $orient {
+        R0 { }
+        MX { lassign [list [expr {$height - $yb}] [expr {$height - $ya}]] ya yb }
+        MY { lassign [list [expr {$width - $xb}] [expr {$width - $xa}]] xa xb }
+        R180 {
+          lassign [list [expr {$width - $xb}] [expr {$width - $xa}]] xa xb
+          lassign [list [expr {$height - $yb}] [expr {$height - $ya}]] ya yb
+        }
+        default { error "edit: [$inst getName] has orientation $orient" }
+      }
+      lappend shapes [list [$layer getName] [expr {$x0 + $xa}] [expr {$y0 + $ya}] \
+                        [expr {$x0 + $xb}] [expr {$y0 + $yb}]]
+    }
+  }
+  if {[llength $shapes] == 0} {
+    error "edit: [$inst getName]/[[$iterm getMTerm] getName] has no pin shape"
+  }
+  return $shapes
+}
+
 set changed {}
+set branch {}
 dict for {name pins} $before_pins {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -610,6 +654,9 @@ dict for {name pins} $before_pins {
   }]]
   if {$now ne $pins} {
     lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      lappend branch $net
+    }
   }
 }
 foreach net [$block getNets] {
@@ -617,15 +664,30 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
+set handle [open $::env(ECO1_BRANCH_PINS) w]
+foreach net $branch {
+  if {[llength [$net getBTerms]] > 0} {
+    error "edit: [$net getName] has a port and changed pins"
+  }
+  set before [dict get $before_pins [$net getName]]
+  foreach iterm [$net getITerms] {
+    set pin [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    set kind [expr {[lsearch -exact $before $pin] >= 0 ? "kept" : "added"}]
+    foreach shape [pin_shapes $iterm] {
+      puts $handle [join [list [$net getName] $kind $pin {*}$shape] \t]
+    }
+  }
+}
+close $handle
 set handle [open $::env(ECO1_NETS) w]
 foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && [lsearch -exact $branch $net] < 0} {
     odb::dbWire_destroy [$net getWire]
   }
   puts $handle [$net getName]
 }
 close $handle
-puts "edit: [llength $changed] nets to route"
+puts "edit: [llength $changed] nets to route, [llength $branch] of them released nets that keep their wires"
 
 set handle [open $::env(ECO1_REMOVED) w]
 foreach entry $removed {

@@ -27,6 +27,202 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# ------------------------------------------------------------------------------
+# Released nets whose pins changed
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] encode.tcl]
+
+# The wire path iterator leaves out the patches that the router added for
+# minimum area (DEF RECT), so they are read from the DEF apart. Without them
+# the router came within spacing of 15 patches of held nets (sign-off
+# routing check of run r21).
+set patches [dict create]
+set handle [open $::env(ECO1_PATCHES)]
+foreach line [split [string trim [read $handle]] \n] {
+  lassign [split $line \t] name layer x0 y0 x1 y1
+  dict lappend patches $name [list $layer $x0 $y0 $x1 $y1]
+}
+close $handle
+
+# A net's wire, as special wiring of the net, with its patches
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set count 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+      incr count
+    }
+  }
+  if {[dict exists $::patches [$net getName]]} {
+    foreach patch [dict get $::patches [$net getName]] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [$::tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      incr count
+    }
+  }
+  odb::dbWire_destroy $wire
+  return $count
+}
+
+# branch.py trimmed their released wires to the kept pins. A net that only
+# lost pins is held with its trimmed wire as special wiring. A net with added
+# pins is held without wires, and its added pins move to a net of their own
+# in this session, the branch. The branch's port carries every shape of the
+# trimmed wire, so that the router can join the added pins to any of it,
+# keeps other nets at their spacing from it, and sees no fault where the
+# branch touches it. Two earlier trials failed: the router does not see the
+# special wiring of a net that it routes (new nets were routed across it),
+# and with the trimmed wire as the special wiring of the released net, each
+# branch met it as another net's shape (65 shorts and spacing faults at the
+# joins). The global router skips a net with special wiring and places a
+# port by one shape, so it sees only the anchor piece next to the added
+# pins; the rest of the shapes are added after it. splice.tcl puts the
+# trimmed wire and the branch's route on the released net.
+proc rects_of {wiring} {
+  regexp -all -inline {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $wiring
+}
+
+set branch [dict create]
+set anchors [dict create]
+set handle [open $::env(ECO1_BRANCH)]
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [split $line \t]
+  lassign $fields name kind
+  switch $kind {
+    wiring { dict set branch $name [lindex $fields 2] }
+    anchor { dict set anchors $name [lrange $fields 2 end] }
+    default { error "route: unparsed branch line: $line" }
+  }
+}
+close $handle
+set kept [dict create]
+set handle [open $::env(ECO1_BRANCH_PINS)]
+foreach line [split [string trim [read $handle]] \n] {
+  lassign [split $line \t] name kind pin
+  if {$kind eq "kept"} {
+    dict set kept $name $pin 1
+  }
+}
+close $handle
+
+set anchor_count 0
+set branch_ports [dict create]
+set branch_map [open $::env(ECO1_BRANCH_NETS) w]
+dict for {name wiring} $branch {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $routed $name]} {
+    error "route: branch net $name is not among the nets to route"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set patches $name {}
+  foreach {- layer x y x0 y0 x1 y1} [rects_of $wiring] {
+    dict lappend patches $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  dict unset routed $name
+  if {![dict exists $anchors $name]} {
+    encode $net $wiring
+    hold_wire $net
+    $net setSpecial
+    continue
+  }
+  $net setSpecial
+  set branch_net [odb::dbNet_create $block eco1_branch_[incr anchor_count]]
+  $branch_net setSigType SIGNAL
+  foreach iterm [$net getITerms] {
+    set pin [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    if {![dict exists $kept $name $pin]} {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+  }
+  lassign [dict get $anchors $name] layer_name x0 y0 x1 y1
+  set layer [$tech findLayer $layer_name]
+  set half [expr {[$layer getWidth] / 2}]
+  set bterm [odb::dbBTerm_create $branch_net [$branch_net getName]]
+  $bterm setSigType SIGNAL
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$x0 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y1 + $half}]
+  $bpin setPlacementStatus FIRM
+  dict set routed [$branch_net getName] 1
+  dict set branch_ports $name $bpin
+  puts $branch_map "[$branch_net getName]\t$name"
+}
+close $branch_map
+
+# The trimmed wire's shapes, on the branch's port
+proc port_shapes {net bpin} {
+  encode $net [dict get $::branch [$net getName]]
+  set wire [$net getWire]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set count 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          error "route: [$net getName] has a via that is not the technology's"
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          odb::dbBox_create $bpin [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+          incr count
+        }
+      } else {
+        odb::dbBox_create $bpin [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        incr count
+      }
+    }
+  }
+  foreach patch [dict get $::patches [$net getName]] {
+    lassign $patch layer x0 y0 x1 y1
+    odb::dbBox_create $bpin [$::tech findLayer $layer] $x0 $y0 $x1 $y1
+    incr count
+  }
+  odb::dbWire_destroy $wire
+  return $count
+}
+
+# A released net whose pins changed without a wire piece to cut and without
+# an added pin keeps its wire as it is
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    hold_wire $net
+    $net setSpecial
+    dict unset routed $name
+  }
+}
+puts "route: [dict size $branch] released nets keep their trimmed wires, $anchor_count of them get a branch"
+
 # Released nets of an earlier attempt are routed again with the patch's nets
 set upper_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 set moved {}
@@ -76,58 +272,19 @@ dict for {name -} $routed {
 # Held nets as special wiring
 # ------------------------------------------------------------------------------
 
-# The wire path iterator leaves out the patches that the router added for
-# minimum area (DEF RECT), so they are read from the DEF apart. Without them
-# the router came within spacing of 15 patches of held nets (sign-off
-# routing check of run r21).
-set patches [dict create]
-set handle [open $::env(ECO1_PATCHES)]
-foreach line [split [string trim [read $handle]] \n] {
-  lassign [split $line \t] name layer x0 y0 x1 y1
-  dict lappend patches $name [list $layer $x0 $y0 $x1 $y1]
+set port_count 0
+dict for {name bpin} $branch_ports {
+  incr port_count [port_shapes [$block findNet $name] $bpin]
 }
-close $handle
+puts "route: [dict size $branch_ports] branch ports given $port_count shapes of the trimmed wires"
 
 set held 0
 set shapes 0
-set path  [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-      incr shapes
-    }
-  }
-  if {[dict exists $patches [$net getName]]} {
-    foreach patch [dict get $patches [$net getName]] {
-      lassign $patch layer x0 y0 x1 y1
-      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
-      incr shapes
-    }
-  }
-  odb::dbWire_destroy $wire
+  incr shapes [hold_wire $net]
   $net setSpecial
   incr held
 }
@@ -181,11 +338,31 @@ if {$violations > 0} {
   set released 0
   set handle [open $::env(ECO1_MOVED) a]
   foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $routed [$net getName]]} {
+    if {![$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $routed [$net getName]]
+        || [dict exists $branch [$net getName]]} {
       continue
     }
+    # The net's bounding box first: most nets lie far from every violation
     set near 0
     set upper 0
+    set shapes_box [list {*}[lmap swire [$net getSWires] {
+      set wires [$swire getWires]
+      list [tcl::mathfunc::min {*}[lmap w $wires {$w xMin}]] [tcl::mathfunc::min {*}[lmap w $wires {$w yMin}]] \
+           [tcl::mathfunc::max {*}[lmap w $wires {$w xMax}]] [tcl::mathfunc::max {*}[lmap w $wires {$w yMax}]]
+    }]]
+    set close 0
+    foreach extent $shapes_box {
+      lassign $extent ex0 ey0 ex1 ey1
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {$ex1 > $x0 && $ex0 < $x1 && $ey1 > $y0 && $ey0 < $y1} {
+          set close 1
+        }
+      }
+    }
+    if {!$close} {
+      continue
+    }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} {

@@ -9,81 +9,34 @@ read_db $::env(ECO1_PLACED)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
-proc find_via {name} {
-  set via [$::tech findVia $name]
-  if {$via ne "NULL"} {
-    return [list addTechVia $via]
+source [file join [file dirname [info script]] encode.tcl]
+
+# Released nets whose pins changed: their trimmed wires (branch.py), and the
+# branch nets of the routing session, which joined their added pins to the
+# trimmed wires and are the released nets again here
+set trimmed [dict create]
+set handle [open $::env(ECO1_BRANCH)]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 1] eq "wiring"} {
+    dict set trimmed [lindex $fields 0] [lindex $fields 2]
   }
-  set via [$::block findVia $name]
-  if {$via ne "NULL"} {
-    return [list addVia $via]
-  }
-  error "splice: no via $name"
 }
-
-# ------------------------------------------------------------------------------
-# DEF wiring to wire encoder calls
-# ------------------------------------------------------------------------------
-
-proc encode {net wiring} {
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  set tokens [regexp -all -inline {\S+} $wiring]
-  set index 0
-  set count [llength $tokens]
-  set x ""
-  set y ""
-  set start 1
-  while {$index < $count} {
-    set token [lindex $tokens $index]
-    if {$token eq "NEW"} {
-      set start 1
-      incr index
-      continue
-    }
-    if {$start} {
-      set layer [$::tech findLayer $token]
-      if {$layer eq "NULL"} {
-        error "splice: [$net getName]: no layer $token"
-      }
-      $encoder newPath $layer ROUTED
-      set start 0
-      incr index
-      continue
-    }
-    switch -- $token {
-      ( {
-        set close [lsearch -exact -start $index $tokens )]
-        set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
-        if {[lindex $values 0] ne "*"} {
-          set x [lindex $values 0]
-        }
-        if {[lindex $values 1] ne "*"} {
-          set y [lindex $values 1]
-        }
-        if {[llength $values] == 3} {
-          $encoder addPoint $x $y [lindex $values 2]
-        } else {
-          $encoder addPoint $x $y
-        }
-        set index [expr {$close + 1}]
-      }
-      RECT {
-        set values [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
-        $encoder addRect {*}$values
-        set index [expr {$index + 7}]
-      }
-      TAPER {
-        incr index
-      }
-      default {
-        lassign [find_via $token] call via
-        $encoder $call $via
-        incr index
-      }
-    }
+close $handle
+set branch_of [dict create]
+set handle [open $::env(ECO1_BRANCH_NETS)]
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line ne ""} {
+    lassign [split $line \t] branch_name name
+    dict set branch_of $branch_name $name
   }
-  $encoder end
+}
+close $handle
+proc net_name {name} {
+  if {[dict exists $::branch_of $name]} {
+    return [dict get $::branch_of $name]
+  }
+  return $name
 }
 
 # Released nets that the router was allowed to move lose their old wires
@@ -110,8 +63,8 @@ foreach line [split [string trim [read $handle]] \n] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   foreach pair [lrange $fields 5 end] {
-    lassign [split $pair =] pin net_name
-    [$inst findITerm $pin] connect [$block findNet $net_name]
+    lassign [split $pair =] pin pin_net
+    [$inst findITerm $pin] connect [$block findNet [net_name $pin_net]]
   }
   set box [$inst getBBox]
   foreach other [$block getInsts] {
@@ -139,28 +92,43 @@ if {[llength $fill_removed] > 0} {
 check_placement
 source [file join [file dirname [info script]] ../../flow/supply_connect.tcl]
 
+
 set count 0
+set joined 0
 set handle [open $::env(ECO1_ROUTES)]
 foreach line [split [read $handle] \n] {
   if {$line eq ""} {
     continue
   }
   lassign [split $line \t] name wiring
+  set name [net_name $name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "splice: no net $name"
   }
+  if {[dict exists $trimmed $name]} {
+    set wiring "[dict get $trimmed $name] NEW $wiring"
+    dict unset trimmed $name
+    incr joined
+  } elseif {[$net getWire] ne "NULL" && ![dict exists $moved $name]} {
+    error "splice: $name already has wires"
+  }
   if {[$net getWire] ne "NULL"} {
-    if {![dict exists $moved $name]} {
-      error "splice: $name already has wires"
-    }
     odb::dbWire_destroy [$net getWire]
   }
   encode $net $wiring
   incr count
 }
 close $handle
-puts "splice: $count nets given their routes"
+dict for {name wiring} $trimmed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "splice: no released wire on $name"
+  }
+  odb::dbWire_destroy [$net getWire]
+  encode $net $wiring
+}
+puts "splice: $count nets given their routes, $joined of them released wires with a branch joined, [dict size $trimmed] released wires trimmed alone"
 
 # ------------------------------------------------------------------------------
 # Checks
