@@ -1,8 +1,7 @@
 #!/bin/sh
 # ==============================================================================
 # check_eco1_scripts.sh
-# The first ECO's wire trimming and change record, on small cases: each must
-# give the expected result on a good case and fail on a bad one
+# ECO wire trimming, joining and change record cases
 # ==============================================================================
 
 cd "$(dirname "$0")/.." || exit 1
@@ -48,6 +47,30 @@ elif grep -q "reaches no shape of the kept pin d/Q" "$out/branch_bad.log"; then
 else
     cat "$out/branch_bad.log"
     fail "branch.py failed for another reason than the kept pin"
+fi
+
+# Joining: a branch that ends on a patch of the trimmed wire gets a
+# connector inside the patch; one that ends apart from the wire fails
+join() {
+    python3 eco/eco1/join.py tests/cases/eco1_join_$1.routes --branch tests/cases/eco1_join_branch.txt \
+        --branch-nets tests/cases/eco1_join_branch_nets.txt --pins tests/cases/eco1_join.pins \
+        --tech-lef "$lef" --out "$out/join_$1.txt" > "$out/join_$1.log" 2>&1
+}
+if join patch && grep -q "n1: 1 connectors inside its shapes (Metal2 0.400 um)" "$out/join_patch.log" \
+        && grep -q "NEW Metal2 ( 1000 5400 0 ) ( 1000 5000 0 )$" "$out/join_patch.txt" \
+        && grep -q "^n2	Metal2 ( 3000 1000 ) ( 3000 2000 )$" "$out/join_patch.txt"; then
+    echo "join, branch ending on a patch: connector inside the patch"
+else
+    cat "$out/join_patch.log"
+    fail "join.py did not join a branch that ends on a patch"
+fi
+if join apart; then
+    fail "join.py passed a branch apart from the trimmed wire"
+elif grep -q "meets the trimmed wire by no straight connector" "$out/join_apart.log"; then
+    echo "join, branch apart from the wire: fails"
+else
+    cat "$out/join_apart.log"
+    fail "join.py failed for another reason than the loose branch"
 fi
 
 # Change record: a signal net may change, a clock net or the grid may not

@@ -20,9 +20,13 @@
 # A net is left out when none of its pins was added and nothing was cut.
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from defwire import WiringError, load_vias, on_segment, parse  # noqa: E402
 
 LOWER_METALS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 LOWER_CUTS = {"Via1", "Via2", "Via3"}
@@ -47,31 +51,12 @@ def fail(message):
     sys.exit(f"branch: {message}")
 
 
-# ------------------------------------------------------------------------------
-# Vias: bottom and top metal, and the cut layer
-# ------------------------------------------------------------------------------
-
-vias = {}
-with open(arguments.tech_lef) as handle:
-    lef = handle.read()
-for match in re.finditer(r"^VIA\s+(\S+)[^\n]*\n.*?^\s*END\s+\1\b", lef, re.M | re.S | re.I):
-    layers = list(dict.fromkeys(re.findall(r"^\s*LAYER (\S+) ;", match.group(0), re.M)))
-    if len(layers) != 3:
-        fail(f"via {match.group(1)} has layers {layers}")
-    vias[match.group(1)] = (layers[0], layers[1], layers[2])
-
 with open(arguments.placed_def) as handle:
     text = handle.read()
-start = text.find("\nVIAS ")
-if start >= 0:
-    for statement in text[start:text.find("\nEND VIAS", start)].split(";"):
-        words = statement.split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        if "+ LAYERS" not in statement:
-            fail(f"DEF via {words[1]} without + LAYERS is not handled")
-        layers = statement.split("+ LAYERS")[1].split()[:3]
-        vias[words[1]] = (layers[0], layers[1], layers[2])
+try:
+    vias = load_vias(arguments.tech_lef, text)
+except WiringError as error:
+    fail(str(error))
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -112,78 +97,9 @@ if missing:
     fail(f"nets not in {arguments.placed_def}: {missing[:10]}")
 
 
-def parse(net, tokens):
-    """Elements of a DEF wiring: segments, vias and patches."""
-    elements = []
-    index = 0
-    layer = None
-    point = None
-    point_extension = None
-    start_path = True
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "NEW":
-            start_path = True
-            index += 1
-            continue
-        if start_path:
-            layer = token
-            point = None
-            point_extension = None
-            start_path = False
-            index += 1
-            continue
-        if token == "(":
-            close = tokens.index(")", index)
-            values = tokens[index + 1:close]
-            if len(values) not in (2, 3):
-                fail(f"{net}: unparsed point {values}")
-            x = point[0] if values[0] == "*" else int(values[0])
-            y = point[1] if values[1] == "*" else int(values[1])
-            extension = values[2] if len(values) == 3 else None
-            new_point = (x, y)
-            if point is not None:
-                if point[0] != x and point[1] != y:
-                    fail(f"{net}: diagonal segment {point} {new_point}")
-                elements.append({"kind": "segment", "layer": layer, "a": point, "b": new_point,
-                                 "ext_a": point_extension, "ext_b": extension})
-            point_extension = extension
-            point = new_point
-            index = close + 1
-            continue
-        if token == "RECT":
-            if tokens[index + 1] != "(" or tokens[index + 6] != ")":
-                fail(f"{net}: unparsed RECT")
-            offsets = tuple(int(value) for value in tokens[index + 2:index + 6])
-            elements.append({"kind": "patch", "layer": layer, "at": point, "offsets": offsets})
-            index += 7
-            continue
-        if token in ("TAPER", "VIRTUAL", "MASK", "TAPERRULE", "STYLE"):
-            fail(f"{net}: {token} is not handled")
-        if token not in vias:
-            fail(f"{net}: unknown via or token {token}")
-        bottom, cut, top = vias[token]
-        if layer not in (bottom, top):
-            fail(f"{net}: via {token} placed from {layer}")
-        other = top if layer == bottom else bottom
-        elements.append({"kind": "via", "name": token, "at": point, "from": layer,
-                         "layers": (bottom, top), "cut": cut})
-        layer = other
-        index += 1
-    return elements
-
-
 # ------------------------------------------------------------------------------
 # Trimming
 # ------------------------------------------------------------------------------
-
-
-def on_segment(point, a, b):
-    if a[0] == b[0] == point[0]:
-        return min(a[1], b[1]) < point[1] < max(a[1], b[1])
-    if a[1] == b[1] == point[1]:
-        return min(a[0], b[0]) < point[0] < max(a[0], b[0])
-    return False
 
 
 def touches(layer, point, shapes):
@@ -202,7 +118,10 @@ report = []
 out_lines = []
 trimmed_total = 0
 for net in sorted(pins):
-    elements = parse(net, wirings[net])
+    try:
+        elements = parse(net, wirings[net], vias)
+    except WiringError as error:
+        fail(str(error))
     # Edges: segments split at every node of their layer that lies on them,
     # and vias; patches hang on a node
     nodes = set()

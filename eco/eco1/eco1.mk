@@ -56,8 +56,8 @@ ECO1_SRAM_LIBS = $(foreach m,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x6
 ECO1_FLATTEN = read_liberty -lib $(ECO1_LIBERTY); $(foreach lib,$(ECO1_SRAM_LIBS),read_liberty -lib $(lib);) \
                hierarchy -top sora_evr; setattr -mod -unset keep_hierarchy *; flatten -separator /
 
-INPUTS_eco1_layout = eco/eco1/cone.py eco/eco1/edit.tcl eco/eco1/branch.py eco/eco1/encode.tcl eco/eco1/route.tcl \
-                     eco/eco1/routes.py eco/eco1/patches.py \
+INPUTS_eco1_layout = eco/eco1/cone.py eco/eco1/edit.tcl eco/eco1/defwire.py eco/eco1/branch.py eco/eco1/encode.tcl \
+                     eco/eco1/route.tcl eco/eco1/routes.py eco/eco1/join.py eco/eco1/patches.py \
                      eco/eco1/splice.tcl eco/eco1/changes.py flow/supply_connect.tcl flow/fastroute.tcl \
                      flow/write_routing.tcl
 
@@ -99,7 +99,12 @@ $(STAMPS)/eco1_layout.done: $(STAMPS)/finish.done $(STAMPS)/eco1_synth.done $(ST
 	done
 	touch $(ECO1_REPORTS)/moved_nets.txt
 	python3 eco/eco1/routes.py $(ECO1)/layout/routed.def $(ECO1)/layout/routed_nets.txt $(ECO1)/layout/routes.txt
-	$(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED=$(ECO1_RESULTS)/5_1_eco1_placed.odb ECO1_ROUTES=$(ECO1)/layout/routes.txt \
+	python3 eco/eco1/join.py $(ECO1)/layout/routes.txt --branch $(ECO1)/layout/branch.txt \
+	    --branch-nets $(ECO1)/layout/branch_nets.txt --pins $(ECO1)/layout/branch_pins.txt \
+	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(ECO1)/layout/joined.txt \
+	    > $(ECO1_REPORTS)/join.txt
+	tail -1 $(ECO1_REPORTS)/join.txt
+	$(ORFS) FLOW_VARIANT=eco1 ECO1_PLACED=$(ECO1_RESULTS)/5_1_eco1_placed.odb ECO1_ROUTES=$(ECO1)/layout/joined.txt \
 	    ECO1_MOVED=$(ECO1_REPORTS)/moved_nets.txt ECO1_DIODES=$(ECO1_REPORTS)/diodes.txt \
 	    ECO1_BRANCH=$(ECO1)/layout/branch.txt ECO1_BRANCH_NETS=$(ECO1)/layout/branch_nets.txt ECO1_REMOVED=$(ECO1_REPORTS)/removed.txt ECO1_ANTENNA_REPORT=$(ECO1_REPORTS)/antenna.rpt ECO1_ROUTED=$(ECO1_RESULTS)/5_route.odb \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1/splice.tcl RUN_LOG_NAME_STEM=5_3_eco1_splice run

@@ -11,15 +11,15 @@ set tech  [ord::get_db_tech]
 
 source [file join [file dirname [info script]] encode.tcl]
 
-# Released nets whose pins changed: their trimmed wires (branch.py), and the
-# branch nets of the routing session, which joined their added pins to the
-# trimmed wires and are the released nets again here
+# Released nets whose pins changed keep their wires trimmed (branch.py), to
+# which join.py joined the routes of their branch nets. A diode of the
+# routing session on a branch net goes on the released net.
 set trimmed [dict create]
 set handle [open $::env(ECO1_BRANCH)]
 foreach line [split [read $handle] \n] {
   set fields [split $line \t]
   if {[lindex $fields 1] eq "wiring"} {
-    dict set trimmed [lindex $fields 0] [lindex $fields 2]
+    dict set trimmed [lindex $fields 0] 1
   }
 }
 close $handle
@@ -94,22 +94,22 @@ source [file join [file dirname [info script]] ../../flow/supply_connect.tcl]
 
 
 set count 0
-set joined 0
+set kept 0
 set handle [open $::env(ECO1_ROUTES)]
 foreach line [split [read $handle] \n] {
   if {$line eq ""} {
     continue
   }
   lassign [split $line \t] name wiring
-  set name [net_name $name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "splice: no net $name"
   }
   if {[dict exists $trimmed $name]} {
-    set wiring "[dict get $trimmed $name] NEW $wiring"
-    dict unset trimmed $name
-    incr joined
+    if {[$net getWire] eq "NULL"} {
+      error "splice: no released wire on $name"
+    }
+    incr kept
   } elseif {[$net getWire] ne "NULL" && ![dict exists $moved $name]} {
     error "splice: $name already has wires"
   }
@@ -120,15 +120,10 @@ foreach line [split [read $handle] \n] {
   incr count
 }
 close $handle
-dict for {name wiring} $trimmed {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "splice: no released wire on $name"
-  }
-  odb::dbWire_destroy [$net getWire]
-  encode $net $wiring
+if {$kept != [dict size $trimmed]} {
+  error "splice: [expr {[dict size $trimmed] - $kept}] released nets without their trimmed wires"
 }
-puts "splice: $count nets given their routes, $joined of them released wires with a branch joined, [dict size $trimmed] released wires trimmed alone"
+puts "splice: $count nets given their routes, $kept of them released nets with their trimmed wires"
 
 # ------------------------------------------------------------------------------
 # Checks
