@@ -365,11 +365,11 @@ reg_rst_n  none                                    The ev_clk side completes an 
                                                    has started and starts none while            ``reg_rdata`` and ``reg_irq``
                                                    ``reg_rst_n_ev`` is low. The done flag of a  clear. A transfer in progress is
                                                    register or table access in flight can       abandoned, and its write may or
-                                                   still rise or stay high for a few cycles,    may not take effect.
-                                                   which has no effect, because ``reg_rst_n``
-                                                   holds the done synchronizer of the reg_clk
-                                                   side in reset. The registers keep their
-                                                   values.
+                                                   still rise or stay high for up to three      may not take effect.
+                                                   cycles, which has no effect, because
+                                                   ``reg_rst_n`` holds the done synchronizer of
+                                                   the reg_clk side in reset for longer. The
+                                                   registers keep their values.
 =========  ======================================  ===========================================  =================================
 
 No port accepts a transfer while the logic behind it is in reset. Link words

@@ -10,6 +10,7 @@ module evr_reg_port_tb;
     localparam real EV_PERIOD  = 7.142;
     localparam real REG_PERIOD = 20.0;
     localparam real RESET_NS   = 400.0;
+    localparam real SWEEP_STEP = 0.5;
 
     // -------------------------------------------------------------------------
     // Clocks and resets
@@ -135,6 +136,13 @@ module evr_reg_port_tb;
         .channel_access       (channel_access)
     );
 
+    // Done flag on each side, seen by the reg_rst_n sweep
+    logic ev_side_done;
+    logic reg_side_done;
+
+    assign ev_side_done  = dut.done;
+    assign reg_side_done = dut.done_reg;
+
     // -------------------------------------------------------------------------
     // ev_clk side models
     // -------------------------------------------------------------------------
@@ -214,6 +222,13 @@ module evr_reg_port_tb;
             $display("ERROR: acknowledge during ev_clk reset");
             errors++;
         end
+    end
+
+    // Acknowledge count
+    int ack_rises = 0;
+
+    always @(posedge reg_ack) begin
+        ack_rises++;
     end
 
     // -------------------------------------------------------------------------
@@ -444,6 +459,182 @@ module evr_reg_port_tb;
         $display("%s: %0d reset points, errors so far %0d", label, steps, errors);
     endtask
 
+    // reg_rst_n swept in fine steps over the ev_clk cycles around the start
+    // of one access. Offsets count from edge E-1, the first ev_clk edge that
+    // samples the request, so the access starts in cycle E0 and its done
+    // flag rises at E2, or at E5 for a table access.
+    task automatic reset_near_done(string label, bit write, logic [15:0] addr,
+                                   logic [15:0] next_addr, logic [31:0] next_value,
+                                   logic [31:0] mask);
+        bit          table_access;
+        int          done_edge;
+        int          cycles;
+        int          points;
+        real         offset;
+        real         assert_time;
+        real         nearest;
+        bit          done_at_reset;
+        int          rise_edge;
+        int          ack_edge;
+        int          high_after;
+        int          passed;
+        int          cycle;
+        int          acks;
+        int          rose_count;
+        int          stayed_count;
+        int          window_count;
+        int          longest;
+        int          rose_in [8];
+        int          stayed_in [8];
+        int          points_in [8];
+        string       by_cycle;
+        logic [31:0] sweep_data;
+        logic [31:0] next_data;
+
+        table_access = addr[15:10] == 6'd0 && (addr[9] || addr[8]);
+        done_edge    = table_access ? 5 : 2;
+        cycles       = done_edge + 3;
+        points       = int'($floor(cycles * EV_PERIOD / SWEEP_STEP));
+        nearest      = EV_PERIOD;
+        rose_count   = 0;
+        stayed_count = 0;
+        window_count = 0;
+        longest      = 0;
+        for (int c = 0; c < 8; c++) begin
+            rose_in[c]   = 0;
+            stayed_in[c] = 0;
+            points_in[c] = 0;
+        end
+
+        for (int point = 0; point < points; point++) begin
+            offset     = SWEEP_STEP * (point + 0.5);
+            sweep_data = 32'hC3C3_0001 | (32'(point) << 8);
+            next_data  = 32'h3C3C_0002 | (32'(point) << 8);
+            rise_edge  = -1;
+            ack_edge   = -1;
+            high_after = 0;
+            passed     = 0;
+
+            // Access and reset
+            fork
+                begin
+                    @(posedge reg_clk);
+                    #2;
+                    reg_req   = 1'b1;
+                    reg_wr    = write;
+                    reg_addr  = addr;
+                    reg_wdata = sweep_data;
+                end
+                begin
+                    @(posedge reg_clk);
+                    @(posedge reg_clk);
+                    @(posedge ev_clk);
+                    fork
+                        begin
+                            #(offset);
+                            reg_rst_n     = 1'b0;
+                            reg_req       = 1'b0;
+                            assert_time   = $realtime;
+                            done_at_reset = ev_side_done;
+                            acks          = ack_rises;
+                        end
+                        for (int edge_index = -1; edge_index < 15; edge_index++) begin
+                            @(negedge ev_clk);
+                            if (ev_side_done && rise_edge < 0) begin
+                                rise_edge = edge_index;
+                            end
+                            if (table_ack && ack_edge < 0) begin
+                                ack_edge = edge_index;
+                            end
+                            if (ev_side_done && (edge_index + 1.5) * EV_PERIOD > offset) begin
+                                high_after++;
+                            end
+                            if (reg_side_done && !reg_rst_n) begin
+                                passed++;
+                            end
+                        end
+                    join
+                end
+            join
+
+            // Done flag against the reset cycle
+            cycle = int'($floor(offset / EV_PERIOD)) - 1;
+            points_in[cycle + 1]++;
+            if (rise_edge >= 0 && rise_edge != done_edge) begin
+                $display("ERROR %s: offset %.2f ns, done flag rose at E%0d, expected E%0d",
+                         label, offset, rise_edge, done_edge);
+                errors++;
+            end
+            if (ack_edge != (table_access ? done_edge - 1 : -1)) begin
+                $display("ERROR %s: offset %.2f ns, table acknowledge at E%0d", label, offset, ack_edge);
+                errors++;
+            end
+            if (done_at_reset) begin
+                stayed_count++;
+                stayed_in[cycle + 1]++;
+            end else if (high_after > 0) begin
+                rose_count++;
+                rose_in[cycle + 1]++;
+                if (cycle == done_edge - 2) begin
+                    window_count++;
+                    if ((cycle + 2) * EV_PERIOD - offset < nearest) begin
+                        nearest = (cycle + 2) * EV_PERIOD - offset;
+                    end
+                end
+            end
+            if (passed > 0) begin
+                $display("ERROR %s: offset %.2f ns, done flag through its synchronizer during reg_rst_n",
+                         label, offset);
+                errors++;
+            end
+            if (high_after > longest) begin
+                longest = high_after;
+            end
+
+            #(assert_time + RESET_NS - $realtime);
+            if (ev_side_done) begin
+                $display("ERROR %s: offset %.2f ns, done flag high at the end of reg_rst_n", label, offset);
+                errors++;
+            end
+            reg_rst_n = 1'b1;
+
+            // First access after the reset, then no stray acknowledge
+            if (ack_rises != acks) begin
+                $display("ERROR %s: offset %.2f ns, acknowledge without a request", label, offset);
+                errors++;
+            end
+            if (write) begin
+                write_reg(addr, next_data);
+                expect_reg(label, addr, next_data & mask);
+            end else begin
+                expect_reg(label, next_addr, next_value);
+            end
+            repeat (4) @(posedge reg_clk);
+            if (ack_rises != acks + (write ? 2 : 1)) begin
+                $display("ERROR %s: offset %.2f ns, %0d acknowledges for %0d requests after the reset",
+                         label, offset, ack_rises - acks, write ? 2 : 1);
+                errors++;
+            end
+        end
+
+        // Summary
+        if (window_count == 0) begin
+            $display("ERROR %s: no point raised the done flag after a reset in cycle E%0d",
+                     label, done_edge - 2);
+            errors++;
+        end
+        expect_reg(label, next_addr, next_value);
+        by_cycle = "";
+        for (int c = 0; c < cycles; c++) begin
+            by_cycle = {by_cycle, $sformatf(" E%0d %0d/%0d/%0d", c - 1, rose_in[c], stayed_in[c], points_in[c])};
+        end
+        $display("%s: rose/stayed/points by reset cycle%s", label, by_cycle);
+        $display("%s: done rose after reg_rst_n at %0d of %0d points, stayed high at %0d, high up to %0d cycles",
+                 label, rose_count, points, stayed_count, longest);
+        $display("%s: rose at %0d points in cycle E%0d, nearest %.2f ns before E%0d, errors so far %0d",
+                 label, window_count, done_edge - 2, nearest, done_edge - 1, errors);
+    endtask
+
     initial begin
         #1;
         ev_rst_n  = 1'b0;
@@ -459,6 +650,15 @@ module evr_reg_port_tb;
         reset_in_transfer("reg_rst_n in transfer", 1'b1, 1'b0, 60);
         reset_in_transfer("ev_rst_n in transfer", 1'b0, 1'b1, 60);
         reset_in_transfer("both resets in transfer", 1'b1, 1'b1, 60);
+
+        write_reg(16'h0381, 32'h7E00_0381);
+        write_reg(16'h0390, 32'h7E00_0390);
+        write_reg(16'h0391, 32'h7E00_0391);
+        reset_near_done("reg_rst_n near done, register read", 1'b0, 16'h0000, 16'h0005, 32'h1234_5678, '1);
+        reset_near_done("reg_rst_n near done, register write", 1'b1, 16'h0004, 16'h0000, 32'h5345_5652, 32'hFFFF_FF03);
+        reset_near_done("reg_rst_n near done, table read", 1'b0, 16'h0390, 16'h0391, 32'h7E00_0391, '1);
+        reset_near_done("reg_rst_n near done, table write", 1'b1, 16'h0380, 16'h0381, 32'h7E00_0381, '1);
+        write_reg(16'h0004, 32'h0);
 
         if (errors == 0) begin
             $display("BENCH PASS");
