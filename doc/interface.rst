@@ -367,9 +367,9 @@ reg_rst_n  none                                    The ev_clk side completes an 
                                                    register or table access in flight can       abandoned, and its write may or
                                                    still rise or stay high for up to three      may not take effect.
                                                    cycles, which has no effect, because
-                                                   ``reg_rst_n`` holds the done synchronizer of
-                                                   the reg_clk side in reset for longer. The
-                                                   registers keep their values.
+                                                   ``reg_rst_n`` holds the done synchronizer
+                                                   of the reg_clk side in reset for longer.
+                                                   The registers keep their values.
 =========  ======================================  ===========================================  =================================
 
 No port accepts a transfer while the logic behind it is in reset. Link words
