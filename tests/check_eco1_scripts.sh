@@ -40,6 +40,15 @@ else
     cat "$out/branch_far.log"
     fail "branch.py did not cut the dead branch back to the Via4"
 fi
+if python3 eco/eco1/branch.py tests/cases/eco1_branch_stub.def tests/cases/eco1_branch_stub.pins \
+        --tech-lef "$lef" --out "$out/branch_stub.txt" > "$out/branch_stub.log" 2>&1 \
+        && grep -q "n2: 8 wire pieces, 3 cut, 0 from Via4 up kept, 1 stubs kept for minimum area" "$out/branch_stub.log" \
+        && grep -q "NEW Metal3 ( 1000 3000 ) ( 1540 3000 )$" "$out/branch_stub.txt"; then
+    echo "branch, via stack left without its Metal3 piece: 0.54 um stub kept"
+else
+    cat "$out/branch_stub.log"
+    fail "branch.py did not keep a stub for minimum area"
+fi
 if branch bad; then
     fail "branch.py passed a wire that reaches no shape of a kept pin"
 elif grep -q "reaches no shape of the kept pin d/Q" "$out/branch_bad.log"; then

@@ -26,7 +26,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from defwire import WiringError, load_vias, on_segment, parse  # noqa: E402
+from defwire import WiringError, layer_rules, load_vias, on_segment, parse  # noqa: E402
 
 LOWER_METALS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 LOWER_CUTS = {"Via1", "Via2", "Via3"}
@@ -57,6 +57,7 @@ try:
     vias = load_vias(arguments.tech_lef, text)
 except WiringError as error:
     fail(str(error))
+rules = layer_rules(arguments.tech_lef)
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -217,6 +218,34 @@ for net in sorted(pins):
                 queue.append(end_node)
     cut = len(edges) - len(alive)
 
+    # A node left with vias alone on its layer, where a wire piece was cut,
+    # keeps a stub of that piece long enough for the layer's minimum area:
+    # the via enclosures alone broke Metal2's minimum area in run r24.
+    patched = {(element["layer"], element["at"]) for element in elements if element["kind"] == "patch"}
+    stubbed = set()
+    for index in range(len(edges)):
+        edge = edges[index]
+        if index in alive or edge["kind"] != "segment":
+            continue
+        for node in edge["ends"]:
+            if node in stubbed or node in patched or not incident[node]:
+                continue
+            if any(edges[other]["kind"] == "segment" for other in incident[node]):
+                continue
+            layer, point = node
+            width, area = rules[layer]
+            far = edge["ends"][1][1] if edge["ends"][0] == node else edge["ends"][0][1]
+            span = abs(far[0] - point[0]) + abs(far[1] - point[1])
+            reach = min(span, GRID * -(-(area // width - width) // GRID) + 4 * GRID)
+            end = (point[0] + reach * ((far[0] > point[0]) - (far[0] < point[0])),
+                   point[1] + reach * ((far[1] > point[1]) - (far[1] < point[1])))
+            edges.append({"kind": "segment", "layer": layer, "ends": (node, (layer, end)),
+                          "ext_a": None, "ext_b": None, "lower": True})
+            alive.add(len(edges) - 1)
+            incident[node].add(len(edges) - 1)
+            incident[(layer, end)].add(len(edges) - 1)
+            stubbed.add(node)
+
     # What stays must hold every kept pin in one piece
     parent = {}
 
@@ -285,7 +314,9 @@ for net in sorted(pins):
     out_lines.append(f"{net}\twiring\t{' NEW '.join(paths)}")
 
     upper = sum(1 for index in alive if not edges[index]["lower"])
-    line = f"branch: {net}: {len(edges)} wire pieces, {cut} cut, {upper} from Via4 up kept"
+    line = f"branch: {net}: {len(edges) - len(stubbed)} wire pieces, {cut} cut, {upper} from Via4 up kept"
+    if stubbed:
+        line += f", {len(stubbed)} stubs kept for minimum area"
     if added:
         line += f", {len(added)} added pins, anchor on {anchor[0]} {distance / 1000:.1f} um from their centre"
     report.append(line)

@@ -51,6 +51,27 @@ def load_vias(lef_path, def_text=""):
     return vias
 
 
+def layer_rules(lef_path):
+    """Routing layer to its default width and minimum area (nm, nm2)."""
+    rules = {}
+    layer = None
+    width = area = None
+    with open(lef_path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if line.startswith("LAYER ") and layer is None:
+                layer, width, area = words[1], None, None
+            elif layer and len(words) >= 2 and words[0] == "WIDTH" and width is None:
+                width = int(round(float(words[1]) * 1000))
+            elif layer and len(words) >= 2 and words[0] == "AREA" and area is None:
+                area = int(round(float(words[1]) * 1e6))
+            elif layer and len(words) >= 2 and words[0] == "END" and words[1] == layer:
+                if width is not None:
+                    rules[layer] = (width, area or 0)
+                layer = None
+    return rules
+
+
 # ------------------------------------------------------------------------------
 # Wiring
 # ------------------------------------------------------------------------------

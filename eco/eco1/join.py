@@ -23,7 +23,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from defwire import WiringError, load_vias, on_segment, parse, pieces  # noqa: E402
+from defwire import WiringError, layer_rules, load_vias, parse, pieces  # noqa: E402
 
 GRID = 5
 PIN_TOLERANCE = 50
@@ -46,17 +46,7 @@ try:
     vias = load_vias(arguments.tech_lef)
 except WiringError as error:
     fail(str(error))
-widths = {}
-with open(arguments.tech_lef) as handle:
-    layer = None
-    for line in handle:
-        words = line.split()
-        if len(words) >= 2 and words[0] == "LAYER":
-            layer = words[1]
-        elif len(words) >= 2 and words[0] == "WIDTH" and layer and layer not in widths:
-            widths[layer] = int(round(float(words[1].rstrip(";")) * 1000))
-        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
-            layer = None
+widths = {layer: width for layer, (width, _) in layer_rules(arguments.tech_lef).items()}
 
 trimmed = {}
 with open(arguments.branch) as handle:
