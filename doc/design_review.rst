@@ -15,7 +15,7 @@ change was built, and the documents that it made false were rewritten. Row 21
 was found after the RTL freeze by a random test and changed the RTL. Rows 22
 to 27 were found by a fresh review of the first ECO (release 1.2) before it
 was built, against the requirements, the interface change and the ECO plan.
-Rows 22 and 23 are not fixed yet, and the cover of row 26 has not been run.
+Rows 22 and 23 were fixed after run r21.
 
 A finding is serious when the case loses, duplicates or misorders an action or
 event, or misses a requirement's target. It is minor when the loss is limited
@@ -163,26 +163,26 @@ No.  Failing case                                     Severity  Fix             
      never fires, and the shift that follows wraps                                                               that tripped an assertion of the RTL.
      round the SRAM while a later action waits and
      is dropped.
-22   The ECO routes each released net whose pins      serious   None yet. The ECO stage still routes a changed   the frozen check of ``sora_evr-eco1`` on the
-     change again as a whole, on Metal2 to Metal4.              released net again whole. The fix routes only a  ECO database of the development build, run r21,
-     Ten of the 74 such nets carry Via4 and Metal5              branch from each new pin onto the kept released  which fails with 10 changes on Via4 and 10 on
-     shapes in release 1.1 (``read_data`` bits 0, 4,            wire, and it is not built. The miss stands as    Metal5
-     8, 9, 12, 14, 19, 21 and 22, and the net from              the pending row
-     the ``scan_mode`` port buffer to the three                 ``sora_evr-eco1:frozen:layer/*`` of the ECO's
-     clock muxes). Those shapes are lost, so the                sign-off.
-     frozen layers Via4 and Metal5 fail.
-23   The patched netlist's cone holds two gates that  minor     None yet. The cone script copies every gate of   the cone report of the ECO stage (``cone.txt``
-     release 1.1 already has with the same cell and             the patched netlist's cone. The fix stops the    among the build reports, 106 gates now) and the
-     inputs, the inv_8 on ``scan_mode``                         cone at a gate equal to a released gate present  frozen check of row 22
-     (``u_clock_reset/_12_``) and the nand2b that               in the database, so ``ev_rst_n_reg`` becomes a
-     drives ``ev_rst_n_reg``                                    leaf and the ``scan_mode`` net leaves row 22.
-     (``u_clock_reset/_34_``). The ECO places copies
-     of both, which adds a second inv_8 load to the
+22   The ECO routes each released net whose pins      serious   Fixed after run r21. A changed released net      the frozen check of ``sora_evr-eco1`` in run
+     change again as a whole, on Metal2 to Metal4.              keeps its released wire. The branches that led   r24, the stage's route record (each net routed
+     Ten of the 74 such nets carry Via4 and Metal5              only to removed pins are cut back from their     again keeps part of its released wiring), and
+     shapes in release 1.1 (``read_data`` bits 0, 4,            dead ends, and never from Via4 up. The router    ``tests/check_eco1_scripts.sh``, whose cases
+     8, 9, 12, 14, 19, 21 and 22, and the net from              joins only the added pins to the kept wire,      cut a dead branch back to the anchor and to a
+     the ``scan_mode`` port buffer to the three                 through a net of their own whose port carries    Via4 and fail on a kept pin that the wire
+     clock muxes). Those shapes are lost, so the                the kept wire's shapes (run r23). The pending    misses
+     frozen layers Via4 and Metal5 fail.                        row of the frozen layers is removed.
+23   The patched netlist's cone holds two gates that  minor     Fixed after run r21. The cone script takes a     the cone report of the ECO stage (102 gates,
+     release 1.1 already has with the same cell and             gate whose structure down to the same leaves     three released gates as leaves) and the route
+     inputs, the inv_8 on ``scan_mode``                         equals a released gate's as a leaf, the          record of run r24, which does not list the
+     (``u_clock_reset/_12_``) and the nand2b that               released gate's output net. Three gates are      ``scan_mode`` port net
+     drives ``ev_rst_n_reg``                                    taken so (``u_clock_reset/_34_``,
+     (``u_clock_reset/_34_``). The ECO places copies            ``u_reg_port/_1229_`` and ``_2077_``), and no
+     of both, which adds a second inv_8 load to the             pin of the ``scan_mode`` net changes.
      select net of the three clock muxes and makes
      that net a changed net (row 22).
-24   The ECO removes the 36 released gates that the   serious   The 36 gates are listed as exceptions of the     the frozen check of ``sora_evr-eco1``, run r21
-     patched cone replaces (31 mux2, an a21oi, a                frozen table of ``sora_evr-eco1``, with their
-     nor2 and three buffers). The frozen placement              reason. The frozen check showed that the fill
+24   The ECO removes the 36 released gates that the   serious   The 36 gates are listed as exceptions of the     the frozen check of ``sora_evr-eco1``, runs r21
+     patched cone replaces (31 mux2, an a21oi, a                frozen table of ``sora_evr-eco1``, with their    and r24 (in r24 13 of 13 items passed, with the
+     nor2 and three buffers). The frozen placement              reason. The frozen check showed that the fill    36 removed gates allowed)
      check fails on any start cell moved or removed,            cells removed under the new gates are not
      and the ECO's frozen table kept placement with             counted, so no fill is listed.
      no exception.
@@ -193,16 +193,22 @@ No.  Failing case                                     Severity  Fix             
      mutant 20 makes on an ACTION write then reaches            proved it equivalent.
      no port, and the answer for that mutant in
      section 3.3 no longer held.
-26   A register access starts in ev_clk cycle E0 and  minor     Sora-EVR Interface, section 6, now says that     not run. The register port unit testbench
-     ``reg_rst_n`` clears the request just before               the done flag of an access in flight can still   asserts ``reg_rst_n`` at 60 points across a
-     edge E1. The synchronized request lags by two              rise or stay high for a few ev_clk cycles,       register write, but checks only the transfers
-     edges, so the access registered at E1 raises               which has no effect, because ``reg_rst_n``       after the reset, not the done flag.
-     its done flag at E2, and the flag falls at E3.             holds the done synchronizer of the reg_clk side
-     The interface said that the ev_clk side raises             in reset. This holds for a table access too,
-     no done flag after ``reg_rst_n``.                          when the reset asserts about one ev_clk cycle
-                                                                or less before its table acknowledge. A comment
-                                                                in the released register port RTL still states
-                                                                the old rule.
+26   A register access starts in ev_clk cycle E0 and  minor     Sora-EVR Interface, section 6, now says that     the case ``reset_near_done`` of the register
+     ``reg_rst_n`` clears the request just before               the done flag of an access in flight can still   port unit testbench: ``reg_rst_n`` swept in 0.5
+     edge E1. The synchronized request lags by two              rise or stay high for up to three ev_clk         ns steps over the start of a register read and
+     edges, so the access registered at E1 raises               cycles, which has no effect, because             write and of a table read and write (370
+     its done flag at E2, and the flag falls at E3.             ``reg_rst_n`` holds the done synchronizer of     points). The done flag rose after the reset at
+     The interface said that the ev_clk side raises             the reg_clk side in reset. This holds for a      29 of the 71 points of each register access (in
+     no done flag after ``reg_rst_n``.                          table access too, when the reset asserts in the  E0 and E1, the nearest 0.03 ns before E1) and
+                                                                ev_clk cycle before its table acknowledge or in  at 29 of the 114 of each table access (in the
+                                                                the one after it. A comment in the released      cycles before and after the table acknowledge),
+                                                                register port RTL still states the old rule.     and stayed high for up to three cycles. No
+                                                                                                                 acknowledge came without a request, and the
+                                                                                                                 first access after each reset was right. A copy
+                                                                                                                 of the RTL without the done flag term of
+                                                                                                                 ``accept`` passes the case, since the flag
+                                                                                                                 falls long before the reset of at least 400 ns
+                                                                                                                 ends.
 27   The host drops ``reg_req`` in cycle n and reads  minor     Sora-EVR Integration Notes, section 6.2, now     no test, a change of the documents alone
      another block in cycle n+1. The word of                    says that the host must see ``reg_ack`` low
      Sora-EVR stays on ``reg_rdata`` until                      before it captures the read data of another

@@ -39,6 +39,9 @@ r20    ECO routed  n/r       n/r         n/r       0           n/r    n/r       
 r21    routed      +0.132    0           +0.015    0           0      1,924,952     r21_release_1_2
 r21    ECO routed  +0.136    0           +0.016    0           15     1,925,222     r21_release_1_2
 r22    ECO routed  +0.131    0           +0.016    0           n/r    n/r           r21_release_1_2
+r23    ECO routed  n/r       n/r         n/r       0           n/r    n/r           r23_eco1_branch_trials
+r24    routed      +0.132    0           +0.015    0           0      1,924,952     r24_release_1_2
+r24    ECO routed  +0.132    0           +0.017    0           0      1,925,173     r24_release_1_2
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -57,4 +60,5 @@ sign-off's cell and macro area. r19's figures are those reported for it, and
 its logs are not kept. The ECO rows are the first ECO's layout on release
 1.1's routed database: r20 the development build's trials, r21 the ECO of
 the clean-folder run, r22 its routing with the held wires' patches, in the
-development build.
+development build, r23 the development build's trials of the kept released
+wires, and r24 the ECO of the next clean-folder run.
