@@ -129,5 +129,5 @@ session for each attempt.
 
 ``make views`` builds the hand-off views of the ECO's database (GDS, LEF,
 Liberty at three corners, netlists, SPEF and SDC for both modes) into
-``build/views`` and reads each back. Run r24 built and read back the views of both databases (all read-backs
-passed on both).
+``build/views`` and reads each back. Run r24 built and read back the views
+of both databases, and every read-back passed on both.

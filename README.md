@@ -118,9 +118,9 @@ What is closed:
   unit testbench's case `reset_near_done`.
 - The ECO stage's scripts for trimming, joining and the route record fail on
   bad cases (`tests/check_eco1_scripts.sh`, in `make test`).
-- `make ci` passed in a fresh clone with an empty HOME at commit a3d4267
-  (ci: 5 passed, 0 failed), with the ECO's sources, bench, coverage and
-  mutants and the ECO scripts' cases.
+- `make ci` passed in a fresh clone with an empty HOME at commits a3d4267
+  and 43c96b4 (ci: 5 passed, 0 failed), with the ECO's sources, bench,
+  coverage and mutants and the ECO scripts' cases.
 
 What is open:
 
