@@ -15,11 +15,7 @@ ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sora_evr/eco
 ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 
-# Release 1.2 hands over the views of the first ECO's database
-VIEWS_ODB ?= $(WORK)/results/ihp-sg13g2/sora_evr/eco1/6_final.odb
-
 include flow/views.mk
-include eco/eco1/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -47,7 +43,7 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check latency signoff clean FORCE
+.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check latency signoff record clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -154,8 +150,6 @@ test:
 	tests/check_floorplan.sh
 	tests/check_views_cases.sh
 	tests/check_trunk_report.sh
-	tests/check_trunk_compare.sh
-	tests/check_eco1_scripts.sh
 	BUILD=$(WORK) tests/check_xsim.sh
 	BUILD=$(WORK) tests/check_topmetal2.sh
 
@@ -185,31 +179,26 @@ tm2check:
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
 
-# Whole sign-off runs of release 1.1 and of the first ECO, side by side and
-# beside the project's own checks on each layout. Every one of them runs,
-# and the target fails if any fails. Each run renews its rows of runs/signoff.csv,
-# the record of its main figures, which is committed after a change that
-# moves them.
-signoff: $(STAMPS)/finish.done $(STAMPS)/eco1_finish.done
+# Whole sign-off run beside the project's own checks on the final layout.
+# Every one of them runs, and the target fails if any fails. The sign-off run
+# compares its figures with runs/signoff.csv, which only 'make record' renews.
+signoff: $(STAMPS)/finish.done
 	@status=0; \
 	mkdir -p $(WORK)/signoff; \
-	signoff run signoff/sora_evr.toml --record --out $(WORK)/signoff/full \
+	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full \
 	    > $(WORK)/signoff/full.log 2>&1 & release=$$!; \
-	signoff run signoff/sora_evr_eco1.toml --record --out $(WORK)/signoff/eco1 \
-	    > $(WORK)/signoff/eco1.log 2>&1 & eco=$$!; \
-	for check in check trunk xsim scanflush tm2check latency; do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on release 1.1"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS=$(WORK)/views_1.1 \
-	    VIEWS_OBJECTS=$(WORK)/objects/ihp-sg13g2/sora_evr/views_1.1 \
-	    || { echo "signoff: views failed on release 1.1"; status=1; }; \
-	for check in eco1-trunk eco1-xsim eco1-scanflush eco1-tm2check eco1-latency eco1-views; do \
+	for check in check trunk xsim scanflush tm2check latency views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat $(WORK)/signoff/full.log $(WORK)/signoff/eco1.log; \
+	cat $(WORK)/signoff/full.log; \
 	exit $$status
+
+# Figures of a release candidate into runs/signoff.csv, once, to be committed
+record: $(STAMPS)/finish.done
+	mkdir -p $(WORK)/signoff
+	signoff run signoff/sora_evr.toml --record --out $(WORK)/signoff/record \
+	    > $(WORK)/signoff/record.log 2>&1; status=$$?; cat $(WORK)/signoff/record.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -86,7 +86,8 @@
       "+test=reset_ev +rx_phase=0.35 +seed=7",
       "+test=reset_reg +rx_phase=0.55 +seed=8",
       "+test=reset_all +rx_phase=0.95 +seed=9",
-      "+test=workload +rx_phase=0.50 +seed=10"
+      "+test=workload +rx_phase=0.50 +seed=10",
+      "+test=port +rx_phase=0.80 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,6 +26,7 @@ RUNS=(
     "+test=reset_reg +rx_phase=0.55 +seed=8"
     "+test=reset_all +rx_phase=0.95 +seed=9"
     "+test=workload +rx_phase=0.50 +seed=10"
+    "+test=port +rx_phase=0.80 +seed=12"
 )
 
 # ------------------------------------------------------------------------------

@@ -275,13 +275,18 @@ module sora_evr_tb;
     // Register port host
     // -------------------------------------------------------------------------
 
+    // A chained transfer raises its request in the cycle in which the
+    // previous acknowledge was seen low, so it must follow another transfer
+    // directly. The request is held for hold cycles after the acknowledge.
     task automatic reg_access(input bit write, input logic [15:0] address,
                               input logic [31:0] data, output logic [31:0] rdata,
-                              output bit done);
+                              output bit done, input bit chained = 1'b0,
+                              input int hold = 0);
         int count;
         done  = 1'b0;
         rdata = '0;
-        @(negedge reg_clk);
+        if (!chained)
+            @(negedge reg_clk);
         if (reg_rst_n !== 1'b1)
             return;
         reg_wr    = write;
@@ -306,7 +311,17 @@ module sora_evr_tb;
                 return;
             end
         end
-        rdata   = reg_rdata;
+        rdata = reg_rdata;
+
+        for (int extra = 0; extra < hold; extra++) begin
+            @(negedge reg_clk);
+            if (reg_rst_n !== 1'b1) begin
+                reg_req = 1'b0;
+                return;
+            end
+            if (reg_ack !== 1'b1)
+                fail($sformatf("acknowledge of 0x%04h fell while reg_req was high", address));
+        end
         reg_req = 1'b0;
 
         count = 0;
@@ -360,6 +375,130 @@ module sora_evr_tb;
         wait_cycles(4);
         run_enabled = enable;
     endtask
+
+    // -------------------------------------------------------------------------
+    // Register port monitor
+    // -------------------------------------------------------------------------
+
+    bit          read_check_on;
+    bit          transfer_write;
+    logic [15:0] transfer_address;
+    string       transfer_kind;
+    bit          read_ack_seen;
+    logic [31:0] read_ack_data;
+
+    // reg_rdata is 0 in every cycle except from the rise of a read's reg_ack
+    // to its fall, and holds one value over that acknowledge. It is sampled
+    // in mid-cycle of the clock that runs the port, scan_clk in scan mode,
+    // from the first reg_rst_n on.
+    function automatic void check_read_data();
+        if (!read_check_on)
+            return;
+        if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+            fail("reg_ack unknown after reset");
+        if (reg_ack === 1'b1 && !transfer_write) begin
+            if (!read_ack_seen)
+                read_ack_data = reg_rdata;
+            else if (reg_rdata !== read_ack_data)
+                fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h in the acknowledge of a read of 0x%04h",
+                               read_ack_data, reg_rdata, transfer_address));
+        end else if (reg_rdata !== 32'h0 && transfer_write) begin
+            fail($sformatf("reg_rdata 0x%08h with reg_ack %b, last transfer a write of 0x%04h",
+                           reg_rdata, reg_ack, transfer_address));
+        end else if (reg_rdata !== 32'h0) begin
+            fail($sformatf("reg_rdata 0x%08h with reg_ack %b, last transfer a read of 0x%04h",
+                           reg_rdata, reg_ack, transfer_address));
+        end
+        read_ack_seen = reg_ack === 1'b1 && !transfer_write;
+    endfunction
+
+    always @(negedge reg_rst_n)
+        read_check_on = 1'b1;
+
+    always @(negedge reg_clk)
+        if (scan_mode !== 1'b1)
+            check_read_data();
+
+    always @(negedge scan_clk)
+        if (scan_mode === 1'b1)
+            check_read_data();
+
+    // Phase latencies count rising reg_clk edges after the first event, up
+    // to and including the edge of the second. Transfers that start within
+    // PORT_SETTLE edges of an ev_rst_n or reg_rst_n, or of scan mode, are
+    // left out.
+    localparam int PORT_SETTLE = 16;
+
+    longint reg_edge;
+    longint disturbed_edge;
+    longint req_rise_edge;
+    longint req_fall_edge;
+    longint ack_rise_edge;
+    longint irq_rise_edge;
+    longint irq_fall_edge;
+
+    int     phase_min [string];
+    int     phase_max [string];
+    int     phase_count [string];
+
+    function automatic void record_phase(string name, longint value);
+        if (!phase_count.exists(name)) begin
+            phase_min[name]   = int'(value);
+            phase_max[name]   = int'(value);
+            phase_count[name] = 0;
+        end
+        if (value < phase_min[name])
+            phase_min[name] = int'(value);
+        if (value > phase_max[name])
+            phase_max[name] = int'(value);
+        phase_count[name]++;
+    endfunction
+
+    function automatic bit port_settled();
+        return disturbed_edge + PORT_SETTLE < req_rise_edge;
+    endfunction
+
+    always @(posedge reg_clk) begin
+        reg_edge++;
+        if (ev_rst_n !== 1'b1 || reg_rst_n !== 1'b1 || scan_mode !== 1'b0)
+            disturbed_edge = reg_edge;
+    end
+
+    always @(negedge ev_rst_n or negedge reg_rst_n or posedge scan_mode)
+        disturbed_edge = reg_edge + 1;
+
+    always @(posedge reg_req) begin
+        req_rise_edge    = reg_edge;
+        transfer_write   = reg_wr;
+        transfer_address = reg_addr;
+        if (reg_addr[15:10] != 6'd0 || reg_addr[9:8] == 2'b00)
+            transfer_kind = "register";
+        else if (reg_addr[9])
+            transfer_kind = "action";
+        else
+            transfer_kind = "map";
+    end
+
+    always @(negedge reg_req)
+        req_fall_edge = reg_edge;
+
+    always @(posedge reg_ack) begin
+        ack_rise_edge = reg_edge;
+        if (port_settled() && transfer_write)
+            record_phase({"req_to_ack.", transfer_kind, "_write"}, reg_edge - req_rise_edge);
+        else if (port_settled())
+            record_phase({"req_to_ack.", transfer_kind, "_read"}, reg_edge - req_rise_edge);
+    end
+
+    always @(negedge reg_ack)
+        if (port_settled() && reg_req === 1'b0 && req_fall_edge >= ack_rise_edge)
+            record_phase("req_fall_to_ack_fall", reg_edge - req_fall_edge);
+
+    always @(posedge reg_irq)
+        irq_rise_edge = reg_edge;
+
+    always @(negedge reg_irq)
+        irq_fall_edge = reg_edge;
 
     // -------------------------------------------------------------------------
     // Tables
@@ -881,6 +1020,19 @@ module sora_evr_tb;
         scan_en             = 1'b0;
         scan_clock_on       = 1'b0;
         {link_k, link_data} = IDLE_WORD;
+        read_check_on       = 1'b0;
+        transfer_write      = 1'b0;
+        transfer_address    = 16'h0000;
+        transfer_kind       = "register";
+        read_ack_seen       = 1'b0;
+        read_ack_data       = 32'h0;
+        reg_edge            = 0;
+        disturbed_edge      = 0;
+        req_rise_edge       = 0;
+        req_fall_edge       = 0;
+        ack_rise_edge       = 0;
+        irq_rise_edge       = 0;
+        irq_fall_edge       = 0;
         model = new();
 
         if (!$value$plusargs("test=%s", test_name))
@@ -902,6 +1054,9 @@ module sora_evr_tb;
         final_check();
         if (expect_dropped && groups_absent == 0)
             fail("no event was dropped at the full event FIFO");
+        foreach (phase_count[name])
+            $display("LATENCY %s min %0d max %0d count %0d", name, phase_min[name],
+                     phase_max[name], phase_count[name]);
         $display("FIGURE cycles %0d", observed.size());
         if (errors == 0)
             $display("BENCH PASS");

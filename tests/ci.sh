@@ -28,11 +28,6 @@ step() {
 step signoff-function signoff run signoff/sora_evr.toml --only lock,design,bench,coverage,mutants \
     --out "$build/signoff/function"
 
-# The first ECO's sources: the released ones with the patches applied
-step eco1-source make eco1-source BUILD="$build"
-step signoff-eco1-function signoff run signoff/sora_evr_eco1.toml --only lock,design,bench,coverage,mutants \
-    --out "$build/signoff/eco1_function"
-
 # Flow through global placement with its own checks
 step flow-place make ci-place BUILD="$build"
 

@@ -24,9 +24,9 @@ gds   = "build/results/ihp-sg13g2/sora_evr/eco1/6_final.gds"
 
 # Compared with the released database. The ECO adds the patch's gates and
 # takes out the gates that no longer drive anything and the fill where the
-# new gates stand. Its nets are routed on Metal2 to Metal4 alone, and a
-# released net whose pins changed is routed again whole, so it loses any
-# Via4 and Metal5 shapes of its released route (pending).
+# new gates stand. Its nets are routed on Metal2 to Metal4 alone. A released
+# net whose pins changed keeps its released wire, trimmed back from removed
+# pins but never from Via4 up, so its Via4 and Metal5 shapes stay (run r24).
 [frozen]
 start  = "build/results/ihp-sg13g2/sora_evr/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
