@@ -13,6 +13,13 @@ synth = "build/results/ihp-sg13g2/sora_evr/base/1_2_yosys.v"
 odb   = "build/results/ihp-sg13g2/sora_evr/eco/6_final.odb"
 gds   = "build/results/ihp-sg13g2/sora_evr/eco/6_final.gds"
 
+# ---------------------------------------------------------------- goals
+
+# Release 2.0: workload power, func mode, typical corner (release 1.2: 58.78 mW)
+[[goal]]
+figure = "power_mw"
+max    = 42.0
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]
