@@ -8,6 +8,7 @@ module evr_channel #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [23:0] seq_time,
 
     input  logic        push_valid,
@@ -39,6 +40,7 @@ module evr_channel #(
     ) u_insert_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .push      (push_valid),
         .push_word ({push_time, push_width}),
         .pop       (action_pop),
@@ -67,6 +69,7 @@ module evr_channel #(
     evr_queue_engine u_queue_engine (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .seq_time     (seq_time),
         .action_valid (action_valid),
         .action_word  (action_word),

@@ -6,6 +6,7 @@
 module evr_decoder (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [17:0] ev_word,
     input  logic        ev_word_valid,
     input  logic        run,
@@ -33,40 +34,86 @@ module evr_decoder (
     logic       code_event;
     logic       data_present;
     logic       seconds_shift;
-    logic       seconds_load;
+    logic       seconds_update;
 
-    assign code_k        = ev_word[17];
-    assign data_k        = ev_word[16];
-    assign code          = ev_word[15:8];
-    assign data          = ev_word[7:0];
-    assign code_event    = ev_word_valid & ~code_k & (code != 8'h00);
-    assign data_present  = ev_word_valid & ~data_k;
-    assign seconds_shift = code_event & ((code == CODE_SECONDS_0) | (code == CODE_SECONDS_1));
-    assign seconds_load  = code_event & (code == CODE_SECONDS_LOAD);
+    assign code_k         = ev_word[17];
+    assign data_k         = ev_word[16];
+    assign code           = ev_word[15:8];
+    assign data           = ev_word[7:0];
+    assign code_event     = ev_word_valid & ~code_k & (code != 8'h00);
+    assign data_present   = ev_word_valid & ~data_k;
+    assign seconds_shift  = code_event & ((code == CODE_SECONDS_0) | (code == CODE_SECONDS_1));
+    assign seconds_update = code_event & (code == CODE_SECONDS_LOAD);
+
+    // -------------------------------------------------------------------------
+    // Register loads
+    // -------------------------------------------------------------------------
+
+    logic seconds_load;
+    logic seconds_register_load;
+    logic data_byte_load;
+    logic event_load;
+    logic seconds_clk;
+    logic seconds_register_clk;
+    logic data_byte_clk;
+    logic event_clk;
+
+    logic [31:0] seconds_register;
+
+    // The reset opens the gates of the registers that have one, as it opens
+    // the regional gates, so that they are clocked through the reset.
+    assign seconds_load          = seconds_update | ~rst_n;
+    assign seconds_register_load = seconds_shift | ~rst_n;
+    assign data_byte_load        = data_present | ~rst_n;
+    assign event_load            = code_event;
 
     // -------------------------------------------------------------------------
     // Sequencer time and timestamp
     // -------------------------------------------------------------------------
 
-    logic [31:0] seconds_register;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            seq_time         <= '0;
-            tick             <= '0;
-            seconds          <= '0;
-            seconds_register <= '0;
+            seq_time <= '0;
+            tick     <= '0;
         end else begin
             seq_time <= seq_time + 24'd1;
-            if (seconds_load) begin
-                tick    <= '0;
-                seconds <= seconds_register;
+            if (seconds_update) begin
+                tick <= '0;
             end else begin
                 tick <= tick + 32'd1;
             end
-            if (seconds_shift) begin
-                seconds_register <= {seconds_register[30:0], code[0]};
-            end
+        end
+    end
+
+    // Seconds
+    evr_clock_gate u_seconds_gate (
+        .clk         (clk),
+        .enable      (seconds_load),
+        .test_enable (scan_en),
+        .gated_clk   (seconds_clk)
+    );
+
+    always_ff @(posedge seconds_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seconds <= '0;
+        end else if (seconds_load) begin
+            seconds <= seconds_register;
+        end
+    end
+
+    // Seconds shift register
+    evr_clock_gate u_seconds_register_gate (
+        .clk         (clk),
+        .enable      (seconds_register_load),
+        .test_enable (scan_en),
+        .gated_clk   (seconds_register_clk)
+    );
+
+    always_ff @(posedge seconds_register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seconds_register <= '0;
+        end else if (seconds_register_load) begin
+            seconds_register <= {seconds_register[30:0], code[0]};
         end
     end
 
@@ -74,21 +121,39 @@ module evr_decoder (
     // Data byte and event push
     // -------------------------------------------------------------------------
 
+    evr_clock_gate u_data_byte_gate (
+        .clk         (clk),
+        .enable      (data_byte_load),
+        .test_enable (scan_en),
+        .gated_clk   (data_byte_clk)
+    );
+
+    always_ff @(posedge data_byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_byte <= '0;
+        end else if (data_byte_load) begin
+            data_byte <= data;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            data_byte   <= '0;
             event_valid <= 1'b0;
         end else begin
-            if (data_present) begin
-                data_byte <= data;
-            end
             event_valid <= code_event & run;
         end
     end
 
     // Arrival time is the sequencer time of the decode cycle
-    always_ff @(posedge clk) begin
-        if (code_event) begin
+    evr_clock_gate u_event_gate (
+        .clk         (clk),
+        .enable      (event_load),
+        .test_enable (scan_en),
+        .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+        if (event_load) begin
             event_code <= code;
             event_time <= seq_time;
         end

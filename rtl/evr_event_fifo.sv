@@ -6,6 +6,7 @@
 module evr_event_fifo (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        push_valid,
     input  logic [7:0]  push_code,
     input  logic [23:0] push_time,
@@ -80,17 +81,49 @@ module evr_event_fifo (
     // Entries
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (accept && !head_from_push) begin
-            entries[write_index] <= {push_code, push_time};
+    logic [STORE-1:0] entry_load;
+    logic [STORE-1:0] entry_clk;
+
+    for (genvar i = 0; i < STORE; i++) begin : gen_entry
+        logic [31:0] word;
+
+        assign entry_load[i] = accept & ~head_from_push & (write_index == 4'(i));
+
+        evr_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load[i]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk[i])
+        );
+
+        always_ff @(posedge entry_clk[i]) begin
+            if (entry_load[i]) begin
+                word <= {push_code, push_time};
+            end
         end
+
+        assign entries[i] = word;
     end
 
-    always_ff @(posedge clk) begin
-        if (head_from_push) begin
-            head <= {push_code, push_time};
-        end else if (head_from_store) begin
-            head <= entries[read_index];
+    // -------------------------------------------------------------------------
+    // Head
+    // -------------------------------------------------------------------------
+
+    logic head_load;
+    logic head_clk;
+
+    assign head_load = head_from_push | head_from_store;
+
+    evr_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        if (head_load) begin
+            head <= head_from_push ? {push_code, push_time} : entries[read_index];
         end
     end
 

@@ -8,6 +8,7 @@ module evr_insert_fifo #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        push,
     input  logic [31:0] push_word,
@@ -36,10 +37,11 @@ module evr_insert_fifo #(
     logic [PW-1:0] read_ptr;
     logic [PW:0]   stored;
     logic [3:0]    pop_count;
-    logic          head_load;
+    logic          head_free;
     logic          stored_any;
     logic          head_fill;
-    logic          head_taken;
+    logic          head_load;
+    logic          head_clk;
     logic [PW:0]   stored_if_kept;
     logic [PW:0]   stored_if_taken;
     logic [PW-1:0] read_ptr_step;
@@ -47,16 +49,27 @@ module evr_insert_fifo #(
     // Every push is written behind the head, also when it goes straight to
     // the head, so that the entry write does not wait for the pop decision.
     // The pop arrives late and only selects among values formed without it.
-    assign head_load       = !valid || pop;
+    // Through head_load it also enables the head gate, which is timed
+    // against the gate's early clock.
+    assign head_free       = !valid || pop;
     assign stored_any      = (stored != '0);
     assign head_fill       = stored_any || push;
-    assign head_taken      = head_load && head_fill;
+    assign head_load       = head_free && head_fill;
     assign stored_if_kept  = stored + (PW+1)'(push);
     assign stored_if_taken = stored_if_kept - (PW+1)'(head_fill);
     assign read_ptr_step   = (read_ptr == PW'(SLOTS - 1)) ? '0 : read_ptr + 1'b1;
 
-    // Head register, from the oldest stored entry or straight from the push
-    always_ff @(posedge clk) begin
+    // Head register, from the oldest stored entry or straight from the push.
+    // It loads only when it takes a word. An empty head keeps its old word,
+    // which nothing reads while valid is low.
+    evr_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
         if (head_load)
             head_word <= stored_any ? entry[read_ptr] : push_word;
     end
@@ -64,14 +77,32 @@ module evr_insert_fifo #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             valid <= 1'b0;
-        else if (head_load)
+        else if (head_free)
             valid <= head_fill;
     end
 
-    // Storage behind the head
-    always_ff @(posedge clk) begin
-        if (push)
-            entry[write_ptr] <= push_word;
+    // Storage behind the head, one gate for each entry
+    logic [SLOTS-1:0] entry_load;
+    logic [SLOTS-1:0] entry_clk;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : gen_entry
+        logic [31:0] word;
+
+        assign entry_load[i] = push && (write_ptr == PW'(i));
+
+        evr_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load[i]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk[i])
+        );
+
+        always_ff @(posedge entry_clk[i]) begin
+            if (entry_load[i])
+                word <= push_word;
+        end
+
+        assign entry[i] = word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -82,9 +113,9 @@ module evr_insert_fifo #(
         end else begin
             if (push)
                 write_ptr <= (write_ptr == PW'(SLOTS - 1)) ? '0 : write_ptr + 1'b1;
-            if (head_taken)
+            if (head_load)
                 read_ptr <= read_ptr_step;
-            stored <= head_taken ? stored_if_taken : stored_if_kept;
+            stored <= head_load ? stored_if_taken : stored_if_kept;
         end
     end
 
@@ -101,7 +132,7 @@ module evr_insert_fifo #(
 
     // The lookup holds a credit for every free entry
     assert property (@(posedge clk) disable iff (!rst_n)
-        !(push && !head_taken && stored == (PW+1)'(SLOTS)))
+        !(push && !head_load && stored == (PW+1)'(SLOTS)))
         else $error("insertion FIFO overrun");
 
     assert property (@(posedge clk) disable iff (!rst_n)

@@ -8,6 +8,7 @@ module evr_lookup #(
 ) (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
 
     input  logic            fifo_valid,
     input  logic [7:0]      fifo_code,
@@ -59,7 +60,22 @@ module evr_lookup #(
     // cannot move the write to another word or mix in other data.
     always_ff @(posedge clk) begin
         host_select <= host_grant;
-        if (host_grant) begin
+    end
+
+    logic host_load;
+    logic host_clk;
+
+    assign host_load = host_grant;
+
+    evr_clock_gate u_host_gate (
+        .clk         (clk),
+        .enable      (host_load),
+        .test_enable (scan_en),
+        .gated_clk   (host_clk)
+    );
+
+    always_ff @(posedge host_clk) begin
+        if (host_load) begin
             host_write <= table_wr;
             host_addr  <= table_addr;
             write_data <= table_wdata;
@@ -102,10 +118,6 @@ module evr_lookup #(
         .rdata (map_dout)
     );
 
-    always_ff @(posedge clk) begin
-        map_word <= map_dout;
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             map_read_valid <= 1'b0;
@@ -116,9 +128,62 @@ module evr_lookup #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        map_read_time <= fifo_time;
-        map_out_time  <= map_read_time;
+    // Map capture
+    logic map_word_load;
+    logic map_word_clk;
+
+    // The capture register loads only in the cycle after a read, a lookup
+    // read or a host read of the map. Nothing uses it in other cycles.
+    assign map_word_load = map_read_valid | (host_read & ~host_addr[9]);
+
+    evr_clock_gate u_map_word_gate (
+        .clk         (clk),
+        .enable      (map_word_load),
+        .test_enable (scan_en),
+        .gated_clk   (map_word_clk)
+    );
+
+    always_ff @(posedge map_word_clk) begin
+        if (map_word_load) begin
+            map_word <= map_dout;
+        end
+    end
+
+    // Arrival time beside the map read
+    logic map_read_load;
+    logic map_read_clk;
+    logic map_out_load;
+    logic map_out_clk;
+
+    // Each time stage loads only with an event entering it, because a stage
+    // whose valid flag is low is never read.
+    assign map_read_load = map_issue;
+    assign map_out_load  = map_read_valid;
+
+    evr_clock_gate u_map_read_gate (
+        .clk         (clk),
+        .enable      (map_read_load),
+        .test_enable (scan_en),
+        .gated_clk   (map_read_clk)
+    );
+
+    evr_clock_gate u_map_out_gate (
+        .clk         (clk),
+        .enable      (map_out_load),
+        .test_enable (scan_en),
+        .gated_clk   (map_out_clk)
+    );
+
+    always_ff @(posedge map_read_clk) begin
+        if (map_read_load) begin
+            map_read_time <= fifo_time;
+        end
+    end
+
+    always_ff @(posedge map_out_clk) begin
+        if (map_out_load) begin
+            map_out_time <= map_read_time;
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -169,14 +234,30 @@ module evr_lookup #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 3; i++) begin
-            if (event_enqueue && event_write_slot == 2'(i)) begin
-                event_entry[i] <= {map_out_time, map_word};
-            end else if (event_dequeue && i < 2) begin
-                event_entry[i] <= event_entry[(i + 1) % 3];
+    logic [2:0] event_entry_fill;
+    logic [2:0] event_entry_load;
+    logic [2:0] event_entry_clk;
+
+    for (genvar i = 0; i < 3; i++) begin : gen_event_entry
+        logic [39:0] word;
+
+        assign event_entry_fill[i] = event_enqueue & (event_write_slot == 2'(i));
+        assign event_entry_load[i] = event_entry_fill[i] | (event_dequeue & (i < 2));
+
+        evr_clock_gate u_event_entry_gate (
+            .clk         (clk),
+            .enable      (event_entry_load[i]),
+            .test_enable (scan_en),
+            .gated_clk   (event_entry_clk[i])
+        );
+
+        always_ff @(posedge event_entry_clk[i]) begin
+            if (event_entry_load[i]) begin
+                word <= event_entry_fill[i] ? {map_out_time, map_word} : event_entry[(i + 1) % 3];
             end
         end
+
+        assign event_entry[i] = word;
     end
 
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -209,7 +290,6 @@ module evr_lookup #(
     logic        word_out_valid;
     logic        word_read_first;
     logic        word_out_first;
-    logic [23:0] word_read_time;
     logic [23:0] word_out_time;
 
     logic [1:0]  queue_count_next;
@@ -236,10 +316,26 @@ module evr_lookup #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (action_issue) begin
-            word_addr <= issue_addr + 8'd1;
-            word_time <= issue_time;
+    // Issue registers
+    logic issue_load;
+    logic issue_clk;
+
+    assign issue_load = action_issue;
+
+    evr_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue_load),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    // The read stage's first flag loads only with an issue, because it is
+    // read only while word_read_valid is high.
+    always_ff @(posedge issue_clk) begin
+        if (issue_load) begin
+            word_addr       <= issue_addr + 8'd1;
+            word_time       <= issue_time;
+            word_read_first <= ~word_more;
         end
     end
 
@@ -261,10 +357,6 @@ module evr_lookup #(
         .rdata     (action_dout)
     );
 
-    always_ff @(posedge clk) begin
-        action_word <= action_dout;
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_read_valid <= 1'b0;
@@ -277,11 +369,47 @@ module evr_lookup #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        word_read_first <= ~word_more;
-        word_read_time  <= issue_time;
-        word_out_first  <= word_read_first;
-        word_out_time   <= word_read_time;
+    // Action-list capture
+    logic action_word_load;
+    logic action_word_clk;
+
+    // The capture register loads only in the cycle after a read, a lookup
+    // read or a host read of the action list. Nothing uses it in other cycles.
+    assign action_word_load = word_read_valid | (host_read & host_addr[9]);
+
+    evr_clock_gate u_action_word_gate (
+        .clk         (clk),
+        .enable      (action_word_load),
+        .test_enable (scan_en),
+        .gated_clk   (action_word_clk)
+    );
+
+    always_ff @(posedge action_word_clk) begin
+        if (action_word_load) begin
+            action_word <= action_dout;
+        end
+    end
+
+    // Output stage beside the capture
+    logic word_out_load;
+    logic word_out_clk;
+
+    // The stage loads only with a word entering it. Its time comes from
+    // word_time, which every issue loads, so it is the read stage's time.
+    assign word_out_load = word_read_valid;
+
+    evr_clock_gate u_word_out_gate (
+        .clk         (clk),
+        .enable      (word_out_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_out_clk)
+    );
+
+    always_ff @(posedge word_out_clk) begin
+        if (word_out_load) begin
+            word_out_first <= word_read_first;
+            word_out_time  <= word_time;
+        end
     end
 
     assign table_rdata = !host_addr[9] ? {16'h0000, map_word}
@@ -391,14 +519,30 @@ module evr_lookup #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 3; i++) begin
-            if (queue_enqueue && queue_write_slot == 2'(i)) begin
-                queue_entry[i] <= new_entry;
-            end else if (queue_dequeue && i < 2) begin
-                queue_entry[i] <= queue_entry[(i + 1) % 3];
+    logic [2:0] queue_entry_fill;
+    logic [2:0] queue_entry_load;
+    logic [2:0] queue_entry_clk;
+
+    for (genvar i = 0; i < 3; i++) begin : gen_queue_entry
+        logic [69:0] word;
+
+        assign queue_entry_fill[i] = queue_enqueue & (queue_write_slot == 2'(i));
+        assign queue_entry_load[i] = queue_entry_fill[i] | (queue_dequeue & (i < 2));
+
+        evr_clock_gate u_queue_entry_gate (
+            .clk         (clk),
+            .enable      (queue_entry_load[i]),
+            .test_enable (scan_en),
+            .gated_clk   (queue_entry_clk[i])
+        );
+
+        always_ff @(posedge queue_entry_clk[i]) begin
+            if (queue_entry_load[i]) begin
+                word <= queue_entry_fill[i] ? new_entry : queue_entry[(i + 1) % 3];
             end
         end
+
+        assign queue_entry[i] = word;
     end
 
     // -------------------------------------------------------------------------
@@ -406,34 +550,43 @@ module evr_lookup #(
     // -------------------------------------------------------------------------
 
     // These drive the channels across the block and the gate enables of the
-    // channel regions, so nothing follows them inside this module. The data
-    // registers load in every cycle and are read only with push_valid. A
-    // channel takes action 0 whenever it is pending there, which keeps the
-    // credit check off the data select.
-    logic [7:0] select0;
-    logic [7:0] select1;
-    logic [7:0] second;
+    // channel regions, so nothing follows them inside this module. A channel
+    // takes action 0 whenever it is pending there, which keeps the credit
+    // check off the data select.
+    logic [7:0] aimed0;
+    logic [7:0] aimed1;
+    logic [7:0] push_load;
+    logic [7:0] push_clk;
 
     for (genvar k = 0; k < 8; k++) begin : gen_crossbar
-        assign select0[k] = go0 & (head_channel0 == 3'(k));
-        assign select1[k] = go1 & (head_channel1 == 3'(k));
-        assign second[k]  = ~(head_pend0 & (head_channel0 == 3'(k)));
+        assign aimed0[k] = head_pend0 & (head_channel0 == 3'(k));
+        assign aimed1[k] = head_pend1 & (head_channel1 == 3'(k));
+
+        // This equals go0 or go1 aimed at channel k, written per channel so
+        // that the credit multiplexer stays out of the push and the gate enable.
+        assign push_load[k] = credit_ok[k] & (aimed0[k] | aimed1[k]);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 push_valid[k] <= 1'b0;
             end else begin
-                push_valid[k] <= select0[k] | select1[k];
+                push_valid[k] <= push_load[k];
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (second[k]) begin
-                push_time[24*k +: 24] <= head[69:46];
-                push_width[8*k +: 8]  <= head[21:14];
-            end else begin
-                push_time[24*k +: 24] <= head[45:22];
-                push_width[8*k +: 8]  <= head[13:6];
+        // The data registers load only with a push, since a channel reads
+        // them only while push_valid is high.
+        evr_clock_gate u_push_gate (
+            .clk         (clk),
+            .enable      (push_load[k]),
+            .test_enable (scan_en),
+            .gated_clk   (push_clk[k])
+        );
+
+        always_ff @(posedge push_clk[k]) begin
+            if (push_load[k]) begin
+                push_time[24*k +: 24] <= aimed0[k] ? head[45:22] : head[69:46];
+                push_width[8*k +: 8]  <= aimed0[k] ? head[13:6] : head[21:14];
             end
         end
     end
@@ -453,8 +606,7 @@ module evr_lookup #(
                   | action_issue
                   | word_read_valid
                   | (queue_count_next != 2'd0)
-                  | (|select0)
-                  | (|select1)
+                  | (|push_load)
                   | host_grant
                   | host_issued
                   | host_read;

@@ -6,6 +6,7 @@
 module evr_queue_engine (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [23:0] seq_time,
 
     // insertion FIFO head, {time, width}
@@ -486,6 +487,13 @@ module evr_queue_engine (
     assign enter_first      = (enter_straight && !kept_valid[0]) || (enter_prepend && before_head)
                             || enter_before_one;
 
+    // An action that is not dropped, appended or taken into the window
+    // starts an insert
+    logic insert_start;
+
+    assign insert_start = examining && pending_ahead && !pending_conflict && !pending_latest
+                        && window_full && !before_second;
+
     always_comb begin
         pending_done          = 1'b0;
         insert_end            = 1'b0;
@@ -750,7 +758,7 @@ module evr_queue_engine (
                         count_delta = count_delta + 3'sd1;
                     end
                 end
-            end else if (window_full) begin
+            end else if (insert_start) begin
                 inserting_next        = 1'b1;
                 phase_next            = PHASE_SEARCH;
                 probe_state_next      = (refill_want || first_probe_clash) ? PROBE_ISSUE : PROBE_WAIT;
@@ -1037,39 +1045,142 @@ module evr_queue_engine (
     end
 
     always_ff @(posedge clk) begin
-        next_time       <= seq_time + 24'd1;
-        window_word[0]  <= window_word_next[0];
-        window_word[1]  <= window_word_next[1];
-        tail_time       <= tail_time_next;
-        base            <= base_next;
-        write_addr_q    <= write_addr_next;
-        write_data_q    <= write_data_next;
-        lower           <= lower_next;
-        upper           <= upper_next;
-        probe           <= probe_next;
-        probe_if_before <= probe_if_before_next;
-        probe_if_after  <= probe_if_after_next;
-        shift_read_ptr  <= shift_read_ptr_next;
-        shift_write_ptr <= shift_write_ptr_next;
-        shift_start     <= shift_start_next;
-        insert_base     <= insert_base_next;
-        moves           <= moves_next;
-        reads_issued    <= reads_issued_next;
-        loads_done      <= loads_done_next;
-        if (action_pop)
+        next_time     <= seq_time + 24'd1;
+        base          <= base_next;
+        pending_ahead <= pending_ahead_flag_next;
+        tail_before   <= tail_before_next;
+        tail_equal    <= tail_equal_next;
+        slot_before   <= slot_before_next;
+        slot_equal    <= slot_equal_next;
+        slot_due      <= slot_due_next;
+        slot_behind   <= slot_behind_next;
+        refill_before <= ram_before;
+        refill_equal  <= ram_equal;
+        refill_slot   <= kept_valid[0];
+    end
+
+    // -------------------------------------------------------------------------
+    // Gated registers
+    // -------------------------------------------------------------------------
+
+    logic window_load;
+    logic pending_load;
+    logic tail_load;
+    logic write_load;
+    logic bypass_load;
+    logic insert_load;
+    logic window_clk;
+    logic pending_clk;
+    logic tail_clk;
+    logic write_clk;
+    logic bypass_clk;
+    logic insert_clk;
+
+    // A window word changes only on a fire, a refill landing or a take of
+    // the pending action. In any other cycle it keeps its word, or its slot
+    // is left empty and nothing reads it.
+    assign window_load  = fire || stage2_live || window_take || enter_window;
+    assign pending_load = action_pop;
+    assign tail_load    = drop_last || tail_landing || tail_from_pending;
+    assign write_load   = examining || inserting;
+    assign bypass_load  = stage1_bypass_next;
+    assign insert_load  = inserting || insert_start;
+
+    // Head window
+    evr_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_load),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+        if (window_load) begin
+            window_word[0] <= window_word_next[0];
+            window_word[1] <= window_word_next[1];
+        end
+    end
+
+    // Pending action
+    evr_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (pending_load),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+        if (pending_load)
             pending_word <= action_word;
-        pending_ahead   <= pending_ahead_flag_next;
-        tail_before     <= tail_before_next;
-        tail_equal      <= tail_equal_next;
-        slot_before     <= slot_before_next;
-        slot_equal      <= slot_equal_next;
-        slot_due        <= slot_due_next;
-        slot_behind     <= slot_behind_next;
-        if (!stage1_bypass)
+    end
+
+    // Tail
+    evr_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (tail_load),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+        if (tail_load)
+            tail_time <= tail_time_next;
+    end
+
+    // Write register, which holds outside an examined action or an insert
+    evr_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_load),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        if (write_load) begin
+            write_addr_q <= write_addr_next;
+            write_data_q <= write_data_next;
+        end
+    end
+
+    // Carry register. It loads only for a carried refill, because nothing
+    // else reads it.
+    evr_clock_gate u_bypass_gate (
+        .clk         (clk),
+        .enable      (bypass_load),
+        .test_enable (scan_en),
+        .gated_clk   (bypass_clk)
+    );
+
+    always_ff @(posedge bypass_clk) begin
+        if (bypass_load)
             bypass_word <= write_data_q;
-        refill_before   <= ram_before;
-        refill_equal    <= ram_equal;
-        refill_slot     <= kept_valid[0];
+    end
+
+    // Search and shift state, which holds outside an insert
+    evr_clock_gate u_insert_gate (
+        .clk         (clk),
+        .enable      (insert_load),
+        .test_enable (scan_en),
+        .gated_clk   (insert_clk)
+    );
+
+    always_ff @(posedge insert_clk) begin
+        if (insert_load) begin
+            lower           <= lower_next;
+            upper           <= upper_next;
+            probe           <= probe_next;
+            probe_if_before <= probe_if_before_next;
+            probe_if_after  <= probe_if_after_next;
+            shift_read_ptr  <= shift_read_ptr_next;
+            shift_write_ptr <= shift_write_ptr_next;
+            shift_start     <= shift_start_next;
+            insert_base     <= insert_base_next;
+            moves           <= moves_next;
+            reads_issued    <= reads_issued_next;
+            loads_done      <= loads_done_next;
+        end
+        // Moves are written only during an insert, so last_write keeps its
+        // own load condition under this gate
         if (write_enable_q && write_is_move)
             last_write <= write_addr_q;
     end
@@ -1122,5 +1233,29 @@ module evr_queue_engine (
     assert property (@(posedge clk) disable iff (!rst_n)
         !(window_take && fire && !refill_slot))
         else $error("refilled word fired while the held action is earlier");
+
+    // Gated registers
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(!window_load && ((window_valid_next[0] && window_word_next[0] != window_word[0])
+                        || (window_valid_next[1] && window_word_next[1] != window_word[1]))))
+        else $error("window word changed with its gate closed");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(!tail_load && tail_time_next != tail_time))
+        else $error("tail changed with its gate closed");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(!write_load && (write_addr_next != write_addr_q || write_data_next != write_data_q)))
+        else $error("write register changed with its gate closed");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(!insert_load && ({lower_next, upper_next, probe_next, probe_if_before_next, probe_if_after_next,
+                            shift_read_ptr_next, shift_write_ptr_next, shift_start_next, insert_base_next,
+                            moves_next, reads_issued_next, loads_done_next}
+                        != {lower, upper, probe, probe_if_before, probe_if_after,
+                            shift_read_ptr, shift_write_ptr, shift_start, insert_base,
+                            moves, reads_issued, loads_done}
+                         || (write_enable_q && write_is_move))))
+        else $error("search or shift state changed with its gate closed");
 
 endmodule

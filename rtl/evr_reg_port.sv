@@ -19,6 +19,7 @@ module evr_reg_port (
     // ev_clk side
     input  logic           ev_clk,
     input  logic           ev_rst_n,
+    input  logic           scan_en,
     input  logic           reg_rst_n_ev,
     output logic           run,
     input  logic [31:0]    seconds,
@@ -197,7 +198,7 @@ module evr_reg_port (
     logic [31:0] irq_enable_word;
     logic [7:0]  channel_busy;
     logic        write_strobe;
-    logic        seconds_read;
+    logic        flags_write;
 
     for (genvar k = 0; k < 8; k++) begin : gen_channel_busy
         assign channel_busy[k] = entry_count[9*k +: 9] != 9'd0;
@@ -206,46 +207,110 @@ module evr_reg_port (
     assign flags           = {overflow, conflict, late, 6'h00, link_error_flag, event_overflow};
     assign irq_enable_word = {irq_enable[25:2], 6'h00, irq_enable[1:0]};
     assign write_strobe    = register_access & held_wr;
-    assign seconds_read    = register_access & ~held_wr & (held_addr == ADDR_SECONDS);
+    assign flags_write     = write_strobe & (held_addr == ADDR_FLAGS);
 
+    // Flags clear on a one; an error in the same cycle stays set
     always_ff @(posedge ev_clk or negedge ev_rst_n) begin
         if (!ev_rst_n) begin
-            run                  <= 1'b0;
-            irq_enable           <= 26'h0;
-            link_error_flag      <= 1'b0;
-            tick_latch           <= 32'h0;
-            event_overflow_clear <= 1'b0;
-            late_clear           <= 8'h00;
-            conflict_clear       <= 8'h00;
-            overflow_clear       <= 8'h00;
-            irq                  <= 1'b0;
+            run             <= 1'b0;
+            link_error_flag <= 1'b0;
+            irq             <= 1'b0;
         end else begin
             if (write_strobe && held_addr == ADDR_CONTROL) begin
                 run <= held_wdata[0];
             end
-            if (write_strobe && held_addr == ADDR_IRQ_ENABLE) begin
-                irq_enable <= {held_wdata[31:8], held_wdata[1:0]};
+            if (flags_write) begin
+                link_error_flag <= link_error | (link_error_flag & ~held_wdata[1]);
+            end else begin
+                link_error_flag <= link_error | link_error_flag;
             end
-            if (seconds_read) begin
-                tick_latch <= tick;
-            end
+            irq <= |(flags & irq_enable_word);
+        end
+    end
 
-            // Flags clear on a one; an error in the same cycle stays set
-            if (write_strobe && held_addr == ADDR_FLAGS) begin
+    // The reset opens the gates below, as it opens the regional gates, so
+    // that the registers behind them are clocked through the reset.
+
+    // Interrupt enables
+    logic irq_enable_load;
+    logic irq_enable_clk;
+
+    assign irq_enable_load = (write_strobe & (held_addr == ADDR_IRQ_ENABLE)) | ~ev_rst_n;
+
+    evr_clock_gate u_irq_enable_gate (
+        .clk         (ev_clk),
+        .enable      (irq_enable_load),
+        .test_enable (scan_en),
+        .gated_clk   (irq_enable_clk)
+    );
+
+    always_ff @(posedge irq_enable_clk or negedge ev_rst_n) begin
+        if (!ev_rst_n) begin
+            irq_enable <= 26'h0;
+        end else if (irq_enable_load) begin
+            irq_enable <= {held_wdata[31:8], held_wdata[1:0]};
+        end
+    end
+
+    // Tick latched by a seconds read
+    logic tick_latch_load;
+    logic tick_latch_clk;
+
+    assign tick_latch_load = (register_access & ~held_wr & (held_addr == ADDR_SECONDS)) | ~ev_rst_n;
+
+    evr_clock_gate u_tick_latch_gate (
+        .clk         (ev_clk),
+        .enable      (tick_latch_load),
+        .test_enable (scan_en),
+        .gated_clk   (tick_latch_clk)
+    );
+
+    always_ff @(posedge tick_latch_clk or negedge ev_rst_n) begin
+        if (!ev_rst_n) begin
+            tick_latch <= 32'h0;
+        end else if (tick_latch_load) begin
+            tick_latch <= tick;
+        end
+    end
+
+    // Flag clear pulses
+    logic clear_load;
+    logic clear_clk;
+
+    // The pulses load only at a FLAGS write and while one of them is high.
+    // In every other cycle they hold zero and would load zero.
+    assign clear_load = flags_write
+                      | event_overflow_clear
+                      | (|late_clear)
+                      | (|conflict_clear)
+                      | (|overflow_clear)
+                      | ~ev_rst_n;
+
+    evr_clock_gate u_clear_gate (
+        .clk         (ev_clk),
+        .enable      (clear_load),
+        .test_enable (scan_en),
+        .gated_clk   (clear_clk)
+    );
+
+    always_ff @(posedge clear_clk or negedge ev_rst_n) begin
+        if (!ev_rst_n) begin
+            event_overflow_clear <= 1'b0;
+            late_clear           <= 8'h00;
+            conflict_clear       <= 8'h00;
+            overflow_clear       <= 8'h00;
+        end else if (clear_load) begin
+            if (flags_write) begin
                 event_overflow_clear <= held_wdata[0];
                 late_clear           <= held_wdata[15:8];
                 conflict_clear       <= held_wdata[23:16];
                 overflow_clear       <= held_wdata[31:24];
-                link_error_flag      <= link_error | (link_error_flag & ~held_wdata[1]);
             end else begin
                 event_overflow_clear <= 1'b0;
                 late_clear           <= 8'h00;
                 conflict_clear       <= 8'h00;
                 overflow_clear       <= 8'h00;
-                link_error_flag      <= link_error | link_error_flag;
             end
-
-            irq <= |(flags & irq_enable_word);
         end
     end
 
@@ -277,11 +342,21 @@ module evr_reg_port (
 
     // Read data is held for the reg_clk side without reset, like the
     // request's address and data.
-    always_ff @(posedge ev_clk) begin
-        if (register_access) begin
-            read_data <= register_data;
-        end else if (table_req && table_ack) begin
-            read_data <= table_rdata;
+    logic read_data_load;
+    logic read_data_clk;
+
+    assign read_data_load = register_access | (table_req & table_ack);
+
+    evr_clock_gate u_read_data_gate (
+        .clk         (ev_clk),
+        .enable      (read_data_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
+        if (read_data_load) begin
+            read_data <= register_access ? register_data : table_rdata;
         end
     end
 

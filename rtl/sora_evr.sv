@@ -135,6 +135,7 @@ module sora_evr #(
     evr_decoder u_decoder (
         .clk           (ev_clk_root),
         .rst_n         (ev_rst_n_ev),
+        .scan_en       (scan_en),
         .ev_word       (ev_word),
         .ev_word_valid (ev_word_valid),
         .run           (run),
@@ -158,6 +159,7 @@ module sora_evr #(
     evr_event_fifo u_event_fifo (
         .clk            (lookup_clk),
         .rst_n          (ev_rst_n_ev),
+        .scan_en        (scan_en),
         .push_valid     (event_valid),
         .push_code      (event_code),
         .push_time      (event_time),
@@ -193,6 +195,7 @@ module sora_evr #(
     ) u_lookup (
         .clk         (lookup_clk),
         .rst_n       (ev_rst_n_ev),
+        .scan_en     (scan_en),
         .fifo_valid  (fifo_valid),
         .fifo_code   (fifo_code),
         .fifo_time   (fifo_time),
@@ -239,6 +242,7 @@ module sora_evr #(
         ) u_channel (
             .clk            (channel_clk[k]),
             .rst_n          (ev_rst_n_ev),
+            .scan_en        (scan_en),
             .seq_time       (seq_time),
             .push_valid     (push_valid[k]),
             .push_time      (push_time[24*k +: 24]),
@@ -276,6 +280,7 @@ module sora_evr #(
         .reg_irq              (reg_irq),
         .ev_clk               (ev_clk_root),
         .ev_rst_n             (ev_rst_n_ev),
+        .scan_en              (scan_en),
         .reg_rst_n_ev         (reg_rst_n_ev),
         .run                  (run),
         .seconds              (seconds),

@@ -59,6 +59,7 @@ module evr_channel_late_check_tb;
     ) u_dut (
         .clk            (gated_clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .seq_time       (seq_time),
         .push_valid     (push_valid),
         .push_time      (push_time),

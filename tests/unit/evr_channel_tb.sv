@@ -18,6 +18,7 @@ module evr_channel_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        scan_en = 1'b0;
     logic [23:0] seq_time = '0;
     logic        push_valid = 1'b0;
     logic [23:0] push_time = '0;
@@ -49,6 +50,23 @@ module evr_channel_tb;
 
     assign gated_clk = clk && gate_latch;
 
+    // Test enable of the register gates: low, or with +scan_en=toggle a
+    // random level each cycle, which must leave every result unchanged
+    string scan_mode = "low";
+
+    initial begin
+        void'($value$plusargs("scan_en=%s", scan_mode));
+        if (scan_mode != "low" && scan_mode != "toggle") begin
+            $display("FAIL evr_channel_tb: unknown scan_en mode %s", scan_mode);
+            $finish;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (scan_mode == "toggle")
+            scan_en <= 1'($urandom_range(0, 1));
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             seq_time <= '0;
@@ -61,6 +79,7 @@ module evr_channel_tb;
     ) u_dut (
         .clk            (gated_clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .seq_time       (seq_time),
         .push_valid     (push_valid),
         .push_time      (push_time),

@@ -29,6 +29,7 @@ module evr_decoder_tb;
     evr_decoder u_decoder (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .ev_word       (ev_word),
         .ev_word_valid (ev_word_valid),
         .run           (run),

@@ -44,6 +44,7 @@ module evr_event_fifo_tb;
     evr_event_fifo u_fifo (
         .clk            (lookup_clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .push_valid     (push_valid),
         .push_code      (push_code),
         .push_time      (push_time),

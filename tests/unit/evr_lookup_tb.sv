@@ -67,6 +67,7 @@ module evr_lookup_tb;
     ) dut (
         .clk         (lookup_clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .fifo_valid  (fifo_valid),
         .fifo_code   (fifo_code),
         .fifo_time   (fifo_time),

@@ -109,6 +109,7 @@ module evr_reg_port_tb;
         .reg_irq              (reg_irq),
         .ev_clk               (ev_clk),
         .ev_rst_n             (ev_rst_n_ev),
+        .scan_en              (1'b0),
         .reg_rst_n_ev         (reg_rst_n_ev),
         .run                  (run),
         .seconds              (seconds),

@@ -7,8 +7,9 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/sora_evr/channel}
+build=${BUILD:-$repo/build/unit}/channel
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 depths=${DEPTHS:-"5 4 8 16"}
 
 status=0
@@ -24,10 +25,26 @@ for depth in $depths; do
         "$repo/rtl/evr_queue_engine.sv" \
         "$repo/rtl/evr_pulse_gen.sv" \
         "$repo/rtl/evr_sram_queue.sv" \
+        "$repo/rtl/evr_clock_gate.sv" \
         "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+        -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
         > "$out/build.log" 2>&1 || { echo "FAIL build, depth $depth (see $out/build.log)"; status=1; continue; }
     "$out/evr_channel_tb" | tee "$out/run.log"
     grep -q "^PASS evr_channel_tb" "$out/run.log" || status=1
+
+    # Test enable toggling
+    # The register gates held open must change nothing, so this run has to
+    # print exactly the lines of the run with scan_en low.
+    if [ "$depth" = "${depths%% *}" ]; then
+        "$out/evr_channel_tb" +scan_en=toggle > "$out/run_scan_en.log"
+        if grep -q "^PASS evr_channel_tb" "$out/run_scan_en.log" &&
+           diff <(grep -v "^- " "$out/run.log") <(grep -v "^- " "$out/run_scan_en.log") > "$out/scan_en.diff"; then
+            echo "PASS scan_en toggling, depth $depth: output equal to the run with scan_en low"
+        else
+            echo "FAIL scan_en toggling, depth $depth (see $out/run_scan_en.log and $out/scan_en.diff)"
+            status=1
+        fi
+    fi
 done
 exit $status

@@ -7,8 +7,9 @@
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$repo/build/unit/evr_channel_late_check_tb}
+build=${BUILD:-$repo/build/unit}/evr_channel_late_check_tb
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 mkdir -p "$build"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -21,8 +22,10 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     "$repo/rtl/evr_queue_engine.sv" \
     "$repo/rtl/evr_pulse_gen.sv" \
     "$repo/rtl/evr_sram_queue.sv" \
+    "$repo/rtl/evr_clock_gate.sv" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
     > "$build/build.log" 2>&1 || { echo "FAIL build (see $build/build.log)"; exit 1; }
 
 # The error limit lets the run go on past an RTL assertion, so that every

@@ -7,7 +7,7 @@
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/sora_evr/frontend/unit}
+build=${BUILD:-$repo/build/unit}/frontend
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl=$repo/rtl
 mkdir -p "$build"
@@ -79,7 +79,7 @@ fi
 
 # ------------------------------------------------------------------ decoder
 
-if build_bench evr_decoder_tb "$rtl/evr_decoder.sv"; then
+if build_bench evr_decoder_tb "$rtl/evr_clock_gate.sv" "$rtl/evr_decoder.sv"; then
     run_case evr_decoder_tb random1
     run_case evr_decoder_tb random2
 fi
