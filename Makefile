@@ -27,7 +27,7 @@ INPUTS_floorplan = constraints/pin_order.txt flow/parasitics.tcl flow/floorplan.
                    flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place     = flow/place.mk flow/global_place.tcl flow/lookup_region.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
                    flow/place_repair.tcl flow/supply_connect.tcl
-INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
+INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/register_gates.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
                    flow/shift_hold.tcl constraints/shift.sdc
 INPUTS_route     = flow/route.mk flow/global_route_pre.tcl flow/global_route.tcl flow/global_route_post.tcl flow/port_buffers.tcl flow/supply_connect.tcl
 INPUTS_eco       = flow/eco.tcl flow/port_buffers.tcl flow/write_routing.tcl flow/route_changes.py flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
@@ -43,7 +43,7 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test xsim scanflush test-scanflush tm2check latency signoff record clean FORCE
+.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test gatecheck lockstep power register-activity idle-power test-power xsim scanflush test-scanflush tm2check latency signoff record clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -135,6 +135,29 @@ trunk:
 	python3 flow/trunk_report.py $(TRUNK_ODB) --out $(WORK)/trunk
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Workload power of the final layout by unit and clock level, from the files
+# that the sign-off run of 'make signoff' leaves in its out folder
+POWER_ODB     ?= $(ECO_RESULTS)/6_final.odb
+POWER_SIGNOFF ?= $(WORK)/signoff/full
+power:
+	$(PYTHON_EXE) flow/power_report.py $(POWER_ODB) $(POWER_SIGNOFF) --out $(WORK)/power
+
+# Load share of every ev_clk register group in the workload run of the RTL
+register-activity:
+	$(PYTHON_EXE) flow/register_activity.py --out $(WORK)/register_activity
+
+# Idle power of the final netlist at the typical corner, an estimate
+idle-power:
+	flow/power_idle.sh $(POWER_ODB) $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef $(WORK)/idle_power
+
+# The clock network listing on the final layout with unknown clock cells
+test-power:
+	BUILD=$(WORK) POWER_ODB=$(POWER_ODB) POWER_SIGNOFF=$(POWER_SIGNOFF) tests/check_power_clock.sh
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -148,10 +171,26 @@ ci-place: test check
 
 test:
 	tests/check_floorplan.sh
+	tests/check_gate_test_enable.sh
+	BUILD=$(WORK) tests/check_power_report.sh
+	BUILD=$(WORK) tests/check_register_activity.sh
+	tests/check_power_idle.sh
 	tests/check_views_cases.sh
 	tests/check_trunk_report.sh
 	BUILD=$(WORK) tests/check_xsim.sh
 	BUILD=$(WORK) tests/check_topmetal2.sh
+
+# The gated units against release 1.2's, cycle by cycle, and the bad cases
+# that must fail. Both read release 1.2's sources from the git history.
+lockstep:
+	BUILD=$(WORK)/unit tests/unit/run_lockstep.sh
+	BUILD=$(WORK)/unit tests/check_lockstep_cases.sh
+
+# Every clock gate's test enable from scan_en, in the synthesized and the
+# final netlist
+gatecheck:
+	$(PYTHON_EXE) flow/check_gate_test_enable.py $(RESULTS)/1_2_yosys.v
+	$(PYTHON_EXE) flow/check_gate_test_enable.py $(ECO_RESULTS)/6_final.v
 
 # Four-state run of the RTL, from power-up through every reset
 xsim:
@@ -187,7 +226,7 @@ signoff: $(STAMPS)/finish.done
 	mkdir -p $(WORK)/signoff; \
 	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full \
 	    > $(WORK)/signoff/full.log 2>&1 & release=$$!; \
-	for check in check trunk xsim scanflush tm2check latency views; do \
+	for check in check trunk gatecheck lockstep xsim scanflush tm2check latency views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	wait $$release || status=1; \

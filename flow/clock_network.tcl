@@ -74,6 +74,29 @@ proc is_gate_clock {iterm} {
   expr {[clock_cell_class [$iterm getInst]] eq "gate" && [[$iterm getMTerm] getName] eq "CLK"}
 }
 
+# The regional gates stand in the clocks and resets unit. Every other gate is
+# a register-level gate below a regional gate or the always-on root.
+proc is_regional_gate {inst} {
+  expr {[clock_cell_class $inst] eq "gate" && [string match u_clock_reset/* [$inst getName]]}
+}
+
+# Clock pins at the end of the tree below a set of sinks: a register-level
+# gate is passed to the flops that it clocks
+proc sink_endpoints {sinks} {
+  set endpoints {}
+  foreach iterm $sinks {
+    if {[is_gate_clock $iterm]} {
+      set net [[output_iterm [$iterm getInst]] getNet]
+      if {$net ne "NULL"} {
+        lappend endpoints {*}[clock_sinks $net 1]
+      }
+    } else {
+      lappend endpoints $iterm
+    }
+  }
+  return $endpoints
+}
+
 proc is_macro_sink {iterm} {
   [[$iterm getInst] getMaster] isBlock
 }
@@ -137,27 +160,30 @@ proc region_label {sinks} {
 }
 
 # Regional gates on the ev_clk root and what each clocks, plus the
-# always-on sinks, as a dict keyed by region label.
+# always-on sinks, as a dict keyed by region label. The sinks are those of
+# the leaf trees, register-level gates among them, and the endpoints the
+# flop and SRAM clock pins behind them.
 proc ev_clk_regions {block} {
   set regions [dict create]
   set always_on {}
   foreach iterm [clock_sinks [clock_root_net $block ev_clk]] {
-    if {[is_gate_clock $iterm]} {
-      set gate  [$iterm getInst]
-      set sinks [clock_sinks [[output_iterm $gate] getNet] 1]
-      set label [region_label $sinks]
+    if {[is_gate_clock $iterm] && [is_regional_gate [$iterm getInst]]} {
+      set gate      [$iterm getInst]
+      set sinks     [clock_sinks [[output_iterm $gate] getNet]]
+      set endpoints [sink_endpoints $sinks]
+      set label     [region_label $endpoints]
       if {$label eq ""} {
         error "regional gate [$gate getName] clocks no known region"
       }
       if {[dict exists $regions $label]} {
         error "two regional gates clock $label"
       }
-      dict set regions $label [dict create gate $gate sinks $sinks]
+      dict set regions $label [dict create gate $gate sinks $sinks endpoints $endpoints]
     } else {
       lappend always_on $iterm
     }
   }
-  dict set regions always_on [dict create gate NULL sinks $always_on]
+  dict set regions always_on [dict create gate NULL sinks $always_on endpoints [sink_endpoints $always_on]]
   return $regions
 }
 

@@ -17,7 +17,14 @@ export CTS_CLUSTER_SIZE       = 8
 # then has little or nothing to mend.
 export HOLD_SLACK_MARGIN      = 0.15
 
-# An sg13g2_buf_16 stage takes about 0.11 ns at the slow corner, and 500 um
+# A leaf buffer stage takes 0.15 to 0.2 ns at the slow corner, and 500 um
 # of upper-metal wire adds about 0.01 ns, so the leaf trees place buffers
 # sparsely. At 100 the channel trees were two levels deeper.
 export CTS_BUF_DISTANCE       = 300
+
+# Leaf trees of sg13g2_buf_8. A leaf net of eight sinks and its wire loads a
+# buffer with 40 to 100 fF, where sg13g2_buf_16 is no faster and takes twice
+# the internal power and input capacitance. The tree builder chose it
+# throughout when left to itself, and its 1,501 buffers took 26.5 mW of
+# the 58.78 mW of release 1.2 on the workload (run r24).
+export CTS_BUF_LIST           = sg13g2_buf_8

@@ -56,48 +56,65 @@ set_wire_rc -clock -layer Metal5
 # -----------------------------------------------------------------------------
 
 # The tree builder clocks the SRAMs from short trees of their own, which
-# arrive a whole leaf tree ahead of the flops. Each SRAM clock pin moves onto
-# the input net of the nearest leaf buffer of its region instead, one stage
-# ahead of the flops, which keeps it early for the read path without padding.
-# The emptied macro tree is removed.
+# arrive a whole leaf tree ahead of the flops. Each SRAM clock pin moves
+# behind an sg13g2_buf_2 of its own on the input net of the nearest last
+# stage of its region instead (a register-level gate or a balance buffer).
+# That stage takes about 0.15 ns against the last stage's 0.2 to 0.25 ns at
+# the slow corner, so the SRAM stays a little early for the read path without
+# padding. On the last stage's input net itself it arrived a whole last stage
+# early and set the skew (placement estimate on release 1.2's netlist). The
+# emptied macro tree is removed.
 set moved   0
 set removed 0
+set sram_stage [[ord::get_db] findMaster sg13g2_buf_2]
 dict for {label region} $regions {
-  set leaf_buffers [dict create]
-  set macro_pins   {}
+  set last_stages [dict create]
+  set macro_pins  {}
   foreach iterm [dict get $region sinks] {
     if {[is_macro_sink $iterm]} {
       lappend macro_pins $iterm
       continue
     }
+    if {[is_gate_clock $iterm]} {
+      dict set last_stages [[$iterm getInst] getName] $iterm
+      continue
+    }
     set driver [net_driver [$iterm getNet]]
     if {$driver ne "NULL" && [clock_cell_class [$driver getInst]] eq "buffer"} {
-      dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+      dict set last_stages [[$driver getInst] getName] [[$driver getInst] findITerm A]
     }
   }
   foreach iterm $macro_pins {
     lassign [$iterm getAvgXY] -> pin_x pin_y
     set nearest ""
-    dict for {name buffer} $leaf_buffers {
+    dict for {name input} $last_stages {
       # Liberty's fanout limit of 8 binds the net that the pin joins. In r05
       # three such nets reached 9.
-      if {[llength [net_loads [[$buffer findITerm A] getNet]]] >= 8} {
+      if {[llength [net_loads [$input getNet]]] >= 8} {
         continue
       }
-      lassign [$buffer getLocation] x y
+      lassign [[$input getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest          $buffer
+        set nearest          $input
         set nearest_distance $distance
       }
     }
     if {$nearest eq ""} {
-      puts "SRAM clock pins: $label has no leaf buffer, [[$iterm getInst] getName] left as built"
+      puts "SRAM clock pins: $label has no last stage with room, [[$iterm getInst] getName] left as built"
       continue
     }
-    set net [$iterm getNet]
+    set net    [$iterm getNet]
+    set name   [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_stage
+    set buffer [odb::dbInst_create $block $sram_stage ${name}_cell]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$nearest getNet]
+    [$buffer findITerm X] connect $output
     $iterm disconnect
-    $iterm connect [[$nearest findITerm A] getNet]
+    $iterm connect $output
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
     incr moved
 
     # Buffers left without loads, up to the first one that still drives some
@@ -116,7 +133,7 @@ dict for {label region} $regions {
     }
   }
 }
-puts "SRAM clock pins: $moved moved beside their leaf buffers, $removed macro tree buffers removed"
+puts "SRAM clock pins: $moved moved behind a stage of their own, $removed macro tree buffers removed"
 
 # -----------------------------------------------------------------------------
 # Fanout of the tree builder's roots
@@ -269,7 +286,8 @@ puts "clock fanout: $split tree roots split"
 
 # The leaf trees below the gates and below the always-on root differ in
 # depth, so the always-on branch gets further stages until its sinks' mean
-# arrival meets the channels'.
+# arrival meets the channels'. Arrivals are those of the flop and SRAM clock
+# pins, behind the register-level gates.
 # The flow leaves the scan controls free, and their input delays would
 # otherwise reach the clock pins as data through the muxes and gates.
 set_propagated_clock [get_clocks ev_clk]
@@ -279,7 +297,7 @@ set always_on_root  [$block findInst ev_clk_always_on_cell]
 if {$always_on_root eq "NULL"} {
   error "the always-on branch has no root buffer; cts_trunk.tcl must run first"
 }
-set always_on_sinks [dict get $regions always_on sinks]
+set always_on_sinks [dict get $regions always_on endpoints]
 set channel_labels  [lsearch -all -inline [dict keys $regions] channel*]
 set stage_probe     [[net_driver [[[dict get $regions channel0 gate] findITerm CLK] getNet]] getInst]
 set buffer_master   [$always_on_root getMaster]
@@ -288,7 +306,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set channel_sum 0.0
   foreach label $channel_labels {
-    set channel_sum [expr {$channel_sum + [mean_arrival [dict get $regions $label sinks]]}]
+    set channel_sum [expr {$channel_sum + [mean_arrival [dict get $regions $label endpoints]]}]
   }
   set channel_mean [expr {$channel_sum / [llength $channel_labels]}]
   set always_on_mean [mean_arrival $always_on_sinks]
@@ -328,12 +346,12 @@ set lookup_clock  [[dict get $regions lookup gate] findITerm CLK]
 set channel_clock [[dict get $regions channel0 gate] findITerm CLK]
 set channel_sinks {}
 foreach label $channel_labels {
-  lappend channel_sinks {*}[dict get $regions $label sinks]
+  lappend channel_sinks {*}[dict get $regions $label endpoints]
 }
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set channel_mean [mean_arrival $channel_sinks]
-  set lookup_mean  [mean_arrival [dict get $regions lookup sinks]]
+  set lookup_mean  [mean_arrival [dict get $regions lookup endpoints]]
   set stage        [stage_delay $stage_probe]
   set span_delay   [expr {$::span_delay * ([long_spans $channel_clock] - [long_spans $lookup_clock])}]
   set gate_offset  [expr {[mean_arrival [list $lookup_clock]] - [mean_arrival [list $channel_clock]] - $span_delay}]

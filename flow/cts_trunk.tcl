@@ -306,14 +306,20 @@ set ::obstacles [obstacles]
 set root_net [clock_root_net $block ev_clk]
 
 # Synthesis marks the clock cells dont_touch, which also bars moving their
-# pins to new nets. The mark is lifted here and set again once the trunk stands.
+# pins to new nets. The mark is lifted here and set again once the trunk
+# stands, on the regional gates and the muxes alone. The register-level
+# gates stay free of it, so that repair can buffer their enables.
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[clock_cell_class $inst] in {gate mux} && [$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
-    lappend held_cells $inst
+    if {[clock_cell_class $inst] eq "mux" || [is_regional_gate $inst]} {
+      lappend held_cells $inst
+    }
   }
 }
+
+source [file join [file dirname [info script]] register_gates.tcl]
 
 # Placement repair may have buffered the root; those buffers go so that
 # every gate and always-on sink hangs on the root itself.
@@ -501,14 +507,18 @@ foreach group [lrange $always_on_groups 1 end] {
 
 # sg13g2_slgcp_1 drives weakly, so each gate sees only trunk buffers beside
 # it. The first takes the largest group of the region's sinks, and every
-# further group gets a branch of its own.
+# further group gets a branch of its own. The branches cannot start from the
+# driver's output, because the tree builder takes every load of that net as a
+# sink and stops at the branch's dont_touch buffer (ODB-0370, run r28).
 #
-# A group of more than 800 sinks is halved along its longer side, and the
-# second half gets a driver of its own beside the gate, so that each leaf
-# tree stays as deep as a channel's (about 620 sinks). In r13's tree the
-# lookup's 1,156 sinks under one driver arrived 0.25 ns after the channels'
-# on average.
-set half_limit 800
+# The lookup's first group is halved along its longer side when it holds
+# more than 1.25 times a channel's first group, and the second half gets a
+# driver of its own beside the gate, so that each leaf tree stays as deep as
+# a channel's. In r13's tree the lookup's 1,156 sinks under one driver
+# arrived 0.25 ns after the channels' (about 620 each) on average. With the
+# register-level gates the sinks are gate clones and ungated flops, about
+# 315 a channel and 510 for the lookup (run r27).
+set channel_group 0
 set gate_drivers {}
 foreach label $labels {
   if {$label eq "always_on"} {
@@ -524,7 +534,10 @@ foreach label $labels {
   set x0  [expr {[um [$box xMax]] + 12.0}]
   set y0  [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
   set first [lindex $groups 0]
-  if {[llength $first] > $half_limit} {
+  if {[string match channel* $label]} {
+    set channel_group [expr {max($channel_group, [llength $first])}]
+  }
+  if {$label eq "lookup" && [llength $first] > 1.25 * $channel_group} {
     set xs     [lmap iterm $first {lindex [$iterm getAvgXY] 1}]
     set ys     [lmap iterm $first {lindex [$iterm getAvgXY] 2}]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -695,6 +708,7 @@ foreach net [concat [list $root_net] $::trunk_nets $gate_nets] {
 set leaf_nets [lmap driver $gate_drivers {[[$driver findITerm X] getNet] getName}]
 lappend leaf_nets [$always_on_net getName]
 lappend leaf_nets {*}[lmap net $::branch_nets {$net getName}]
+balance_flops [lmap name $leaf_nets {$block findNet $name}] $gate_fanout
 lappend leaf_nets [[clock_root_net $block rx_clk] getName]
 lappend leaf_nets [[clock_root_net $block reg_clk] getName]
 

@@ -122,6 +122,9 @@ def judge(corner, mode, entries):
     gated, flops = (number(value, "flop count") for value in single("gated_flops")[:2])
     if flops <= 0:
         raise Unreadable("no ev_clk flops found")
+    register_gated, register_flops = (number(value, "flop count") for value in single("register_gated_flops")[:2])
+    if register_flops != flops:
+        raise Unreadable("register-level gate count is over another set of flops")
 
     rows = [
         ("gate arrival spread", spread, "<=", GATE_SPREAD_NS, "ns"),
@@ -144,6 +147,8 @@ def judge(corner, mode, entries):
     if wire:
         total, metal5 = (number(value, "trunk wire length") for value in wire[0][:2])
         notes.append(f"trunk wire {total:.0f} um, {100 * metal5 / max(total, 1.0):.0f}% of it on Metal5")
+    notes.append(f"flops behind a register-level gate {register_gated:.0f} of {flops:.0f} "
+                 f"({100 * register_gated / flops:.1f}%)")
     notes += [f"derated late insertion delay {derated:.3f} ns at {insertion[2] if len(insertion) > 2 else '?'}",
              "gate arrivals " + ", ".join(f"{region} {arrivals[region]:.3f}" for region in REGIONS)]
     return rows, notes

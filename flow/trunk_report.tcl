@@ -113,21 +113,30 @@ report_worst_slack -max
 # Regions and sinks
 # -----------------------------------------------------------------------------
 
+# The flop and SRAM clock pins, behind the register-level gates
 set regions  [ev_clk_regions $block]
 set ev_sinks {}
 set gated    0
 set flops    0
+set register_gated 0
 dict for {label region} $regions {
-  set sinks [dict get $region sinks]
+  set sinks [dict get $region endpoints]
   lappend ev_sinks {*}$sinks
   set region_flops [llength [lmap iterm $sinks {expr {[is_macro_sink $iterm] ? [continue] : 1}}]]
   incr flops $region_flops
   if {$label ne "always_on"} {
     incr gated $region_flops
   }
+  foreach iterm $sinks {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [clock_cell_class [$driver getInst]] eq "gate" && ![is_regional_gate [$driver getInst]]} {
+      incr register_gated
+    }
+  }
   figure sinks $label [llength $sinks] $region_flops
 }
 figure gated_flops $gated $flops
+figure register_gated_flops $register_gated $flops
 
 # -----------------------------------------------------------------------------
 # Derated late insertion delay
@@ -167,10 +176,10 @@ figure earliest  [format %.4f [lindex $earliest 0]] [lindex $earliest 1]
 
 dict for {label region} $regions {
   set sum 0.0
-  foreach iterm [dict get $region sinks] {
+  foreach iterm [dict get $region endpoints] {
     set sum [expr {$sum + [rise_arrival $iterm]}]
   }
-  figure region $label [format %.4f [expr {$sum / [llength [dict get $region sinks]]}]]
+  figure region $label [format %.4f [expr {$sum / [llength [dict get $region endpoints]]}]]
 }
 
 set sum 0.0
