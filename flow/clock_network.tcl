@@ -176,14 +176,26 @@ proc ev_clk_regions {block} {
         error "regional gate [$gate getName] clocks no known region"
       }
       if {[dict exists $regions $label]} {
-        error "two regional gates clock $label"
+        # A clone of the region's gate shares the region
+        set first [dict get $regions $label gate]
+        if {![string match "[$first getName]_clone_*" [$gate getName]]
+            && ![string match "[$gate getName]_clone_*" [$first getName]]} {
+          error "two regional gates clock $label"
+        }
+        if {[string match "*_clone_*" [$first getName]]} {
+          dict set regions $label gate $gate
+        }
+        dict set regions $label gates [concat [dict get $regions $label gates] [list $gate]]
+        dict set regions $label sinks [concat [dict get $regions $label sinks] $sinks]
+        dict set regions $label endpoints [concat [dict get $regions $label endpoints] $endpoints]
+        continue
       }
-      dict set regions $label [dict create gate $gate sinks $sinks endpoints $endpoints]
+      dict set regions $label [dict create gate $gate gates [list $gate] sinks $sinks endpoints $endpoints]
     } else {
       lappend always_on $iterm
     }
   }
-  dict set regions always_on [dict create gate NULL sinks $always_on endpoints [sink_endpoints $always_on]]
+  dict set regions always_on [dict create gate NULL gates {} sinks $always_on endpoints [sink_endpoints $always_on]]
   return $regions
 }
 

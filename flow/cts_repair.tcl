@@ -398,9 +398,12 @@ dict for {label region} $regions {
   if {$label eq "always_on"} {
     continue
   }
-  set gate_net [[output_iterm [dict get $region gate]] getNet]
   set branches {}
-  foreach iterm [net_loads $gate_net] {
+  set loads    {}
+  foreach gate [dict get $region gates] {
+    lappend loads {*}[net_loads [[output_iterm $gate] getNet]]
+  }
+  foreach iterm $loads {
     set inst [$iterm getInst]
     if {[regexp "^ev_clk_branch_${label}_(\\d+)_0_cell\$" [$inst getName]]} {
       lappend branches $inst

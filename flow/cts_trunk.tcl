@@ -559,6 +559,40 @@ foreach label $labels {
   puts "ev_clk trunk: $label sinks in groups of [join [lmap group $groups {llength $group}] {, }]"
 }
 
+# A regional gate drives at most two buffers. The lookup gate with its
+# halved group and two far branches drove four and took 0.43 ns at the slow
+# corner against 0.20 ns for a channel gate with one, which held the
+# lookup's sinks 0.38 ns after the channels' (run r29, placement estimate).
+# Its branches move to a clone of the gate beside it, on the same clock,
+# enable and test enable, which the regional gate's region keeps.
+set gate_clones {}
+foreach label $labels {
+  if {$label eq "always_on"} {
+    continue
+  }
+  set gate   [dict get $regions $label gate]
+  set output [[output_iterm $gate] getNet]
+  set loads  [net_loads $output]
+  if {[llength $loads] <= 2} {
+    continue
+  }
+  set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_1]
+  set net   [odb::dbNet_create $block [$output getName]_clone_1]
+  $net setSigType CLOCK
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm GCLK] connect $net
+  set branch_loads [lmap iterm $loads {
+    expr {[string match ev_clk_branch_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+  }]
+  move_loads $branch_loads $net
+  set box [$gate getBBox]
+  place_centred $clone [expr {[um [$box xMin]] - 8.0}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  lappend gate_clones $clone
+  puts "ev_clk trunk: [$gate getName] cloned for its [llength $branch_loads] branches"
+}
+
 # -----------------------------------------------------------------------------
 # Legalize and balance
 # -----------------------------------------------------------------------------
@@ -656,6 +690,8 @@ set gates [lmap label $labels {
   if {$label eq "always_on"} continue
   dict get $regions $label gate
 }]
+
+lappend gates {*}$gate_clones
 # The last cell of each enable moves beside its gate. The long wire from the
 # crossbar then lies ahead of that cell, where repair can buffer it, instead
 # of on the gate pin, which the dont_touch mark below keeps from repair.

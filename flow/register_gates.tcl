@@ -74,6 +74,14 @@ proc split_sinks {sinks fanout} {
          [split_sinks [lrange $sorted $cut end] $fanout]
 }
 
+proc place_at_sinks {inst sinks} {
+  lassign [sink_centroid $sinks] x y
+  set master [$inst getMaster]
+  $inst setOrient R0
+  $inst setLocation [expr {int($x - [$master getWidth] / 2.0)}] [expr {int($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
 # -----------------------------------------------------------------------------
 # Register-level gates of ev_clk
 # -----------------------------------------------------------------------------

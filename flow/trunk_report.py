@@ -123,8 +123,8 @@ def judge(corner, mode, entries):
     if flops <= 0:
         raise Unreadable("no ev_clk flops found")
     register_gated, register_flops = (number(value, "flop count") for value in single("register_gated_flops")[:2])
-    if register_flops != flops:
-        raise Unreadable("register-level gate count is over another set of flops")
+    if register_flops != flops or register_gated > gated:
+        raise Unreadable("flops behind register-level gates do not lie within those behind regional gates")
 
     rows = [
         ("gate arrival spread", spread, "<=", GATE_SPREAD_NS, "ns"),

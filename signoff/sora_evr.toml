@@ -20,6 +20,44 @@ gds   = "build/results/ihp-sg13g2/sora_evr/eco/6_final.gds"
 figure = "power_mw"
 max    = 42.0
 
+# ---------------------------------------------------------------- coverage
+
+# A register behind a register-level gate keeps the gate's enable as its own
+# load condition, so that a gate held open changes nothing. Its clock then
+# rises only in cycles in which that condition is true, apart from scan
+# shift, which the testbench does not run, and the condition's false arm is
+# never taken in simulation.
+
+[[coverage.exclude]]
+module = "evr_decoder"
+text   = ["else if (seconds_load)", "else if (seconds_register_load)", "else if (data_byte_load)", "if (event_load)"]
+reason = "false arm of a load condition that is also its register's clock-gate enable; the clock rises only when the condition holds, scan shift aside"
+
+[[coverage.exclude]]
+module = "evr_event_fifo"
+text   = ["if (entry_load[i])", "if (head_load)"]
+reason = "false arm of a load condition that is also its register's clock-gate enable; the clock rises only when the condition holds, scan shift aside"
+
+[[coverage.exclude]]
+module = "evr_insert_fifo"
+text   = ["if (head_load)", "if (entry_load[i])"]
+reason = "false arm of a load condition that is also its register's clock-gate enable; the clock rises only when the condition holds, scan shift aside"
+
+[[coverage.exclude]]
+module = "evr_lookup"
+text   = ["if (host_load)", "if (map_word_load)", "if (map_read_load)", "if (map_out_load)", "if (event_entry_load[i])", "if (issue_load)", "if (action_word_load)", "if (word_out_load)", "if (queue_entry_load[i])", "if (push_load[k])"]
+reason = "false arm of a load condition that is also its register's clock-gate enable; the clock rises only when the condition holds, scan shift aside"
+
+[[coverage.exclude]]
+module = "evr_queue_engine"
+text   = ["if (window_load)", "if (pending_load)", "if (tail_load)", "if (write_load)", "if (bypass_load)", "if (insert_load)"]
+reason = "false arm of a load condition that is also its register's clock-gate enable; the clock rises only when the condition holds, scan shift aside"
+
+[[coverage.exclude]]
+module = "evr_reg_port"
+text   = ["else if (irq_enable_load)", "else if (tick_latch_load)", "else if (clear_load)", "if (read_data_load)"]
+reason = "false arm of a load condition that is also its register's clock-gate enable; the clock rises only when the condition holds, scan shift aside"
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

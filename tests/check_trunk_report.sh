@@ -34,6 +34,14 @@ if [ $missing -ne 0 ]; then
     exit 1
 fi
 
+# A count of flops behind register-level gates above those behind regional
+# gates is refused.
+if ! python3 flow/trunk_report.py --figures tests/cases/trunk_figures_register_bad.txt \
+        | grep -qF "FAIL: slow corner, func mode: flops behind register-level gates do not lie within"; then
+    echo "check_trunk_report.sh: no report of the register-level gate count"
+    exit 1
+fi
+
 # The same figures without the faults pass.
 if ! python3 flow/trunk_report.py --figures tests/cases/trunk_figures_good.txt >/dev/null; then
     echo "check_trunk_report.sh: the report fails on its good case"
