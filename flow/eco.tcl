@@ -460,6 +460,52 @@ if {![design_is_routed]} {
   error "eco: [llength $open] nets without wires: [lrange [lmap net $open {$net getName}] 0 19]"
 }
 
+# The router can also leave a trunk net that it rewrote in two pieces, with
+# a patch under the minimum area at the break, and report no violation: in
+# run r26, ev_clk_branch_channel3_1_1 and ev_clk_branch_always_on_3_0 on
+# Metal4, which sign-off then found open. The router's own check of the
+# whole layout finds such nets, whose wires are destroyed and routed again.
+proc checked_nets {report} {
+  set names {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $handle
+  lsort -unique $names
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  drt::check_drc -output_file $stem.check_$round.rpt
+  set names [checked_nets $stem.check_$round.rpt]
+  puts "eco: router check, round $round: [llength $names] nets with violations: [lrange $names 0 19]"
+  if {[llength $names] == 0} {
+    break
+  }
+  if {$round == 3} {
+    error "eco: [llength $names] nets still with violations after two routings: [lrange $names 0 19]"
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    odb::dbWire_destroy [$net getWire]
+    $net setDoNotTouch $held
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 source [file join [file dirname [info script]] supply_connect.tcl]
