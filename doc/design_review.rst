@@ -15,7 +15,10 @@ change was built, and the documents that it made false were rewritten. Row 21
 was found after the RTL freeze by a random test and changed the RTL. Rows 22
 to 27 were found by a fresh review of the first ECO (release 1.2) before it
 was built, against the requirements, the interface change and the ECO plan.
-Rows 22 and 23 were fixed after run r21.
+Rows 22 and 23 were fixed after run r21. Rows 28 to 33 were found by a fresh
+review of the register-level gating plan of release 2.0 (specification,
+section 6.8), which worked its cases on a trial tree of the gated RTL, and
+rows 34 and 35 while the gates were written.
 
 A finding is serious when the case loses, duplicates or misorders an action or
 event, or misses a requirement's target. It is minor when the loss is limited
@@ -217,6 +220,51 @@ No.  Failing case                                     Severity  Fix             
      Sora-EVR Integration Notes, section 6.2, let
      the chip OR ``reg_rdata`` onto the bus and gave
      the host no rule for this.
+28   The last stages of the leaf trees were cut by    serious   Each last stage's group is also held to an       the sign-off clocks check (clock-pin slew at
+     count alone (five flops). One group's flops                estimated 27 fF of pins and wire                 the typical corner) on the layout of run r31
+     spread over their region, so that a five-flop              (flow/register_gates.tcl), and a group over it
+     piece of the channel 4 write register spanned              is cut again across its longer side.
+     340 um. In a trial tree 132 of 1,098 gate cells
+     and 84 of 322 balance buffers drove clock pins
+     at more than 150 ps at the typical corner (372
+     ps and 416 ps at worst).
+29   A trial tree of the gated RTL read 0.859 ns of   serious   The lookup gate is cloned for its far branches,  the trunk report at the clock tree of run r30
+     skew at the slow corner (release 1.2: 0.500 ns             so that a regional gate drives at most two       (0.468 ns, placement estimate) and on the
+     at the same stage). The lookup's sinks arrived             buffers, the lookup's first group is halved at   routed layout of run r31
+     0.38 ns after the channels', because its gate              1.25 times a channel's, and each SRAM clock pin
+     drove four buffers (0.43 ns against 0.20 ns),              hangs behind an sg13g2_buf_2 of its own, about
+     and each SRAM clock pin was tapped a whole last            0.1 ns ahead of the flops.
+     stage early (channel 1 queue SRAM at 2.096 ns).
+30   The SRAM clock tap is chosen by distance, not    serious   The tap stays early by less than before, and     sign-off hold at every SRAM pin, both modes,
+     by arrival. In the trial tree the action-list              hold at the SRAM inputs is repaired after the    every corner, on the layout of run r31
+     SRAM's tap lay one leaf level deeper than the              tree and on the routed layout, as at every
+     gate clone of write_data, so that A_DIN[33]                other endpoint.
+     missed hold by 0.525 ns at the slow corner
+     before repair, and the hold repair after the
+     tree ended at -0.181 ns (RSZ-0064).
+31   The false arm of if (<group>_load) in a gated    serious   Those arms are excluded from coverage in the     the sign-off coverage check on the gated RTL
+     register is never taken, because the register's            sign-off configuration, with the reason.         (branches 96.9 %, lines 97.8 %)
+     clock rises only when the condition holds.
+     Branch coverage fell to 90.7 %, three arms
+     above the bar of 90 %.
+32   The hold condition of action_word and map_word   minor     The capture registers keep their load            sign-off setup slack at every corner
+     puts a multiplexer between the SRAM output and             condition, which the gate needs, and the
+     its capture register, where section 5.3 had no             specification states the multiplexer (section
+     logic.                                                     6.8). The queue SRAM's ram_word stays ungated
+                                                                with no logic in front.
+33   The trunk report's check of the flops behind     minor     The report refuses a count of flops behind       tests/check_trunk_report.sh with its bad case
+     register-level gates compared the count with               register-level gates above that behind regional
+     itself, so it could never fail.                            gates.
+34   Yosys with read_slang dropped the flops of an    serious   Each entry of such an array is written as a      the sign-off checks rtl and equiv, and the
+     unpacked array whose elements are written from             variable of its own inside its generate block.   lockstep unit tests against release 1.2
+     separate always_ff blocks, one for each gate
+     (480 in the event FIFO, 330 in the lookup),
+     while Verilator simulated them correctly.
+35   A register with an asynchronous reset behind a   minor     The gate of such a register is also open while   the decoder's unit testbench, and the bench and
+     gate whose enable starts low is never reset in             the reset is asserted.                           gate-level runs from random starts
+     simulation when the reset starts low without an
+     edge, as at power-up. The decoder's unit
+     testbench failed 74 times.
 ===  ===============================================  ========  ===============================================  ===============================================
 
 The review of the first ECO also examined the items below and found no fault

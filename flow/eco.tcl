@@ -464,7 +464,8 @@ if {![design_is_routed]} {
 # a patch under the minimum area at the break, and report no violation: in
 # run r26, ev_clk_branch_channel3_1_1 and ev_clk_branch_always_on_3_0 on
 # Metal4, which sign-off then found open. The router's own check of the
-# whole layout finds such nets, whose wires are destroyed and routed again.
+# whole layout finds such nets, whose wires are destroyed and routed again
+# once.
 proc checked_nets {report} {
   set names {}
   set handle [open $report]
@@ -481,15 +482,20 @@ proc checked_nets {report} {
   lsort -unique $names
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# A net whose violations stay after one more routing is left to the
+# sign-off checks: in a trial on run r26's layout two Metal2 spacing
+# violations came back in place, where sign-off's routing check had found
+# none.
+for {set round 1} {$round <= 2} {incr round} {
   drt::check_drc -output_file $stem.check_$round.rpt
   set names [checked_nets $stem.check_$round.rpt]
   puts "eco: router check, round $round: [llength $names] nets with violations: [lrange $names 0 19]"
   if {[llength $names] == 0} {
     break
   }
-  if {$round == 3} {
-    error "eco: [llength $names] nets still with violations after two routings: [lrange $names 0 19]"
+  if {$round == 2} {
+    puts "eco: [llength $names] nets keep their violations after routing again, left to sign-off"
+    break
   }
   global_route -start_incremental
   foreach name $names {
