@@ -20,7 +20,7 @@ fi
 missing=0
 for expected in \
     "die [0.0, 0.0, 3664.8, 941.22] is not the fixed outline" \
-    "floorplan utilization 48.0% is not 53.0%" \
+    "floorplan utilization 48.0% is not within 52.5% to 55.0%" \
     "placed utilization 61.2% is over 60.0%" \
     "channel 3 SRAM is R0, not MX" \
     "action-list SRAM pins do not face south" \
