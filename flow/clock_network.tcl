@@ -51,11 +51,16 @@ proc net_driver {net} {
 # -----------------------------------------------------------------------------
 
 # Sinks below a net, passing buffers and inverters. A regional gate ends the
-# walk and is returned among the sinks unless through_gates is set.
+# walk and is returned among the sinks unless through_gates is set. The
+# router's antenna diodes on clock nets are no sinks (run r31: one on a leaf
+# net read as the earliest sink and added 0.2 ns to the skew).
 proc clock_sinks {net {through_gates 0}} {
   set sinks {}
   foreach iterm [net_loads $net] {
     set inst  [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
     set class [clock_cell_class $inst]
     set pin   [[$iterm getMTerm] getName]
     if {$class in {buffer inverter} || ($class eq "gate" && $pin eq "CLK" && $through_gates)} {

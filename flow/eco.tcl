@@ -383,6 +383,49 @@ if {[dict size $touched_insts] == 0 && $destroyed == 0} {
 # Routing of the changed nets
 # -----------------------------------------------------------------------------
 
+# Wire data count of each clock net, which changes when the router rewrites it
+proc clock_wire_counts {block} {
+  set counts [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set counts [$net getName] [[$net getWire] count]
+    }
+  }
+  return $counts
+}
+
+# The detailed router also rewrites clock nets of the trunk near a change,
+# and in run r31's shift session it broke two of them and stopped with its
+# own connectivity error (DRT-0206: ev_clk_trunk_tree_west_2 and
+# ev_clk_branch_channel6_1_2). The clock nets that it rewrote are then
+# routed again from their pins, once, and a second error stops the stage.
+proc route_changed_nets {block route_args} {
+  set before [clock_wire_counts $block]
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
+  }
+  puts "eco: the detailed router stopped: $message"
+  set rewritten {}
+  dict for {name count} $before {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
+      lappend rewritten $net
+    }
+  }
+  puts "eco: [llength $rewritten] clock nets rewritten, routed again: [lmap net $rewritten {$net getName}]"
+  global_route -start_incremental
+  foreach net $rewritten {
+    if {[$net getWire] ne "NULL"} {
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      odb::dbWire_destroy [$net getWire]
+      $net setDoNotTouch $held
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
 global_route -end_incremental -congestion_report_file $stem.congestion.rpt
 set route_args [list -output_drc $stem.drc.rpt -verbose 1]
 foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
@@ -392,7 +435,7 @@ foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
     lappend route_args $option $::env($variable)
   }
 }
-detailed_route {*}$route_args
+route_changed_nets $block $route_args
 
 # The router may take a clock net of the trunk on a new path near a changed
 # net, and the antenna repair then stops on its dont_touch mark (ODB-0373).
@@ -412,7 +455,7 @@ while {[check_antennas] && $round <= 3} {
   foreach net $held_nets {
     $net setDoNotTouch 1
   }
-  detailed_route {*}$route_args
+  route_changed_nets $block $route_args
   incr round
 }
 check_antennas -report_file $stem.antennas.log
@@ -452,7 +495,7 @@ while {![design_is_routed] && $round <= 2} {
     $net setDoNotTouch $held
   }
   global_route -end_incremental
-  detailed_route {*}$route_args
+  route_changed_nets $block $route_args
   incr round
 }
 if {![design_is_routed]} {
@@ -509,7 +552,7 @@ for {set round 1} {$round <= 2} {incr round} {
     $net setDoNotTouch $held
   }
   global_route -end_incremental
-  detailed_route {*}$route_args
+  route_changed_nets $block $route_args
 }
 
 filler_placement $::env(FILL_CELLS)

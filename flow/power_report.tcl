@@ -93,6 +93,11 @@ proc walk {net clock phase region behind_gate} {
     set class [clock_cell_class $inst]
     set pin   [[$iterm getMTerm] getName]
 
+    # An antenna diode of the router on a clock net is a load with no level
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+
     if {$class in {buffer inverter}} {
       set next   [[output_iterm $inst] getNet]
       set onward $phase
