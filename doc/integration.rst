@@ -412,31 +412,33 @@ the testbench's workload run (``test=workload``, rx_clk phase 0.50, seed 10)
 on the final netlist, with ev_clk and rx_clk at 7.142 ns and reg_clk at
 20 ns. This run sustains two actions per cycle spread over the eight channels
 (Sora-EVR Event Sequencer Specification, section 2.8). The simulation has no
-cell delays, so glitch power is left out. In run r18, 100 % of the 230,278
-pins were annotated. The figures are listed
-below.
+cell delays, so glitch power is left out. The idle power comes from a
+gate-level run of the project's own (``make idle-power``): the link sends
+only idle characters, the queues are empty and the host is quiet for 2,500
+ev_clk cycles after a short burst of events has drained. The figures are
+listed below.
 
-=================================  ==========  ===
-Figure                             Value       Run
-=================================  ==========  ===
-total power                        58.78 mW    r18
-clock network                      26.59 mW    r18
-flops                              24.30 mW    r18
-combinational logic                3.61 mW     r18
-SRAM macros                        4.28 mW     r18
-internal power                     47.09 mW    r18
-switching power                    11.67 mW    r18
-leakage power                      0.016 mW    r18
-workload length                    25,220 ns   r18
-energy over the workload           1,482.4 nJ  r18
-=================================  ==========  ===
+=====================================  ===============  =================
+Figure (typical corner, estimates)     Release 1.2      Release 2.0
+=====================================  ===============  =================
+workload power                         58.79 mW (r26)   31.56 mW (r31)
+clock network                          26.64 mW         13.25 mW
+flops                                  24.30 mW         9.74 mW
+combinational logic                    3.57 mW          4.29 mW
+SRAM macros                            4.28 mW          4.28 mW
+idle power (own script)                9.67 mW          6.53 mW
+=====================================  ===============  =================
 
-The clock network, flop, combinational and SRAM figures add up to the total,
-and so do the internal, switching and leakage power. Every
-figure rests on the typical corner alone and is an estimate for the other
-corners. The idle power between beam cycles has not been computed, and the
-gated-flop share (93.6 % of ev_clk flops behind a regional gate in run r18)
-is the only figure that bears on it.
+The release 2.0 figures come from run r31's layout after the func session of
+its repair on the routed layout, before the shift-mode hold repair, and the
+three clock nets that were open there lack part of their parasitics, so
+they are estimates of the final layout's. The clock network, flop,
+combinational and SRAM figures of each release add up to its total.
+
+Every figure rests on the typical corner alone and is an estimate for the
+other corners. In release 2.0, 5,194 of the 6,760 ev_clk flops sit behind a
+register-level gate, whose enable is the load condition of its registers
+(specification, section 6.8), and 93.6 % of them behind a regional gate.
 
 
 10. Hand-off views

@@ -53,7 +53,7 @@ proc net_driver {net} {
 # Sinks below a net, passing buffers and inverters. A regional gate ends the
 # walk and is returned among the sinks unless through_gates is set. The
 # router's antenna diodes on clock nets are no sinks (run r31: one on a leaf
-# net read as the earliest sink and added 0.2 ns to the skew).
+# net read as the earliest sink and added 0.17 ns to the skew).
 proc clock_sinks {net {through_gates 0}} {
   set sinks {}
   foreach iterm [net_loads $net] {

@@ -42,6 +42,14 @@ r22    ECO routed  +0.131    0           +0.016    0           n/r    n/r       
 r23    ECO routed  n/r       n/r         n/r       0           n/r    n/r           r23_eco1_branch_trials
 r24    routed      +0.132    0           +0.015    0           0      1,924,952     r24_release_1_2
 r24    ECO routed  +0.132    0           +0.017    0           0      1,925,173     r24_release_1_2
+r25    ECO routed  +0.132    0           +0.017    0           0      n/r           r25_release_1_2_one_run
+r26    routed      +0.148    0           +0.052    0           4      n/r           r26_baseline
+r27    clock tree  +0.071    0           +0.150    n/r         n/r    n/r           r27_r30_register_gate_trees
+r28    stopped     n/r       n/r         n/r       n/r         n/r    n/r           r27_r30_register_gate_trees
+r29    clock tree  n/r       n/r         n/r       n/r         n/r    n/r           r27_r30_register_gate_trees
+r30    clock tree  +0.046    0           +0.150    n/r         n/r    n/r           r27_r30_register_gate_trees
+r31    stopped     +0.100    0           -0.028    0           n/r    n/r           r31_release_2_0_candidate
+r32    routed      +0.100    0           +0.001    0           n/r    1,057,300     r32_release_2_0_trial_layout
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -62,3 +70,13 @@ its logs are not kept. The ECO rows are the first ECO's layout on release
 the clean-folder run, r22 its routing with the held wires' patches, in the
 development build, r23 the development build's trials of the kept released
 wires, and r24 the ECO of the next clean-folder run.
+
+r25 is release 1.2 in one ``make signoff`` from an empty build folder, with
+the figures reported for it. r26 is release 1.2's sources through the
+released flow; its DRC column counts the four Metal4 minimum-area markers of
+the two broken clock nets. r27 to r30 are clock trees of release 2.0 read at
+the clock-tree stage, whose setup and hold are the flow's after the tree
+(r28 stopped, r29's were not kept). r31 stopped in the repair stage's shift session; its
+slack is sign-off's on the func session's database, before the shift-mode
+hold repair. r32 is r31's database with the repaired shift session, finished
+by hand; its area is sign-off's cell area.

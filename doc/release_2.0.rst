@@ -1,0 +1,137 @@
+==========================
+Sora-EVR Release 2.0
+==========================
+
+1. Release
+==========
+
+Release 2.0 of Sora-EVR lowers the workload power of release 1.2 by gating
+the clock of the register groups that hold their value. Its function,
+outline, pins, pin positions and targets are those of release 1.2, and its
+testbench is release 1.2's, unchanged. Release 1.2 took 58.78 mW on the
+workload (run r24), of which 26.59 mW in the clock network and 24.30 mW in
+the flops, because every flop behind an open regional gate was clocked in
+every cycle, and the workload keeps the regional gates open in half of its
+cycles or more.
+
+The sources of release 1.2 are folded into ``rtl/`` and ``tb/``, so the
+block is built by the flow from its RTL again, not as an ECO on release
+1.1. The changes against release 1.2 are listed below.
+
+- 133 register-level clock gates in the RTL (Sora-EVR Event Sequencer
+  Specification, section 6.8): 11 in each channel and 45 in the event FIFO,
+  the lookup, the register port and the decoder, each an sg13g2_slgcp_1
+  behind ``evr_clock_gate`` with the group's load condition as enable and
+  ``scan_en`` as test enable. The registers keep that condition as their own
+  enable, so a gate held open changes nothing. 5,194 of the 6,760 ev_clk
+  flops sit behind them.
+- Loads of head, pipeline and crossbar registers narrowed to the cycles in
+  which the loaded value is used (section 6.8).
+- The leaf trees of sg13g2_buf_8 in place of sg13g2_buf_16.
+- Each register-level gate cloned by location as the last stage of its leaf
+  tree, at most five flops and an estimated 27 fF each, and an sg13g2_buf_1
+  in the same place for every group of ungated flops.
+- Each SRAM clock pin behind an sg13g2_buf_2 of its own, the lookup's
+  regional gate cloned for its far branches, and its first sink group
+  halved.
+- The repair on the routed layout routes again every net that the router's
+  own check finds with a violation after its routing (run r26).
+
+2. Verdict
+==========
+
+Release 2.0 is not signed off. Its first run from an empty build folder
+(run r31) built synthesis, floorplan, placement, the clock tree, routing and
+the func session of the repair on the routed layout, and stopped in the
+shift session of that repair, where the detailed router found two clock
+nets of the trunk broken (DRT-0206). The func session's routing had left
+three trunk and branch nets open without an error, as the same stage did
+in run r26 on release 1.2's sources. The stage now routes the clock nets
+that the router rewrote again from their pins when its connectivity check
+stops it.
+
+Run r32 ran that shift session on run r31's database and finished and
+streamed the layout with the flow's finish steps, by hand, in a scratch
+folder. It is not a ``make`` run and no release, and no hand-off view of
+release 2.0 has been written. The sign-off command passed 22 checks on it,
+among them equiv, rtl, gatesim (24 runs on the synthesized and final
+netlists), routing, lvs, parasitics, slack, clocks, electrical, power and
+ir. The drc decks and the checks of the sources alone were left out, and
+the goals check stopped at the bench figure that the left-out bench check
+makes, while its power item passed. The project's trunk report,
+test-enable check (1,572 gates of the final netlist) and scan flush passed
+on it.
+
+3. Targets
+==========
+
+The targets are those of release 1.2. The table compares run r24 (release
+1.2, the ECO's layout) with run r32's layout.
+
+=====================================  ===============  ===========================  ============================
+Target                                 Limit            Release 1.2 (r24)            Release 2.0 trial (r32)
+=====================================  ===============  ===========================  ============================
+workload power, typical                42.0 mW or less  58.78 mW                     31.60 mW
+setup, func, slow / typical / fast     slack >= 0       +0.132 / +1.921 / +2.463 ns  +0.100 / +1.986 / +2.480 ns
+hold, func                             slack >= 0       +0.239 / +0.187 / +0.087 ns  +0.301 / +0.180 / +0.105 ns
+setup, shift                           slack >= 0       +19.257 / +20.869 /          +19.174 / +20.856 /
+                                                        +21.775 ns                   +21.741 ns
+hold, shift                            slack >= 0       +0.213 / +0.116 / +0.017 ns  +0.094 / +0.057 / +0.001 ns
+slew, capacitance, fanout              no pin over      none over                    none over
+ev_clk insertion delay                 3.0 ns or less   2.710 / 1.812 / 1.299 ns     2.765 / 1.831 / 1.345 ns
+ev_clk skew                            0.6 ns or less   0.451 / 0.351 / 0.266 ns     0.453 / 0.307 / 0.281 ns
+arrival spread at the regional gates   200 ps or less   112 / 99 / 81 ps             22 / 20 / 24 ps
+flops behind a regional gate           75 % or more     93.6 %                       93.6 %
+flops behind a register-level gate                      0                            76.8 %
+static IR drop per rail                3 % or less      0.31 %                       0.21 %
+LVS                                    clean            clean                        clean
+DRC                                    no marker        0 markers                    not run
+sign-off                               SIGNOFF PASS     SIGNOFF PASS                 not reached
+=====================================  ===============  ===========================  ============================
+
+4. Power
+========
+
+The workload power (the sign-off run's power check: func mode, typical
+corner, the testbench's workload run on the netlist) falls from 58.79 mW for
+release 1.2's sources through the flow (run r26) to 31.56 mW on the
+database of run r31's func session and 31.60 mW on run r32's layout,
+against the goal of 42 mW. The levels of the ev_clk network and the rest of
+the block on the func session's database are listed below (``make power``).
+
+=================================================  ==========  ==========
+Level (typical corner, estimates)                  r26 (mW)    r31 (mW)
+=================================================  ==========  ==========
+trunk buffers, padding and clock mux               0.98        0.95
+regional gates, their drivers and test buffers     0.22        0.22
+leaf buffers, balance buffers and SRAM stages      24.15       7.91
+register-level gates and their clones              0           3.35
+ev_clk flops, internal power                       22.86       8.34
+rx_clk and reg_clk trees and flops                 2.40        1.93
+rest of the block (logic, SRAMs)                   8.18        8.86
+total                                              58.79       31.56
+=================================================  ==========  ==========
+
+The mean share of ev_clk flop clock pins that see an edge in a workload
+cycle falls from 0.569 to 0.205. The register-level gates and their clones
+take 3.35 mW and save 14.5 mW of flop power and 16.2 mW in the leaf
+buffers, whose count falls from 1,398 sg13g2_buf_16 to 1,068 cells, most of
+them sg13g2_buf_8, sg13g2_buf_1 and sg13g2_buf_2. The idle power (``make
+idle-power``, typical corner, an estimate) is 6.53 mW on run r31's database, against 9.67 mW for release 1.2's sources (run r26), of which the clock takes 3.30 mW and the flops 2.69 mW.
+
+5. Views
+========
+
+``make views`` writes the hand-off views of the final layout (flow variant
+``eco``) into ``build/views``: GDS, LEF, Liberty at the slow, typical and
+fast corners, the netlist with and without supplies, SPEF at three corners
+and the SDC of both modes, each read back. The pin positions and the LEF's
+pins are release 1.2's, and the Liberty has the same ports and clocks.
+
+6. Rebuilding
+=============
+
+Release 2.0 is built by ``make signoff`` at its commit. Releases 1.1 and
+1.2 are built by ``make signoff`` at commit b8df255, which builds release
+1.1's layout and the first ECO on it (run r25). Release 1.1 alone is built
+at commit 10bd110 (run r18).
