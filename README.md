@@ -30,10 +30,10 @@ specification, section 6.9). Release 2.0 gates those registers:
   ungated flops get an sg13g2_buf_1 stage of the same drive, so that the
   skew stays within its target (runs r27 to r30).
 - The repair on the routed layout routes again every net that the router's
-  own check finds with a violation after its routing. The baseline run of
-  release 1.2's sources (r26) had left two clock nets in two pieces there.
-
-![Routed layout of run r31 after the repair stage's func session (not a final layout): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
+  design-rule check finds with a violation after its routing, and the clock
+  nets that the router rewrote when its connectivity check stops it. The
+  baseline run of release 1.2's sources (r26) had left two clock nets in two
+  pieces there, and run r31 three.
 
 **Release 2.0 is not signed off.** Its first run from an empty build folder,
 r31, built the flow through routing and the func session of the repair on
@@ -115,8 +115,9 @@ What is closed:
 - The trial layout of r32 passes 22 sign-off checks, equiv, rtl, gatesim,
   routing, lvs, slack and clocks among them, and the project's trunk
   report, test-enable check and scan flush.
-- `.ci/run` passed in a fresh clone with an empty HOME at commit fc5b3b7
-  (ci: 3 passed, 0 failed).
+- `.ci/run` passed in a fresh clone with an empty HOME at commits fc5b3b7
+  and c13b435 (ci: 3 passed, 0 failed); the commits after c13b435 change
+  the README alone.
 
 What is open:
 
@@ -130,9 +131,9 @@ What is open:
 - The release run itself: `make record` on the release candidate, then
   `make signoff` from a clean checkout with an empty build folder, which
   compares with the recorded figures.
-- The drc decks, the views and the placed check have not been run on
-  release 2.0's layout, and r32's other figures come from a layout
-  finished by hand.
+- The drc decks and the hand-off views have not been run on release 2.0's
+  layout, and r32's other figures come from a layout finished by hand. The
+  placed check passed on release 2.0's placement in CI.
 - Hold in shift mode at the fast corner is +0.001 ns in r32, the thinnest
   margin.
 - The crossbar registers `push_time` carry a load multiplexer now, and the
