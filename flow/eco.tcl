@@ -45,6 +45,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set stem  [file rootname $::env(ECO_OUT)]_$mode
+set ::eco_dir [file dirname [file normalize [info script]]]
 
 # -----------------------------------------------------------------------------
 # Extraction
@@ -550,6 +551,62 @@ for {set round 1} {$round <= 2} {incr round} {
     $net setDoNotTouch 0
     odb::dbWire_destroy [$net getWire]
     $net setDoNotTouch $held
+  }
+  global_route -end_incremental
+  route_changed_nets $block $route_args
+}
+
+# Neither the router's report nor its own check finds every break: in run
+# r31's func session three clock nets of the trunk came out in two pieces
+# with no violation and no DRT-0206, and the shift session then stopped on
+# two of them. The layout as it stands is written, and flow/open_nets.py
+# joins each net's wire and pin shapes; the wires of a net whose pins lie in
+# more than one piece are destroyed and routed again, twice at most, and a
+# net still open then stops the stage.
+proc open_nets_written {stem round} {
+  set database $stem.connectivity.odb
+  write_db $database
+  set listing $stem.open_$round.txt
+  set output [exec openroad -python -no_init -exit [file join $::eco_dir open_nets.py] \
+                $database $listing 2>@1]
+  file delete $database
+  puts $output
+  if {![regexp {open_nets: (\d+) nets checked, (\d+) open\s*$} $output -> checked count]} {
+    error "eco: no summary line from open_nets.py"
+  }
+  set names {}
+  set handle [open $listing]
+  while {[gets $handle line] >= 0} {
+    lappend names [lindex $line 0]
+  }
+  close $handle
+  if {[llength $names] != $count} {
+    error "eco: open_nets.py counted $count open nets and listed [llength $names]"
+  }
+  puts "eco: connectivity, round $round: $checked nets checked, $count open"
+  return $names
+}
+
+for {set round 1} {1} {incr round} {
+  set names [open_nets_written $stem $round]
+  if {[llength $names] == 0} {
+    break
+  }
+  if {$round > 2} {
+    error "eco: [llength $names] nets still open after routing them again twice: [lrange $names 0 19]"
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: open net $name not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      odb::dbWire_destroy [$net getWire]
+      $net setDoNotTouch $held
+    }
   }
   global_route -end_incremental
   route_changed_nets $block $route_args
