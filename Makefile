@@ -171,6 +171,7 @@ ci-place: test check
 
 test:
 	tests/check_floorplan.sh
+	BUILD=$(WORK) tests/check_open_nets.sh
 	tests/check_gate_test_enable.sh
 	BUILD=$(WORK) tests/check_power_report.sh
 	BUILD=$(WORK) tests/check_register_activity.sh
