@@ -265,6 +265,14 @@ No.  Failing case                                     Severity  Fix             
      simulation when the reset starts low without an
      edge, as at power-up. The decoder's unit
      testbench failed 74 times.
+36   The detailed router of the repair stage on the   serious   After the last routing of each session the       tests/check_open_nets.sh (three connected and
+     routed layout left clock nets of the trunk in              stage writes the layout, and flow/open_nets.py   four broken small databases); on run r31's func
+     two pieces with no violation and no error: two             joins each net's wire and pin shapes; a net      database the script lists exactly the three
+     in run r26 and three in run r31's func session,            whose pins lie in more than one piece is routed  nets that sign-off found open; the logs of the
+     which the shift session's router then stopped              again, twice at most, and a net still open       release runs
+     on (DRT-0206). Its design-rule check after                 stops the stage.
+     routing finds such a net only where the break
+     leaves a patch under the minimum area.
 ===  ===============================================  ========  ===============================================  ===============================================
 
 The review of the first ECO also examined the items below and found no fault
