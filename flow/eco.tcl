@@ -84,13 +84,17 @@ if {[env_var_exists_and_non_empty ECO_EXTRACT]} {
 # smallest of the list that lifts its hold slack over the margin, and only
 # while the pin's setup slack stays above a floor that allows for the wire
 # the session does not see.
-# Only negative hold is mended. Every change here makes the detailed router
-# route again, and it also rewrites clock nets of the trunk near the change:
-# in r15's trial 6 clock nets, one of them moved by 0.2 ns, and in r17, for
-# two hold cells at +0.015 and +0.017 ns under a margin of 0.02 ns, 5 clock
-# nets, three of which it left in two pieces each (sign-off LVS: 3 opens)
-# while reporting no violation.
-set eco_hold_margin 0.0
+# Hold under a margin of 0.01 ns is mended. Every change here makes the
+# detailed router route again, and it also rewrites clock nets of the trunk
+# near the change: in r15's trial 6 clock nets, one of them moved by 0.2 ns,
+# and in r17, for two hold cells at +0.015 and +0.017 ns under a margin of
+# 0.02 ns, 5 clock nets, three of which it left in two pieces each (sign-off
+# LVS: 3 opens) while reporting no violation; such nets are now found and
+# routed again at the end of the stage. With no margin, in run r33, the
+# session read the rx reset synchronizer's first stage in shift mode at or
+# above zero and left it, and sign-off read -0.000173 ns at the fast corner
+# on the routed layout.
+set eco_hold_margin 0.01
 set eco_setup_floor 0.30
 set hold_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
