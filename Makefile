@@ -234,10 +234,14 @@ signoff: $(STAMPS)/finish.done
 	cat $(WORK)/signoff/full.log; \
 	exit $$status
 
-# Figures of a release candidate into runs/signoff.csv, once, to be committed
+# Figures of a release candidate into runs/signoff.csv, once, to be committed.
+# The drc check gives none of the recorded figures and takes most of a
+# sign-off run (run r33: 60 of 62 minutes), so the record leaves it out;
+# 'make signoff' runs every check.
+RECORD_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 record: $(STAMPS)/finish.done
 	mkdir -p $(WORK)/signoff
-	signoff run signoff/sora_evr.toml --record --out $(WORK)/signoff/record \
+	signoff run signoff/sora_evr.toml --record --only $(RECORD_CHECKS) --out $(WORK)/signoff/record \
 	    > $(WORK)/signoff/record.log 2>&1; status=$$?; cat $(WORK)/signoff/record.log; exit $$status
 
 # ------------------------------------------------------------------------------

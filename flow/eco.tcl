@@ -31,16 +31,11 @@ if {$mode ni {func shift}} {
   error "ECO_MODE must be func or shift, not $mode"
 }
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -91,9 +86,9 @@ if {[env_var_exists_and_non_empty ECO_EXTRACT]} {
 # 0.02 ns, 5 clock nets, three of which it left in two pieces each (sign-off
 # LVS: 3 opens) while reporting no violation; such nets are now found and
 # routed again at the end of the stage. With no margin, in run r33, the
-# session read the rx reset synchronizer's first stage in shift mode at or
-# above zero and left it, and sign-off read -0.000173 ns at the fast corner
-# on the routed layout.
+# session read the rx reset synchronizer's first stage in shift mode above
+# zero and left it, and sign-off read -0.000173 ns at the fast corner on the
+# routed layout (see also where the constraints are read).
 set eco_hold_margin 0.01
 set eco_setup_floor 0.30
 set hold_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -251,6 +246,18 @@ proc report_state {label} {
 foreach corner {slow fast} {
   read_spef -corner $corner ${stem}_$corner.spef
 }
+
+# The constraints are read once the parasitics are. They time each port
+# against the clock pin nearest the mean arrival, which at_mean_arrival
+# picks when the SDC is read: read ahead of the parasitics it picked that
+# pin from arrivals without wire, and in run r34 the shift session read the
+# path from rx_rst_n to the rx reset synchronizer +0.026 ns at the fast
+# corner, where sign-off reads -0.000173 ns; read after them, +0.001 ns.
+read_sdc $::env(ECO_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+set_propagated_clock [all_clocks]
 report_state "$mode, routed, before repair"
 if {$mode eq "func"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
