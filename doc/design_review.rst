@@ -268,11 +268,20 @@ No.  Failing case                                     Severity  Fix             
 36   The detailed router of the repair stage on the   serious   After the last routing of each session the       tests/check_open_nets.sh (three connected and
      routed layout left clock nets of the trunk in              stage writes the layout, and flow/open_nets.py   four broken small databases); on run r31's func
      two pieces with no violation and no error: two             joins each net's wire and pin shapes; a net      database the script lists exactly the three
-     in run r26 and three in run r31's func session,            whose pins lie in more than one piece is routed  nets that sign-off found open; the logs of the
-     which the shift session's router then stopped              again, twice at most, and a net still open       release runs
+     in run r26 and three in run r31's func session,            whose pins lie in more than one piece is routed  nets that sign-off found open; the repair
+     which the shift session's router then stopped              again, twice at most, and a net still open       stage's logs of runs r33 to r36
      on (DRT-0206). Its design-rule check after                 stops the stage.
      routing finds such a net only where the break
      leaves a patch under the minimum area.
+37   The repair stage read its SDC before the         serious   The stage reads its SDC after the parasitics     the sign-off slack check of runs r35 and r36
+     extracted parasitics, and at_mean_arrival then             (+0.001 ns in its own timing, so the path falls  (hold, shift, fast)
+     chose the port budgets' reference pin from                 under its hold margin, now 0.01 ns, and gets a
+     arrivals without wire. In shift mode at the                delay cell).
+     fast corner the stage read the path from
+     rx_rst_n to the rx reset synchronizer at +0.026
+     ns, where sign-off reads -0.000173 ns, so it
+     left the path unmended (runs r33 and r34, the
+     sign-off slack check failed).
 ===  ===============================================  ========  ===============================================  ===============================================
 
 The review of the first ECO also examined the items below and found no fault

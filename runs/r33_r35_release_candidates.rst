@@ -1,0 +1,83 @@
+===============================================================================
+Runs r33 to r35: release candidates of release 2.0
+===============================================================================
+
+The three runs are ``make record`` in one fresh clone of the repository,
+with an empty build folder and the locked files beside it, at 8 threads:
+the whole flow to GDS, then the sign-off run with ``--record``. Runs r34
+and r35 pulled the next commit into the clone, and ``make`` built again
+the stages whose inputs' content had changed, which were the repair stage
+on the routed layout and the GDS. The runs differ from run r31 by the
+repair stage's connectivity check on the routed layout
+(``flow/open_nets.py``, commit b0bb07a) and by the clock-tree listing that
+leaves antenna diodes out of the clock sinks (commit 996acd5).
+
+Run r33: commit b0bb07a
+-----------------------
+
+Synthesis, floorplan, placement, the clock tree and routing gave the same
+routed database as run r31, byte for byte where a second clone at commit
+70fd003 (run r36's build) was compared: ``5_route.odb`` and, later,
+``6_final.v`` were equal in both. The repair stage's func session mended
+the routed layout's setup miss as in r31 (-0.333 ns to +0.006 ns in its
+own timing, on ``u_lookup/push_time``), and its routing again left the three
+clock nets of the trunk in two pieces that r31 had left so. The new check
+found them, and they were routed again and came out whole. The shift
+session mended hold with seven delay cells, and its routing left three
+clock nets in two pieces without an error; they too were found and routed
+again (``runs/excerpts/r33_repair.txt``)::
+
+    open_nets: ev_clk_branch_channel6_1_2 in 2 pieces
+    open_nets: ev_clk_trunk_tree_west_2 in 2 pieces
+    open_nets: ev_clk_trunk_stem_3 in 2 pieces
+    eco: connectivity, round 1: 71486 nets checked, 3 open
+    eco: connectivity, round 2: 71486 nets checked, 0 open
+
+The sign-off run ended SIGNOFF FAIL with 28 checks passed, drc (60
+minutes), lvs and routing among them, and one item failed
+(``runs/excerpts/r33_signoff.txt``)::
+
+    FAIL  slack        35 of 36 items passed
+            fail hold/shift/fast_1p32V_m40C: -0.000173 ns (at least 0), rx_rst_n to
+            u_clock_reset/u_rx_reset_ev_sync/first_stage$_DFF_P_/D
+
+The shift session mends hold only under its margin, which was 0, and in its
+own timing that endpoint stood at or above 0, so it got no delay cell; in
+r31's shift session it had read -0.003 ns and got one. The workload power
+was 31.60 mW, setup +0.100 / +1.985 / +2.480 ns in func mode (slow,
+typical, fast). Every project check on the layout passed: the placed
+check, the trunk report, the test-enable check, the TopMetal2 check, the
+scan flush, the latency bench, the four-state simulation, the hand-off
+views with their read-backs and the lockstep tests.
+
+The next run mends hold under a margin of 0.01 ns (commit 9ef65a6).
+
+Run r34: commit 9ef65a6
+-----------------------
+
+The func session went as in r33: no endpoint of func mode lies under the
+new margin. The shift session mended 13 endpoints under 0.01 ns with
+delay cells, and its routing again left three clock nets in two pieces,
+which the check found and routed again. The rx reset synchronizer's first
+stage was not among the 13, and the sign-off run failed the same item
+with the same figure, -0.000173 ns (``runs/excerpts/r34_signoff.txt``); it
+was stopped during the drc and lvs checks; every other check that had
+ended passed.
+
+The stage's own timing of that path was read in a scratch session on the
+shift session's input database with its own parasitics, and on the final
+layout with sign-off's parasitics. The SDC times each port against the
+clock pin nearest the mean arrival, which ``at_mean_arrival`` picks when
+the SDC is read. The stage read its SDC ahead of the parasitics, so that
+the pin was picked from arrivals without wire::
+
+    SDC read before the parasitics (as in the stage):  reference pin
+        gen_channel[6]...bypass_word[24]/CLK, rx_rst_n path +0.0262 ns (fast)
+    SDC read after them, input database:   +0.0011 ns
+    SDC read after them, final layout with sign-off's parasitics:  +0.0002 ns
+    sign-off, fast corner alone:            -0.0002 ns
+
+With the SDC read after the parasitics, the path lies under the margin of
+0.01 ns and gets a delay cell. The next run reads it so (commit 03f2cb0),
+and its ``make record`` leaves the drc check out, which gives none of the
+recorded figures and took 60 of r33's 62 minutes.
