@@ -205,26 +205,28 @@ mean arrival of ev_clk at the block's port registers. The chip must therefore
 build the driver bank's clock to arrive at that time, and any difference
 comes out of the 2.9 ns output budget for setup or out of the hold margin.
 The insertion delay of ev_clk is held at 3.0 ns or less at every flop and
-SRAM clock pin for that reason. The ev_clk figures are listed below, read
-without the OCV derate. The figures of run r18 are those of its trunk report,
-read on the final routed database with extracted parasitics, and the mean
-arrival at the port registers is that of its sign-off run's clock check.
+SRAM clock pin for that reason. The ev_clk figures of release 2.0 are
+listed below, read without the OCV derate. They are those of the trunk
+report of run r36, read on the final routed database with extracted
+parasitics, and the mean arrival at the port registers is that of its
+sign-off run's clock check. The README sets release 1.2's figures beside
+them (run r24).
 
 =================================================  =============  ======  =======  ======  ===
 Figure                                             Target         Slow    Typical  Fast    Run
 =================================================  =============  ======  =======  ======  ===
-mean arrival at the ev_clk port registers (ns)                    2.616   1.688    1.165   r18
-worst insertion delay, func (ns)                   3.0 or less    2.710   1.812    1.299   r18
-worst insertion delay, shift (ns)                  3.0 or less    2.729   1.821    1.307   r18
-skew, func and shift (ns)                          0.6 or less    0.452   0.351    0.266   r18
-arrival spread at the nine regional gates (ns)     0.200 or less  0.112   0.099    0.081   r18
-ev_clk flops behind a regional gate                75 % or more   93.6 %  93.6 %   93.6 %  r18
+mean arrival at the ev_clk port registers (ns)                    2.621   1.677    1.140   r36
+worst insertion delay, func (ns)                   3.0 or less    2.765   1.828    1.343   r36
+worst insertion delay, shift (ns)                  3.0 or less    2.777   1.832    1.348   r36
+skew, func (ns)                                    0.6 or less    0.458   0.305    0.279   r36
+skew, shift (ns)                                   0.6 or less    0.457   0.305    0.279   r36
+arrival spread at the nine regional gates (ns)     0.200 or less  0.026   0.017    0.022   r36
+ev_clk flops behind a regional gate                75 % or more   93.6 %  93.6 %   93.6 %  r36
 =================================================  =============  ======  =======  ======  ===
 
-Run r18 meets every target at every corner and mode. At the slow corner the
-skew, 0.452 ns, lies between a crossbar register of the lookup, which
-arrives last (2.710 ns in func), and the decoder's ``seq_time[2]``, which
-arrives first (2.258 ns). Of the 6,784 ev_clk flops, 6,350 lie behind a regional gate.
+Run r36 meets every target at every corner and mode. Of the 6,760 ev_clk
+flops, 5,194 also lie behind a register-level gate, which is the last
+stage of their leaf tree (specification, section 6.8).
 
 5.3 rx_clk, reg_clk and scan_clk
 --------------------------------
@@ -421,19 +423,18 @@ listed below.
 =====================================  ===============  =================
 Figure (typical corner, estimates)     Release 1.2      Release 2.0
 =====================================  ===============  =================
-workload power                         58.79 mW (r26)   31.56 mW (r31)
-clock network                          26.64 mW         13.25 mW
+workload power                         58.79 mW (r26)   31.60 mW (r36)
+clock network                          26.64 mW         13.29 mW
 flops                                  24.30 mW         9.74 mW
 combinational logic                    3.57 mW          4.29 mW
 SRAM macros                            4.28 mW          4.28 mW
-idle power (own script)                9.67 mW          6.53 mW
+idle power (own script)                9.67 mW          6.56 mW (r35)
 =====================================  ===============  =================
 
-The release 2.0 figures come from run r31's layout after the func session of
-its repair on the routed layout, before the shift-mode hold repair, and the
-three clock nets that were open there lack part of their parasitics, so
-they are estimates of the final layout's. The clock network, flop,
-combinational and SRAM figures of each release add up to its total.
+The release 2.0 figures come from the sign-off run of run r36, and the idle
+power from run r35's layout, which is r36's byte for byte. The clock
+network, flop, combinational and SRAM figures of each release add up to
+its total.
 
 Every figure rests on the typical corner alone and is an estimate for the
 other corners. In release 2.0, 5,194 of the 6,760 ev_clk flops sit behind a

@@ -34,59 +34,66 @@ block is built by the flow from its RTL again, not as an ECO on release
 - Each SRAM clock pin behind an sg13g2_buf_2 of its own, the lookup's
   regional gate cloned for its far branches, and its first sink group
   halved.
-- The repair on the routed layout routes again every net that the router's
-  own check finds with a violation after its routing (run r26).
+- The repair on the routed layout checks the connectivity of every net
+  after its last routing in each session (``flow/open_nets.py``) and routes
+  a net whose pins lie in more than one piece again; its detailed router
+  left three clock nets of the trunk in two pieces in each session of runs
+  r31 and r33 to r36 without an error. It also routes again every net that
+  the router's own check finds with a violation after its routing (run
+  r26), mends hold under 0.01 ns, and reads its constraints after the
+  extracted parasitics, so that the port budgets' reference pin is chosen
+  from extracted arrivals (runs r33 and r34: a hold miss of 0.000173 ns at
+  a port path in shift mode, which the stage had read at +0.026 ns).
 
 2. Verdict
 ==========
 
-Release 2.0 is not signed off. Its first run from an empty build folder
-(run r31) built synthesis, floorplan, placement, the clock tree, routing and
-the func session of the repair on the routed layout, and stopped in the
-shift session of that repair, where the detailed router found two clock
-nets of the trunk broken (DRT-0206). The func session's routing had left
-three trunk and branch nets open without an error, as the same stage did
-in run r26 on release 1.2's sources. The stage now routes the clock nets
-that the router rewrote again from their pins when its connectivity check
-stops it.
+Release 2.0 is signed off. Run r36, ``make signoff`` in a fresh clone with
+an empty build folder and the locked files beside it, at 8 threads, ended
+SIGNOFF PASS for ``sora_evr``: every check passed, drc, lvs, routing,
+slack, power and the record check among them, and every project check
+passed on the layout (the placed check, the trunk report, the test-enable
+check, the lockstep tests, the four-state simulation, the scan flush, the
+TopMetal2 check, the latency bench and the hand-off views with their
+read-backs). The record check compared the run's figures with those that
+``make record`` wrote on the release candidate, run r35 at commit 03f2cb0,
+whose final database equals r36's byte for byte.
 
-Run r32 ran that shift session on run r31's database and finished and
-streamed the layout with the flow's finish steps, by hand, in a scratch
-folder. It is not a ``make`` run and no release, and no hand-off view of
-release 2.0 has been written. The sign-off command passed 22 checks on it,
-among them equiv, rtl, gatesim (24 runs on the synthesized and final
-netlists), routing, lvs, parasitics, slack, clocks, electrical, power and
-ir. The drc decks and the checks of the sources alone were left out, and
-the goals check stopped at the bench figure that the left-out bench check
-makes, while its power item passed. The project's trunk report,
-test-enable check (1,572 gates of the final netlist) and scan flush passed
-on it.
+The clone of run r36 was made at commit 70fd003, and its flow was built
+through routing there. The checkout then moved to 9ef65a6 and 03f2cb0,
+whose changes to the repair stage made ``make`` build that stage and the
+GDS again each time (the
+stages before it have the same inputs at both commits, and the routed
+database equalled the candidate's), and to 01e602a, which holds the
+recorded figures, before ``make signoff``. It is therefore not one
+uninterrupted run at a single commit (``runs/r36_release_2_0.rst``).
 
 3. Targets
 ==========
 
 The targets are those of release 1.2. The table compares run r24 (release
-1.2, the ECO's layout) with run r32's layout.
+1.2, the ECO's layout) with run r36 (release 2.0). Insertion, skew and
+spread are the trunk report's, in func mode.
 
 =====================================  ===============  ===========================  ============================
-Target                                 Limit            Release 1.2 (r24)            Release 2.0 trial (r32)
+Target                                 Limit            Release 1.2 (r24)            Release 2.0 (r36)
 =====================================  ===============  ===========================  ============================
 workload power, typical                42.0 mW or less  58.78 mW                     31.60 mW
-setup, func, slow / typical / fast     slack >= 0       +0.132 / +1.921 / +2.463 ns  +0.100 / +1.986 / +2.480 ns
+setup, func, slow / typical / fast     slack >= 0       +0.132 / +1.921 / +2.463 ns  +0.100 / +1.985 / +2.480 ns
 hold, func                             slack >= 0       +0.239 / +0.187 / +0.087 ns  +0.301 / +0.180 / +0.105 ns
-setup, shift                           slack >= 0       +19.257 / +20.869 /          +19.174 / +20.856 /
-                                                        +21.775 ns                   +21.741 ns
-hold, shift                            slack >= 0       +0.213 / +0.116 / +0.017 ns  +0.094 / +0.057 / +0.001 ns
+setup, shift                           slack >= 0       +19.257 / +20.869 /          +19.177 / +20.858 /
+                                                        +21.775 ns                   +21.742 ns
+hold, shift                            slack >= 0       +0.213 / +0.116 / +0.017 ns  +0.175 / +0.108 / +0.013 ns
 slew, capacitance, fanout              no pin over      none over                    none over
-ev_clk insertion delay                 3.0 ns or less   2.710 / 1.812 / 1.299 ns     2.765 / 1.831 / 1.345 ns
-ev_clk skew                            0.6 ns or less   0.451 / 0.351 / 0.266 ns     0.453 / 0.307 / 0.281 ns
-arrival spread at the regional gates   200 ps or less   112 / 99 / 81 ps             22 / 20 / 24 ps
+ev_clk insertion delay                 3.0 ns or less   2.710 / 1.812 / 1.299 ns     2.765 / 1.828 / 1.343 ns
+ev_clk skew                            0.6 ns or less   0.451 / 0.351 / 0.266 ns     0.458 / 0.305 / 0.279 ns
+arrival spread at the regional gates   200 ps or less   112 / 99 / 81 ps             26 / 17 / 22 ps
 flops behind a regional gate           75 % or more     93.6 %                       93.6 %
 flops behind a register-level gate                      0                            76.8 %
 static IR drop per rail                3 % or less      0.31 %                       0.21 %
 LVS                                    clean            clean                        clean
-DRC                                    no marker        0 markers                    not run
-sign-off                               SIGNOFF PASS     SIGNOFF PASS                 not reached
+DRC                                    no marker        0 markers                    0 markers
+sign-off                               SIGNOFF PASS     SIGNOFF PASS                 SIGNOFF PASS
 =====================================  ===============  ===========================  ============================
 
 4. Power
@@ -94,30 +101,32 @@ sign-off                               SIGNOFF PASS     SIGNOFF PASS            
 
 The workload power (the sign-off run's power check: func mode, typical
 corner, the testbench's workload run on the netlist) falls from 58.79 mW for
-release 1.2's sources through the flow (run r26) to 31.56 mW on the
-database of run r31's func session and 31.60 mW on run r32's layout,
+release 1.2's sources through the flow (run r26) to 31.60 mW in run r36,
 against the goal of 42 mW. The levels of the ev_clk network and the rest of
-the block on the func session's database are listed below (``make power``).
+the block are listed below (``make power``), for release 2.0 on run r35's
+layout and the files of its record run; r35's final database is r36's,
+byte for byte (``runs/excerpts/r35_power.txt``).
 
 =================================================  ==========  ==========
-Level (typical corner, estimates)                  r26 (mW)    r31 (mW)
+Level (typical corner, estimates)                  r26 (mW)    r35 (mW)
 =================================================  ==========  ==========
-trunk buffers, padding and clock mux               0.98        0.95
+trunk buffers, padding and clock mux               0.98        0.98
 regional gates, their drivers and test buffers     0.22        0.22
-leaf buffers, balance buffers and SRAM stages      24.15       7.91
+leaf buffers, balance buffers and SRAM stages      24.15       7.93
 register-level gates and their clones              0           3.35
 ev_clk flops, internal power                       22.86       8.34
 rx_clk and reg_clk trees and flops                 2.40        1.93
 rest of the block (logic, SRAMs)                   8.18        8.86
-total                                              58.79       31.56
+total                                              58.79       31.60
 =================================================  ==========  ==========
 
 The mean share of ev_clk flop clock pins that see an edge in a workload
 cycle falls from 0.569 to 0.205. The register-level gates and their clones
-take 3.35 mW and save 14.5 mW of flop power and 16.2 mW in the leaf
-buffers, whose count falls from 1,398 sg13g2_buf_16 to 1,068 cells, most of
-them sg13g2_buf_8, sg13g2_buf_1 and sg13g2_buf_2. The idle power (``make
-idle-power``, typical corner, an estimate) is 6.53 mW on run r31's database, against 9.67 mW for release 1.2's sources (run r26), of which the clock takes 3.30 mW and the flops 2.69 mW.
+(1,562 cells) take 3.35 mW and save 14.5 mW of flop power and 16.2 mW in
+the leaf buffers, whose count falls from 1,398 sg13g2_buf_16 to 1,068
+cells, most of them sg13g2_buf_8, sg13g2_buf_1 and sg13g2_buf_2. The idle
+power (``make idle-power``, typical corner, an estimate) is 6.56 mW on run
+r35's layout, against 9.67 mW for release 1.2's sources (run r26).
 
 5. Views
 ========
@@ -131,7 +140,9 @@ pins are release 1.2's, and the Liberty has the same ports and clocks.
 6. Rebuilding
 =============
 
-Release 2.0 is built by ``make signoff`` at its commit. Releases 1.1 and
-1.2 are built by ``make signoff`` at commit b8df255, which builds release
-1.1's layout and the first ECO on it (run r25). Release 1.1 alone is built
-at commit 10bd110 (run r18).
+Release 2.0 is built by ``make signoff`` at commit 01e602a, the first that
+holds its recorded figures in ``runs/signoff.csv``, or at a later commit
+of release 2.0, which changes documents alone. Releases 1.1 and 1.2 are
+built by ``make signoff`` at commit b8df255, which builds release 1.1's
+layout and the first ECO on it (run r25). Release 1.1 alone is built at
+commit 10bd110 (run r18).

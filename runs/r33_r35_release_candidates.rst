@@ -81,3 +81,42 @@ With the SDC read after the parasitics, the path lies under the margin of
 0.01 ns and gets a delay cell. The next run reads it so (commit 03f2cb0),
 and its ``make record`` leaves the drc check out, which gives none of the
 recorded figures and took 60 of r33's 62 minutes.
+
+Run r35: commit 03f2cb0, the release candidate
+----------------------------------------------
+
+The func session gave the same database as in r33 and r34: its timing is
+the same with the constraints read after the parasitics, -0.333 ns before
+and +0.006 ns after the repair by sizing, and its routing left the same
+three clock nets open, which the check found and routed again. The shift
+session mended 15 endpoints under 0.01 ns, the two reset synchronizers'
+first stages among them::
+
+    eco hold: u_clock_reset/u_rx_reset_ev_sync/first_stage$_DFF_P_/D sg13g2_buf_1,
+              hold 0.001 -> 0.036 ns, setup 22.623 -> 22.536 ns
+    eco hold: u_clock_reset/u_reg_reset_ev_sync/first_stage$_DFF_P_/D sg13g2_buf_1,
+              hold 0.005 -> 0.036 ns, setup 22.606 -> 22.527 ns
+    eco hold: 15 endpoints under 0.010 ns, 15 given a delay cell, 0 left
+    eco: connectivity, round 1: 71501 nets checked, 3 open
+    eco: connectivity, round 2: 71501 nets checked, 0 open
+
+Against the routed stage's layout, the stage routed 76 nets again, 4 of
+them clock nets, and added 22 (its route-change listing). ``make record``
+ran every sign-off check but drc: 28 passed, none failed, and the 15
+figures went into ``runs/signoff.csv`` (``runs/excerpts/r35_signoff.txt``).
+The layout's final database is byte for byte the one that run r36 built in
+its own clone.
+
+===========================================  ============================  ============================
+Figure                                       r33                           r35
+===========================================  ============================  ============================
+workload power, typical (estimate)           31.60 mW                      31.60 mW
+setup, func, slow / typical / fast           +0.100 / +1.985 / +2.480      +0.100 / +1.985 / +2.480
+hold, func                                   +0.301 / +0.180 / +0.105      +0.301 / +0.180 / +0.105
+setup, shift                                 +19.177 / +20.858 / +21.742   +19.177 / +20.858 / +21.742
+hold, shift                                  +0.078 / +0.048 / -0.000173   +0.175 / +0.108 / +0.013
+cells, placed                                71,118                        71,126
+===========================================  ============================  ============================
+
+The release run is next: ``make signoff`` in the second clone, at the
+commit that holds these figures.

@@ -50,6 +50,10 @@ r29    clock tree  n/r       n/r         n/r       n/r         n/r    n/r       
 r30    clock tree  +0.046    0           +0.150    n/r         n/r    n/r           r27_r30_register_gate_trees
 r31    stopped     +0.100    0           -0.028    0           n/r    n/r           r31_release_2_0_candidate
 r32    routed      +0.100    0           +0.001    0           n/r    1,057,300     r32_release_2_0_trial_layout
+r33    routed      +0.100    0           -0.000    0           0      1,057,322     r33_r35_release_candidates
+r34    routed      +0.100    0           -0.000    0           n/r    n/r           r33_r35_release_candidates
+r35    routed      +0.100    0           +0.013    0           n/r    1,057,380     r33_r35_release_candidates
+r36    routed      +0.100    0           +0.013    0           0      1,057,380     r36_release_2_0
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -80,3 +84,10 @@ the clock-tree stage, whose setup and hold are the flow's after the tree
 slack is sign-off's on the func session's database, before the shift-mode
 hold repair. r32 is r31's database with the repaired shift session, finished
 by hand; its area is sign-off's cell area.
+
+r33 to r35 are ``make record`` in one fresh clone, r34 and r35 after
+pulling the next commit, which made ``make`` build the repair stage and the
+GDS again; r33's and r34's hold is -0.000173 ns, and r34's sign-off run was
+stopped during drc and lvs. r35's ran every check but drc. r36 is the
+release run, ``make signoff`` in a second clone. Their area is sign-off's
+cell area.

@@ -29,67 +29,75 @@ specification, section 6.9). Release 2.0 gates those registers:
   gate is cloned by location as the last stage of its leaf tree, and the
   ungated flops get an sg13g2_buf_1 stage of the same drive, so that the
   skew stays within its target (runs r27 to r30).
-- The repair on the routed layout routes again every net that the router's
-  design-rule check finds with a violation after its routing, and the clock
-  nets that the router rewrote when its connectivity check stops it. The
-  baseline run of release 1.2's sources (r26) had left two clock nets in two
-  pieces there, and run r31 three.
+- The repair on the routed layout checks the connectivity of every net
+  after its last routing (`flow/open_nets.py`) and routes a net that came
+  out in pieces again, since its detailed router left clock nets of the
+  trunk open without an error (run r26: two nets; runs r31 and r33 to r36:
+  three in a session). It also routes again the nets that the router's
+  design-rule check finds with a violation, mends hold under 0.01 ns, and
+  reads its constraints after the parasitics, so that the port budgets'
+  reference pin is picked from extracted arrivals, as at sign-off (runs r33
+  and r34: a port path at -0.000173 ns at sign-off that the stage had read
+  at +0.026 ns).
 
-**Release 2.0 is not signed off.** Its first run from an empty build folder,
-r31, built the flow through routing and the func session of the repair on
-the routed layout, and stopped in the shift session: the detailed router
-found two clock nets of the trunk broken (DRT-0206), which the func
-session's routing had left open without an error, as the same stage did in
-the baseline run of release 1.2's sources (r26). The stage now routes the
-clock nets that the router rewrote again from their pins when its check
-stops it. Run r32 ran that shift session on r31's database and finished the
-layout by hand in a scratch folder; it is not a `make` run and not the
-release. The sign-off command passed 22 checks on it (equiv, rtl, gatesim,
-routing, lvs, slack, clocks, power and IR among them) with the drc decks
-and the checks of the sources left out, and its goals check stopped at the
-missing bench figure while its power item passed: 31.60 mW on the workload,
-against 58.79 mW for release 1.2's sources and the goal of 42 mW
-(`runs/r32_release_2_0_trial_layout.rst`). The release run is next.
+Release 2.0 is signed off: run r36, `make signoff` in a fresh clone with an
+empty build folder, ended SIGNOFF PASS for `sora_evr` with every check
+passed, the record check among them against the figures that `make record`
+wrote on the release candidate (run r35, commit 03f2cb0), and every project
+check passed on its layout. The workload power is 31.60 mW against the goal
+of 42 mW and release 1.2's 58.78 mW. The clone was made at commit 70fd003
+and its flow built through routing there; the checkout then moved to commit
+03f2cb0, whose changes to the repair stage made `make` build that stage and
+the GDS again, and to commit 01e602a, which adds the recorded figures, before
+`make signoff` (`runs/r36_release_2_0.rst`).
 
-![Routed layout of run r31 after the repair stage's func session: channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
+![Routed layout of release 2.0 (run r36): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
 
 The table gives the specification's targets against release 1.2 (run r24,
-the ECO's layout, built at commit a3d4267) and release 2.0's trial layout
-(run r32: r31's database, built at commit 575ff94, with the shift session
-of commit 996acd5, finished by hand). Power figures are at the typical
+the ECO's layout, built at commit a3d4267) and release 2.0 (run r36, built
+at commit 01e602a as described above). Power figures are at the typical
 corner and are estimates.
 
-| Target | Limit | Release 1.2 (r24) | Release 2.0 trial (r32) |
+| Target | Limit | Release 1.2 (r24) | Release 2.0 (r36) |
 |---|---|---|---|
 | Workload power, typical (estimate) | <= 42.0 mW | 58.78 mW (r26, its sources through the flow: 58.79) | 31.60 mW |
 | Clock network / flops, in the sign-off run's groups | | 26.59 / 24.30 mW | 13.29 / 9.74 mW |
-| ev_clk leaf buffers / register-level gates / flops' internal power | | 24.15 / 0 / 22.86 mW (r26) | 7.91 / 3.35 / 8.34 mW (r31's func session) |
-| ev_clk flop clock pins with an edge in a mean cycle | | 0.569 (r26) | 0.205 (r31's func session) |
+| ev_clk leaf buffers / register-level gates / flops' internal power | | 24.15 / 0 / 22.86 mW (r26) | 7.93 / 3.35 / 8.34 mW (r35, the same layout) |
+| ev_clk flop clock pins with an edge in a mean cycle | | 0.569 (r26) | 0.205 (r35) |
 | ev_clk flops behind a register-level gate | | 0 | 5,194 of 6,760 (76.8%) |
 | ev_clk flops behind a regional gate | >= 75% | 93.6% | 93.6% |
-| Idle power, typical (estimate, own script) | | 9.67 mW (r26) | 6.53 mW (r31's func session) |
-| Setup, func, slow / typical / fast | slack >= 0 | +0.132 / +1.921 / +2.463 ns | +0.100 / +1.986 / +2.480 ns |
-| Setup, shift | slack >= 0 | +19.257 / +20.869 / +21.775 ns | +19.174 / +20.856 / +21.741 ns |
+| Idle power, typical (estimate, own script) | | 9.67 mW (r26) | 6.56 mW (r35) |
+| Setup, func, slow / typical / fast | slack >= 0 | +0.132 / +1.921 / +2.463 ns | +0.100 / +1.985 / +2.480 ns |
+| Setup, shift | slack >= 0 | +19.257 / +20.869 / +21.775 ns | +19.177 / +20.858 / +21.742 ns |
 | Hold, func | slack >= 0 | +0.239 / +0.187 / +0.087 ns | +0.301 / +0.180 / +0.105 ns |
-| Hold, shift | slack >= 0 | +0.213 / +0.116 / +0.017 ns | +0.094 / +0.057 / +0.001 ns |
+| Hold, shift | slack >= 0 | +0.213 / +0.116 / +0.017 ns | +0.175 / +0.108 / +0.013 ns |
 | Slew, capacitance, fanout | no pin over | none over | none over (clock-pin slew 137.9 ps at typical) |
-| ev_clk insertion delay (trunk report) | <= 3.0 ns | 2.710 / 1.812 / 1.299 ns | 2.765 / 1.831 / 1.345 ns |
-| ev_clk skew (trunk report) | <= 0.6 ns | 0.451 / 0.351 / 0.266 ns | 0.453 / 0.307 / 0.281 ns |
-| Arrival spread at the regional gates | <= 200 ps | 112 / 99 / 81 ps | 22 / 20 / 24 ps |
-| Sustained appends (workload run, RTL) | >= 2.0 actions a cycle | 2.000 | 2.000 |
+| ev_clk insertion delay (trunk report) | <= 3.0 ns | 2.710 / 1.812 / 1.299 ns | 2.765 / 1.828 / 1.343 ns |
+| ev_clk skew (trunk report) | <= 0.6 ns | 0.451 / 0.351 / 0.266 ns | 0.458 / 0.305 / 0.279 ns |
+| Arrival spread at the regional gates | <= 200 ps | 112 / 99 / 81 ps | 26 / 17 / 22 ps |
+| Sustained appends (workload run) | >= 2.0 actions a cycle | 2.000 | 2.000 |
 | Event word to queue entry, uncontended append | <= 17 cycles | 17 worst | 17 worst (RTL) |
 | Static IR drop per rail | <= 3% | 0.31% (3.76 mV) | 0.21% (2.46 mV) |
 | Die area (outline fixed at the freeze) | 3.450e6 to 3.460e6 um2 | 3.4562e6 um2 | 3.4562e6 um2 |
-| Cells, synthesized / placed | planned 62,000, bar 93,000 | 61,311 / 67,523 | 62,786 / 71,119 |
+| Cells, synthesized / placed | planned 62,000, bar 93,000 | 61,311 / 67,523 | 62,786 / 71,126 |
 | LVS | clean | clean | clean |
-| DRC | 0 markers | 0 markers | not run |
-| Scan flush, 16 chains | all flops shift | passed | passed (1,497 shift cycles) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | not reached: no release run yet |
+| DRC | 0 markers | 0 markers | 0 markers |
+| Scan flush, 16 chains | all flops shift | passed | passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Status
 
 What is closed:
 
+- Release 2.0 is signed off in run r36 with the power goal met (31.60 mW
+  against 42 mW) and every target of release 1.2 held, each at every corner
+  and in both modes where it has them (table above; trunk report in
+  `runs/excerpts/r36_trunk.txt`, sign-off in `runs/excerpts/r36_signoff.txt`).
+- `make record` ran once on the release candidate (run r35, commit 03f2cb0)
+  and its figures are in `runs/signoff.csv`; the release run's record check
+  compared its own figures with them and passed.
+- The hand-off views of release 2.0 were written and read back by `make
+  views` in run r36; the LEF's pins and the outline are release 1.2's.
 - The sources of release 1.2 are folded into `rtl/` and `tb/`; the testbench,
   model, limits and open-item list equal the locked copy (`signoff lock`
   passes), and the bench's run list is release 1.2's, with the port run.
@@ -101,44 +109,37 @@ What is closed:
   section 6.9).
 - The gating plan in the specification (section 6.8), a fresh review of it
   (design review, rows 28 to 33) and the rows found while writing the gates
-  (34 and 35).
+  and closing the layout (34 to 37).
 - The gated RTL passes the locked bench (12 runs), coverage (96.9% of
   branches, 97.8% of lines, with the false arms of the gates' load
   conditions excluded and the reason given) and the mutant bars (28 of 30,
-  18 of 20), in the sign-off command's function checks. The gated units
-  match release 1.2's cycle by cycle in the lockstep tests, and every clock
-  gate's test enable comes from `scan_en` (`make gatecheck`, 142 gates in
-  the synthesized netlist).
-- The clock tree with the register-level gates meets the trunk targets at
-  every corner at the clock-tree stage (run r30: 2.611 ns and 0.468 ns at
-  the slow corner, placement estimate).
-- The trial layout of r32 passes 22 sign-off checks, equiv, rtl, gatesim,
-  routing, lvs, slack and clocks among them, and the project's trunk
-  report, test-enable check and scan flush.
-- `.ci/run` passed in a fresh clone with an empty HOME at commits fc5b3b7
-  and c13b435 (ci: 3 passed, 0 failed); the commits after c13b435 change
-  the README alone.
+  18 of 20), in the sign-off run. The gated units match release 1.2's cycle
+  by cycle in the lockstep tests, and every clock gate's test enable comes
+  from `scan_en` (`make gatecheck`: 142 gates in the synthesized netlist,
+  1,572 in the final one).
+- `.ci/run` passed in a fresh clone with an empty HOME at commit 01e602a
+  (ci: 3 passed, 0 failed), the last commit that changes a file that CI
+  reads; the commits after it change documents and run records alone.
 
 What is open:
 
-- Release 2.0 is not signed off: no `make signoff` has built it whole. The
-  repair stage on the routed layout routes the trunk's clock nets again near
-  its changes and can leave them open without an error (r26: two nets; r31:
-  three). When the router's own connectivity check stops it, the stage now
-  routes the clock nets that it rewrote again from their pins (r32), but a
-  net left open by the last routing of the stage without that error would
-  still go unnoticed until sign-off.
-- The release run itself: `make record` on the release candidate, then
-  `make signoff` from a clean checkout with an empty build folder, which
-  compares with the recorded figures.
-- The drc decks and the hand-off views have not been run on release 2.0's
-  layout, and r32's other figures come from a layout finished by hand. The
-  placed check passed on release 2.0's placement in CI.
-- Hold in shift mode at the fast corner is +0.001 ns in r32, the thinnest
-  margin.
+- The release run r36 was not one `make signoff` at a single commit: its
+  clone was made at commit 70fd003 and built through routing there, and the
+  checkout moved to 9ef65a6 and then 03f2cb0 (the repair stage's changes,
+  which made `make` build that stage and the GDS again each time) and to
+  01e602a (the recorded figures) before `make signoff`. The flow stages' inputs are
+  the same at all three commits up to routing, and the routed database
+  equalled the candidate's, but an uninterrupted run from an empty folder
+  at the final commit has not been made.
+- In every session of the repair stage the detailed router leaves about
+  three clock nets of the trunk in two pieces without an error (r31, r33
+  to r36), always near the lookup's changed nets. The stage's check finds
+  them and routes them again, and sign-off then passes, but why the router
+  breaks them is not known, and a net that it broke in a way that
+  `flow/open_nets.py` reads as joined would still reach sign-off.
 - The crossbar registers `push_time` carry a load multiplexer now, and the
-  routed layout of r31 missed setup there by 0.333 ns, which started the
-  repair stage's routing (design review, row 32).
+  routed layout misses setup there by 0.333 ns before the repair stage mends
+  it by sizing (design review, row 32).
 - The synthesized cell count is above the 62,000 planned (specification,
   section 14), within the sign-off bar of 1.5 times that.
 
@@ -154,6 +155,8 @@ Weaknesses found on the way, listed so that they are not lost:
   1.2's sources from the git history, so CI leaves them out.
 - The test-enable check accepts only buffers on the way from `scan_en`; a
   hold delay cell there would make it fail.
+- `flow/open_nets.py` leaves the router's patches out, and stops on a block
+  via, which the router has not written here.
 - The idle power and the workload power rest on simulations without cell
   delays and on the typical corner alone.
 - Mutant 20 survives as before (design review, section 3), and so do
@@ -161,8 +164,6 @@ Weaknesses found on the way, listed so that they are not lost:
   14, 94 and 107 under new numbers.
 - The placed check's utilization band is 52.5 to 55% since the outline is
   fixed and the gated netlist fills it to 53.7%.
-- The record check of the sign-off run compares with `runs/signoff.csv`,
-  which still holds release 1.1's figures until `make record` renews it.
 
 ## Earlier releases
 
@@ -211,9 +212,9 @@ made.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants; the flow through placement with its checks, and the bad cases of the project's scripts; the early sign-off run |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages into `build/`, each rerun when the content of its inputs changes; `eco` repairs negative slack on the routed layout with its own extraction, routes only the nets that it changed (none when it changes nothing) and those that the router's check then finds with a violation, in the flow variant `eco`, and lists the nets routed again; `finish` streams that variant to GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages into `build/`, each rerun when the content of its inputs changes; `eco` repairs negative slack on the routed layout with its own extraction, routes only the nets that it changed (none when it changes nothing), those that the router's check then finds with a violation and those that `flow/open_nets.py` finds in pieces, in the flow variant `eco`, and lists the nets routed again; `finish` streams that variant to GDS |
 | `make signoff` | outside CI: the flow to GDS where its inputs changed, the whole sign-off run, which compares its figures with `runs/signoff.csv`, and beside it the placement checks, the trunk report, the test-enable check, the lockstep tests, the four-state simulation, the scan flush, the TopMetal2 check, the latency bench and the hand-off views with their read-backs; it fails if any of them fails |
-| `make record` | the sign-off run with `--record`, once on a release candidate, which renews `runs/signoff.csv` for its commit |
+| `make record` | the sign-off run with `--record` and every check but drc (which gives no recorded figure), once on a release candidate, which renews `runs/signoff.csv` for its commit |
 | `make power`, `make register-activity`, `make idle-power` | the workload power by unit and clock level from the sign-off run's files, the load share of every register group in the workload run of the RTL, and the idle power of the final netlist (typical corner, estimates) |
 | `make gatecheck`, `make lockstep` | every clock gate's test enable from `scan_en` in the synthesized and final netlists; the gated units against release 1.2's, cycle by cycle, with bad cases |
 | `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), into `build/views`, each read back |
