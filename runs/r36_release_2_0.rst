@@ -81,9 +81,9 @@ wire length                                  3,414,800 um
 ===========================================  ============================
 
 The worst func setup path at the slow corner runs from
-``u_reg_port/held_addr[2]`` (reg_clk) to ``u_reg_port/read_data[4]`` (ev_clk)
-under its maximum delay (+0.100 ns, the
-same figure as in r32). The lookup's ``push_time``, whose load multiplexer
+``u_reg_port/held_addr[2]`` (reg_clk) to ``u_reg_port/read_data[4]``
+(ev_clk) under its maximum delay, +0.100 ns, the same figure as in r32.
+The lookup's ``push_time``, whose load multiplexer
 missed setup by 0.333 ns on the routed layout, was mended by sizing in the
 repair stage (+0.006 ns in its own timing).
 Power by clock level and the idle power were read on run r35's layout,
