@@ -46,10 +46,10 @@ passed, the record check among them against the figures that `make record`
 wrote on the release candidate (run r35, commit 03f2cb0), and every project
 check passed on its layout. The workload power is 31.60 mW against the goal
 of 42 mW and release 1.2's 58.78 mW. The clone was made at commit 70fd003
-and its flow built through routing there; the checkout then moved to commit
-03f2cb0, whose changes to the repair stage made `make` build that stage and
-the GDS again, and to commit 01e602a, which adds the recorded figures, before
-`make signoff` (`runs/r36_release_2_0.rst`).
+and its flow built through routing there; the checkout then moved to commits
+9ef65a6 and 03f2cb0, whose changes to the repair stage made `make` build that
+stage and the GDS again, and to commit 01e602a, which adds the recorded
+figures, before `make signoff` (`runs/r36_release_2_0.rst`).
 
 ![Routed layout of release 2.0 (run r36): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
 
@@ -93,9 +93,11 @@ What is closed:
   against 42 mW) and every target of release 1.2 held, each at every corner
   and in both modes where it has them (table above; trunk report in
   `runs/excerpts/r36_trunk.txt`, sign-off in `runs/excerpts/r36_signoff.txt`).
-- `make record` ran once on the release candidate (run r35, commit 03f2cb0)
-  and its figures are in `runs/signoff.csv`; the release run's record check
-  compared its own figures with them and passed.
+- `make record` ran on three candidates in turn (runs r33 to r35); the
+  figures of the last, r35 at commit 03f2cb0, whose sign-off run passed
+  every check but the left-out drc, are committed in `runs/signoff.csv`,
+  and the release run's record check compared its own figures with them
+  and passed (17 of 17).
 - The hand-off views of release 2.0 were written and read back by `make
   views` in run r36; the LEF's pins and the outline are release 1.2's.
 - The sources of release 1.2 are folded into `rtl/` and `tb/`; the testbench,
@@ -127,10 +129,10 @@ What is open:
   clone was made at commit 70fd003 and built through routing there, and the
   checkout moved to 9ef65a6 and then 03f2cb0 (the repair stage's changes,
   which made `make` build that stage and the GDS again each time) and to
-  01e602a (the recorded figures) before `make signoff`. The flow stages' inputs are
-  the same at all three commits up to routing, and the routed database
-  equalled the candidate's, but an uninterrupted run from an empty folder
-  at the final commit has not been made.
+  01e602a (the recorded figures) before `make signoff`. The inputs of the
+  stages up to routing are the same at all four commits, and the routed
+  database equalled the candidate's, but an uninterrupted run from an empty
+  folder at the final commit has not been made.
 - In every session of the repair stage the detailed router leaves about
   three clock nets of the trunk in two pieces without an error (r31, r33
   to r36), always near the lookup's changed nets. The stage's check finds
