@@ -30,7 +30,7 @@ INPUTS_place     = flow/place.mk flow/global_place.tcl flow/lookup_region.tcl fl
 INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/register_gates.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
                    flow/shift_hold.tcl constraints/shift.sdc
 INPUTS_route     = flow/route.mk flow/global_route_pre.tcl flow/global_route.tcl flow/global_route_post.tcl flow/port_buffers.tcl flow/supply_connect.tcl
-INPUTS_eco       = flow/eco.tcl flow/open_nets.py flow/port_buffers.tcl flow/write_routing.tcl flow/route_changes.py flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco       = flow/eco.tcl flow/extract.tcl flow/open_nets.py flow/port_buffers.tcl flow/write_routing.tcl flow/route_changes.py flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -43,7 +43,7 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco finish trunk picture check ci-place test gatecheck lockstep power register-activity idle-power test-power xsim scanflush test-scanflush tm2check latency signoff record clean FORCE
+.PHONY: synth floorplan place cts route eco finish trunk test-trunk picture check ci-place test gatecheck lockstep power register-activity idle-power test-power xsim scanflush test-scanflush tm2check latency signoff record clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -128,11 +128,17 @@ picture:
 	    $(PYTHON_EXE) flow/picture.py
 
 # Trunk figures at every corner and mode, against the specification's
-# targets, on the newest database from the tree on (routed ones are extracted)
+# targets, on the newest database from the tree on (routed ones are extracted,
+# and each corner reads the extraction scaled to its capacitance)
 TRUNK_ODB ?= $(or $(wildcard $(ECO_RESULTS)/6_final.odb),$(lastword $(sort $(wildcard $(RESULTS)/[4-6]_*.odb))))
 trunk:
 	@test -n "$(TRUNK_ODB)" || { echo "trunk: no database after the clock tree in $(RESULTS)"; exit 1; }
 	python3 flow/trunk_report.py $(TRUNK_ODB) --out $(WORK)/trunk
+
+# The same report must fail when its slow session reads the nominal
+# extraction that 'make trunk' left behind
+test-trunk:
+	BUILD=$(WORK) TRUNK_ODB=$(TRUNK_ODB) tests/check_trunk_spef.sh
 
 # ------------------------------------------------------------------------------
 # Power
@@ -227,7 +233,7 @@ signoff: $(STAMPS)/finish.done
 	mkdir -p $(WORK)/signoff; \
 	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full \
 	    > $(WORK)/signoff/full.log 2>&1 & release=$$!; \
-	for check in check trunk gatecheck lockstep xsim scanflush tm2check latency views; do \
+	for check in check trunk test-trunk gatecheck lockstep xsim scanflush tm2check latency views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	wait $$release || status=1; \

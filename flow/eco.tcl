@@ -13,13 +13,14 @@
 #   ECO_SDC   that mode's constraints
 #   ECO_IN    routed database read, ECO_OUT database written
 #
-# The extraction uses the kit's OpenRCX rules and per-cut via resistance, at
-# nominal, and the slow and fast corners read it with capacitance times 1.12
-# and 0.88 (the kit's rules are nominal only). Unchanged cells are locked
-# while new and resized ones are legalized. The wires of every net whose pins
-# changed or whose cells moved are destroyed and routed again between
-# global_route -start_incremental and -end_incremental, and the detailed
-# router then completes those nets and keeps the rest.
+# The extraction (extract.tcl) uses the kit's OpenRCX rules and per-cut via
+# resistance, at nominal, and the slow and fast corners read it with
+# capacitance times 1.12 and 0.88 (the kit's rules are nominal only).
+# Unchanged cells are locked while new and resized ones are legalized. The
+# wires of every net whose pins changed or whose cells moved are destroyed
+# and routed again between global_route -start_incremental and
+# -end_incremental, and the detailed router then completes those nets and
+# keeps the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -51,22 +52,10 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 # router later stopped on them (DRT-1010, non-orthogonal wires at the SRAM
 # and port pins).
 if {[env_var_exists_and_non_empty ECO_EXTRACT]} {
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $stem.spef
-  set handle [open $stem.spef]
-  set text [read $handle]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      error "no '*C_UNIT 1 PF' line in $stem.spef"
-    }
-    set handle [open ${stem}_$corner.spef w]
-    puts -nonewline $handle $scaled
-    close $handle
+  source $::eco_dir/extract.tcl
+  extract_nominal_spef $stem.spef
+  foreach corner {slow fast} {
+    write_corner_spef $stem.spef $corner ${stem}_$corner.spef
   }
   exit
 }

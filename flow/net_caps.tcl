@@ -10,7 +10,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CAPS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
+# CAPS_SPEF is the slow corner's file of an extraction (flow/extract.tcl),
+# such as the repair stage's *_slow.spef: the nominal file read here would
+# set nominal capacitance against the slow corner's estimate.
 if {[env_var_exists_and_non_empty CAPS_SPEF]} {
+  source [file join [file dirname [file normalize [info script]]] extract.tcl]
+  if {[spef_cap_scale $::env(CAPS_SPEF)] != [corner_cap_scale slow]} {
+    error "$::env(CAPS_SPEF) carries capacitance factor [spef_cap_scale $::env(CAPS_SPEF)], not the slow corner's [corner_cap_scale slow]"
+  }
   read_spef -corner slow $::env(CAPS_SPEF)
   set source extracted
 } else {

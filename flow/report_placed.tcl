@@ -6,7 +6,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Layer values by corner (slow capacitance x 1.12, fast x 0.88), as the
+# flow's own repairs use them
+source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

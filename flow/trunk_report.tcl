@@ -4,6 +4,40 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] clock_network.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+
+# -----------------------------------------------------------------------------
+# Extraction session
+# -----------------------------------------------------------------------------
+
+# With TRUNK_EXTRACT set to a path stem, the session extracts the routed
+# database at nominal and writes STEM_typ.spef, STEM_slow.spef and
+# STEM_fast.spef, the latter two with capacitance times 1.12 and 0.88, as
+# the repair stage and the hand-off views do (extract.tcl). It writes
+# nothing for a database that is not routed.
+proc is_routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(TRUNK_EXTRACT)] && $::env(TRUNK_EXTRACT) ne ""} {
+  read_db $::env(TRUNK_ODB)
+  set stem $::env(TRUNK_EXTRACT)
+  if {[is_routed [ord::get_db_block]]} {
+    extract_nominal_spef ${stem}_typ.spef
+    foreach corner {slow fast} {
+      write_corner_spef ${stem}_typ.spef $corner ${stem}_$corner.spef
+    }
+    puts "EXTRACTED routed"
+  } else {
+    puts "EXTRACTED placed"
+  }
+  exit
+}
 
 set corner $::env(TRUNK_CORNER)
 set mode   $::env(TRUNK_MODE)
@@ -61,32 +95,26 @@ read_sdc $::env(TRUNK_SDC)
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# A routed database is extracted once, and every later session reads that
-# SPEF. A placed one is estimated from placement, with clock wires at Metal5
-# values, because the trunk and the upper tree levels are routed there.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
+# A routed database reads the SPEF of this session's corner (TRUNK_SPEF),
+# which the extraction session made; the factor in its header is reported
+# beside the trunk nets' wire capacitance as read, and the report holds both
+# to the corner. A placed one is estimated from placement with the
+# platform's layer values, capacitance scaled by the corner's factor, and
+# clock wires at Metal5 values, because the trunk and the upper tree levels
+# are routed there.
+set trunk_nets [lmap net [$block getNets] {
+  expr {[string match ev_clk_trunk_* [$net getName]] ? [$net getName] : [continue]}
+}]
+if {[llength $trunk_nets] == 0} {
+  error "no ev_clk_trunk_* net in the database"
 }
-source $platform/setRC.tcl
-if {$routed} {
+if {[is_routed $block]} {
   set spef $::env(TRUNK_SPEF)
-  if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-  }
   read_spef $spef
-  figure parasitics extracted
+  figure parasitics extracted [spef_cap_scale $spef]
 
   # Trunk wire by layer, from the router's own account
-  set trunk_nets [lmap net [$block getNets] {
-    expr {[string match ev_clk_trunk_* [$net getName]] ? [$net getName] : [continue]}
-  }]
-  set table [file rootname $spef]_trunk_$corner$mode.csv
+  set table [file dirname $spef]/trunk_wire_$corner$mode.csv
   report_wire_length -net $trunk_nets -detailed_route -verbose -file $table
   set handle [open $table]
   set columns [lrange [split [string trim [gets $handle]]] 1 end]
@@ -100,14 +128,40 @@ if {$routed} {
   close $handle
   figure trunk_wire [format %.1f $total] [format %.1f $metal5]
 } else {
+  set scale [corner_cap_scale $corner]
+  set handle [open $platform/setRC.tcl]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head cap tail]} {
+      set line "$head[expr {$cap * $scale}]$tail"
+    }
+    eval $line
+  }
+  close $handle
   set_wire_rc -clock -layer Metal5
   estimate_parasitics -placement
-  figure parasitics placement
+  figure parasitics placement $scale
 }
 
 # Reading a SPEF leaves the timing graph unbuilt, and a pin property read
 # from an unbuilt graph crashes the session. A slack report builds it.
 report_worst_slack -max
+
+# Wire capacitance of the trunk nets as this session times them, in the
+# Liberty's unit (pF): against the typical session's, it shows the factor
+# that the corner's parasitics carry.
+set trunk_cap 0.0
+foreach name $trunk_nets {
+  with_output_to_variable text "report_net -digits 6 {$name}"
+  if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "no wire capacitance reported for $name"
+  }
+  set trunk_cap [expr {$trunk_cap + ($high eq "" ? $low : $high)}]
+}
+figure trunk_cap [llength $trunk_nets] [format %.6f $trunk_cap]
 
 # -----------------------------------------------------------------------------
 # Regions and sinks

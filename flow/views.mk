@@ -58,7 +58,7 @@ $(VIEWS)/sora_evr.gds: $(VIEWS_ODB) $(wildcard $(VIEWS_GDS))
 	cp $(VIEWS_GDS) $@ || { rm -f $@; exit 1; }
 
 # A failed session leaves no view behind that make would take as current.
-$(VIEWS_LAYOUT) &: $(VIEWS_ODB) flow/views_layout.tcl
+$(VIEWS_LAYOUT) &: $(VIEWS_ODB) flow/views_layout.tcl flow/extract.tcl
 	@test -n "$(VIEWS_ODB)" || { echo "views: no routed database in $(ECO_RESULTS) or $(RESULTS)"; exit 1; }
 	mkdir -p $(VIEWS)
 	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout run \

@@ -34,24 +34,11 @@ log_cmd write_verilog -include_pwr_gnd -remove_cells $physical_only $views/${des
 # ------------------------------------------------------------------------------
 
 # The kit's OpenRCX rules are nominal, so the typical view is the extraction
-# itself and the slow and fast views scale its capacitance by 1.12 and 0.88,
-# as the repair on the routed layout does. Via resistance is set per cut.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-log_cmd write_spef $views/${design}_typ.spef
-
-set handle [open $views/${design}_typ.spef]
-set text   [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-    error "no '*C_UNIT 1 PF' line in $views/${design}_typ.spef"
-  }
-  set handle [open $views/${design}_$corner.spef w]
-  puts -nonewline $handle $scaled
-  close $handle
+# itself and the slow and fast views scale its capacitance by 1.12 and 0.88
+# (extract.tcl), as the repair on the routed layout does. Via resistance is
+# set per cut.
+source [file join [file dirname [file normalize [info script]]] extract.tcl]
+extract_nominal_spef $views/${design}_typ.spef
+foreach corner {slow fast} {
+  write_corner_spef $views/${design}_typ.spef $corner $views/${design}_$corner.spef
 }

@@ -42,6 +42,30 @@ if ! python3 flow/trunk_report.py --figures tests/cases/trunk_figures_register_b
     exit 1
 fi
 
+# Sessions whose parasitics are not their corner's are refused: the slow
+# sessions read the nominal extraction (factor 1 in the file and the trunk's
+# wire capacitance equal to the typical session's), and a fast session reads
+# a file whose header gives 0.88 but whose capacitance is the typical one.
+output=$(python3 flow/trunk_report.py --figures tests/cases/trunk_figures_nominal_slow.txt)
+status=$?
+echo "$output"
+if [ $status -ne 1 ]; then
+    echo "check_trunk_report.sh: the report returned $status on nominal slow parasitics, 1 expected"
+    exit 1
+fi
+for expected in \
+    "slow corner, func mode: capacitance scale of parasitics 1.000 against == 1.12" \
+    "slow corner, shift mode: capacitance scale of parasitics 1.000 against == 1.12" \
+    "slow corner, func mode: trunk wire capacitance 1.000 times the typical corner's against 1.12" \
+    "slow corner, shift mode: trunk wire capacitance 1.000 times the typical corner's against 1.12" \
+    "fast corner, shift mode: trunk wire capacitance 1.000 times the typical corner's against 0.88"
+do
+    if ! echo "$output" | grep -qF "FAIL: $expected"; then
+        echo "check_trunk_report.sh: no report of '$expected'"
+        exit 1
+    fi
+done
+
 # The same figures without the faults pass.
 if ! python3 flow/trunk_report.py --figures tests/cases/trunk_figures_good.txt >/dev/null; then
     echo "check_trunk_report.sh: the report fails on its good case"
