@@ -18,7 +18,9 @@ was built, against the requirements, the interface change and the ECO plan.
 Rows 22 and 23 were fixed after run r21. Rows 28 to 33 were found by a fresh
 review of the register-level gating plan of release 2.0 (specification,
 section 6.8), which worked its cases on a trial tree of the gated RTL, and
-rows 34 and 35 while the gates were written.
+rows 34 and 35 while the gates were written. Row 38 was found by a check of
+release 2.0's trunk report against the corners at which the block is signed
+off.
 
 A finding is serious when the case loses, duplicates or misorders an action or
 event, or misses a requirement's target. It is minor when the loss is limited
@@ -282,6 +284,16 @@ No.  Failing case                                     Severity  Fix             
      ns, where sign-off reads -0.000173 ns, so it
      left the path unmended (runs r33 and r34, the
      sign-off slack check failed).
+38   The trunk report read every corner on the        minor     One extraction procedure for the project         tests/check_trunk_report.sh (slow sessions on
+     nominal extraction, so its slow insertion,                 (flow/extract.tcl) writes the slow and fast      the nominal file; the report before the fix
+     skew and gate spread were slow cells over                  files with capacitance times 1.12 and 0.88;      passed it), tests/check_trunk_spef.sh on the
+     nominal wire, where the slow corner at which               each corner's sessions of the report read        routed layout (make test-trunk); runs r37 and
+     the block is signed off has 12 % more wire                 their corner's file, and the report fails        r38
+     capacitance. It is the only check of the                   unless each read its corner's factor and the
+     insertion, skew and spread targets; its slow               trunk's wire capacitance at slow and fast is
+     insertion delay read 0.057 ns (func) and 0.059             1.12 and 0.88 times the typical session's.
+     ns (shift) under the figure at the slow
+     corner's parasitics (run r37).
 ===  ===============================================  ========  ===============================================  ===============================================
 
 The review of the first ECO also examined the items below and found no fault

@@ -205,28 +205,34 @@ mean arrival of ev_clk at the block's port registers. The chip must therefore
 build the driver bank's clock to arrive at that time, and any difference
 comes out of the 2.9 ns output budget for setup or out of the hold margin.
 The insertion delay of ev_clk is held at 3.0 ns or less at every flop and
-SRAM clock pin for that reason. The ev_clk figures of release 2.0 are
+SRAM clock pin for that reason. The ev_clk figures of release 2.1 are
 listed below, read without the OCV derate. They are those of the trunk
-report of run r36, read on the final routed database with extracted
-parasitics, and the mean arrival at the port registers is that of its
+report of run r38, read on the final routed database, each corner on its
+own parasitics: the nominal extraction at typical, and its capacitance
+times 1.12 at slow and 0.88 at fast, which are the files that the sign-off
+run of r38 timed (equal to them but for the date line and the hierarchy
+divider). The mean arrival at the port registers is that of the same
 sign-off run's clock check. The README sets release 1.2's figures beside
 them (run r24).
 
 =================================================  =============  ======  =======  ======  ===
 Figure                                             Target         Slow    Typical  Fast    Run
 =================================================  =============  ======  =======  ======  ===
-mean arrival at the ev_clk port registers (ns)                    2.621   1.677    1.140   r36
-worst insertion delay, func (ns)                   3.0 or less    2.765   1.828    1.343   r36
-worst insertion delay, shift (ns)                  3.0 or less    2.777   1.832    1.348   r36
-skew, func (ns)                                    0.6 or less    0.458   0.305    0.279   r36
-skew, shift (ns)                                   0.6 or less    0.457   0.305    0.279   r36
-arrival spread at the nine regional gates (ns)     0.200 or less  0.026   0.017    0.022   r36
-ev_clk flops behind a regional gate                75 % or more   93.6 %  93.6 %   93.6 %  r36
+mean arrival at the ev_clk port registers (ns)                    2.621   1.677    1.140   r38
+mean arrival at all ev_clk sinks, func (ns)                       2.6225  1.6780   1.1406  r38
+worst insertion delay, func (ns)                   3.0 or less    2.822   1.828    1.292   r38
+worst insertion delay, shift (ns)                  3.0 or less    2.836   1.832    1.297   r38
+skew, func (ns)                                    0.6 or less    0.455   0.305    0.246   r38
+skew, shift (ns)                                   0.6 or less    0.455   0.305    0.246   r38
+arrival spread at the nine regional gates (ns)     0.200 or less  0.017   0.017    0.008   r38
+ev_clk flops behind a regional gate                75 % or more   93.6 %  93.6 %   93.6 %  r38
 =================================================  =============  ======  =======  ======  ===
 
-Run r36 meets every target at every corner and mode. Of the 6,760 ev_clk
-flops, 5,194 also lie behind a register-level gate, which is the last
-stage of their leaf tree (specification, section 6.8).
+Run r38 meets every target at every corner and mode. The worst insertion
+delay at the slow corner lies 0.164 ns inside its target (shift mode), and
+at 2.978 ns with the 5 % late derate. Of the 6,760 ev_clk flops, 5,194 also
+lie behind a register-level gate, which is the last stage of their leaf
+tree (specification, section 6.8).
 
 5.3 rx_clk, reg_clk and scan_clk
 --------------------------------
@@ -243,18 +249,19 @@ time.
 In shift mode only ``scan_clk`` runs. It reaches the ev_clk mux directly and
 the rx_clk and reg_clk muxes through a delay line of its own, so that the
 three trees arrive together. The rx_clk, reg_clk and scan_clk figures are
-listed below. The two tree offsets are those of the trunk report of run r18,
-and the other figures those of its sign-off run's clock check.
+listed below. The two tree offsets are those of the trunk report of run r38,
+each corner on its own parasitics, and the other figures those of its
+sign-off run's clock check.
 
 =====================================================  =======  =====  =======  =====  ===
 Figure (ns)                                            Limit    Slow   Typical  Fast   Run
 =====================================================  =======  =====  =======  =====  ===
-mean arrival at the rx_clk port registers                       0.690  0.439    0.295  r18
-mean arrival at the reg_clk port registers                      0.729  0.473    0.327  r18
-mean arrival at the scan_clk port registers, shift              2.630  1.690    1.166  r18
-rx_clk tree from the ev_clk mean, shift                1.2      0.226  0.208    0.194  r18
-reg_clk tree from the ev_clk mean, shift               1.2      0.196  0.174    0.159  r18
-scan_clk port registers from their mean, shift         1.2      0.215  0.208    0.192  r18
+mean arrival at the rx_clk port registers                       0.683  0.426    0.279  r38
+mean arrival at the reg_clk port registers                      0.751  0.469    0.305  r38
+mean arrival at the scan_clk port registers, shift              2.623  1.672    1.138  r38
+rx_clk tree from the ev_clk mean, shift                1.2      0.306  0.255    0.210  r38
+reg_clk tree from the ev_clk mean, shift               1.2      0.246  0.214    0.182  r38
+scan_clk port registers from their mean, shift         1.2      0.305  0.252    0.205  r38
 =====================================================  =======  =====  =======  =====  ===
 
 
@@ -463,8 +470,9 @@ netlist           Verilog of the final netlist, once without and once with suppl
                   pins
 SPEF              parasitics extracted from the routed database, one file for each
                   corner. The kit's extraction rules are nominal, so the slow and
-                  fast files scale the capacitance by 1.12 and 0.88, as sign-off
-                  does.
+                  fast files scale the capacitance by 1.12 and 0.88; in run r38
+                  the three files equal those that sign-off timed but for the
+                  date line and the hierarchy divider.
 SDC               constraints of func mode and of shift mode
 ================  ===================================================================
 

@@ -73,7 +73,10 @@ uninterrupted run at a single commit (``runs/r36_release_2_0.rst``).
 
 The targets are those of release 1.2. The table compares run r24 (release
 1.2, the ECO's layout) with run r36 (release 2.0). Insertion, skew and
-spread are the trunk report's, in func mode.
+spread are the trunk report's, in func mode, read then on the nominal
+extraction at every corner. On each corner's parasitics the same layout
+reads 2.822 / 1.828 / 1.292 ns, 0.455 / 0.305 / 0.246 ns and 17 / 17 / 8 ps
+(Sora-EVR Release 2.1, section 3).
 
 =====================================  ===============  ===========================  ============================
 Target                                 Limit            Release 1.2 (r24)            Release 2.0 (r36)
@@ -142,7 +145,9 @@ pins are release 1.2's, and the Liberty has the same ports and clocks.
 
 Release 2.0 is built by ``make signoff`` at commit 01e602a, the first that
 holds its recorded figures in ``runs/signoff.csv``, or at a later commit
-of release 2.0, which changes documents alone. Releases 1.1 and 1.2 are
+of release 2.0 up to 8bec25a, which change documents alone. Release 2.1's
+commits build the same layout, with the trunk report on each corner's
+parasitics. Releases 1.1 and 1.2 are
 built by ``make signoff`` at commit b8df255, which builds release 1.1's
 layout and the first ECO on it (run r25). Release 1.1 alone is built at
 commit 10bd110 (run r18).

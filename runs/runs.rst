@@ -54,6 +54,8 @@ r33    routed      +0.100    0           -0.000    0           0      1,057,322 
 r34    routed      +0.100    0           -0.000    0           n/r    n/r           r33_r35_release_candidates
 r35    routed      +0.100    0           +0.013    0           n/r    1,057,380     r33_r35_release_candidates
 r36    routed      +0.100    0           +0.013    0           0      1,057,380     r36_release_2_0
+r37    routed      n/r       n/r         n/r       0           n/r    n/r           r37_r38_trunk_corners
+r38    routed      +0.100    0           +0.013    0           0      1,057,380     r37_r38_trunk_corners
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -91,3 +93,9 @@ GDS again; r33's and r34's hold is -0.000173 ns, and r34's sign-off run was
 stopped during drc and lvs. r35's ran every check but drc. r36 is the
 release run, ``make signoff`` in a second clone. Their area is sign-off's
 cell area.
+
+r37 is release 2.0's sources (commit 8bec25a) built to the final layout in
+a fresh clone, read by the trunk report before and after it reads each
+corner's parasitics. r38 is release 2.1's run, ``make signoff`` in a fresh
+clone at commit 113303c with an empty build folder, uninterrupted; its
+final database equals r37's byte for byte.

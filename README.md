@@ -10,6 +10,81 @@ SG13G2 with ten SRAMs, closed at 140 MHz on `ev_clk` around a planned,
 regionally gated clock trunk, and built from RTL to GDS with
 OpenROAD-flow-scripts and the project's own Tcl.
 
+## Release 2.1
+
+Release 2.1 reads the three ev_clk targets that the sign-off command does
+not measure, the insertion delay (3.0 ns), the skew (0.6 ns) and the
+arrival spread at the nine regional gates (200 ps), on the parasitics of
+each corner at which the block is signed off. Up to release 2.0 the trunk
+report, their only check, read the nominal extraction at every corner, so
+its slow figures were slow cells over nominal wire. Its layout is release
+2.0's: RTL, constraints and flow stages are unchanged.
+
+- One procedure extracts the routed layout for the whole project
+  (`flow/extract.tcl`): the kit's nominal OpenRCX rules, via resistance per
+  cut, and the slow and fast files with the capacitance times 1.12 and
+  0.88, each with its factor in its header. The repair stage, the hand-off
+  views and the trunk report call it. In run r38 its three files equal the
+  sign-off run's own parasitics but for the date line and the hierarchy
+  divider.
+- The trunk report extracts in a session of its own and hands each
+  corner's sessions their corner's file; it fails unless each session read
+  its corner's factor and the trunk nets' wire capacitance at slow and fast
+  is 1.12 and 0.88 times the typical session's.
+- Its test has a bad case whose slow sessions read the nominal file, which
+  the report of release 2.0 passed, and `make test-trunk` (in `make
+  signoff`) hands the slow session of the routed layout the nominal file
+  and must see the report fail.
+
+Release 2.1 is signed off: run r38, `make signoff` in a fresh clone at
+commit 113303c with an empty build folder and the locked files beside it,
+uninterrupted at that commit, ended SIGNOFF PASS for `sora_evr` (30 checks
+passed, drc, lvs, slack 36 of 36, goals and the record check among them),
+and every project check passed on its layout, the trunk report and its test
+on the routed layout among them (`runs/r37_r38_trunk_corners.rst`). Its
+final database equals that of run r37, which built release 2.0's commit
+8bec25a afresh and whose trunk report of release 2.0 reproduced run r36's
+line for line. Every target is met at every corner and mode; the worst
+insertion delay at the slow corner is 2.836 ns (shift; 2.822 ns in func),
+0.059 ns more than release 2.0's report showed on nominal wire.
+
+![Routed layout of releases 2.0 and 2.1 (one database, runs r36 and r38): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
+
+The table gives the specification's targets against release 1.2 (run r24,
+the ECO's layout, built at commit a3d4267) and release 2.1 (run r38, built
+at commit 113303c). Release 2.0 has release 2.1's layout and figures, except
+the trunk report's rows, which it read on nominal wire (run r36: insertion
+2.765 / 1.828 / 1.343 ns, skew 0.458 / 0.305 / 0.279 ns, spread 26 / 17 /
+22 ps). Release 1.2's trunk rows were read on nominal wire too. Power
+figures are at the typical corner and are estimates.
+
+| Target | Limit | Release 1.2 (r24) | Release 2.1 (r38) |
+|---|---|---|---|
+| Workload power, typical (estimate) | <= 42.0 mW | 58.78 mW (r26, its sources through the flow: 58.79) | 31.60 mW |
+| Clock network / flops, in the sign-off run's groups | | 26.59 / 24.30 mW | 13.29 / 9.74 mW |
+| ev_clk leaf buffers / register-level gates / flops' internal power | | 24.15 / 0 / 22.86 mW (r26) | 7.93 / 3.35 / 8.34 mW (r35, the same layout) |
+| ev_clk flop clock pins with an edge in a mean cycle | | 0.569 (r26) | 0.205 (r35) |
+| ev_clk flops behind a register-level gate | | 0 | 5,194 of 6,760 (76.8%) |
+| ev_clk flops behind a regional gate | >= 75% | 93.6% | 93.6% |
+| Idle power, typical (estimate, own script) | | 9.67 mW (r26) | 6.56 mW (r35) |
+| Setup, func, slow / typical / fast | slack >= 0 | +0.132 / +1.921 / +2.463 ns | +0.100 / +1.985 / +2.480 ns |
+| Setup, shift | slack >= 0 | +19.257 / +20.869 / +21.775 ns | +19.177 / +20.858 / +21.742 ns |
+| Hold, func | slack >= 0 | +0.239 / +0.187 / +0.087 ns | +0.301 / +0.180 / +0.105 ns |
+| Hold, shift | slack >= 0 | +0.213 / +0.116 / +0.017 ns | +0.175 / +0.108 / +0.013 ns |
+| Slew, capacitance, fanout | no pin over | none over | none over (clock-pin slew 137.9 ps at typical) |
+| ev_clk insertion delay (trunk report) | <= 3.0 ns | 2.710 / 1.812 / 1.299 ns (nominal wire) | 2.822 / 1.828 / 1.292 ns (shift: 2.836 / 1.832 / 1.297) |
+| ev_clk skew (trunk report) | <= 0.6 ns | 0.451 / 0.351 / 0.266 ns (nominal wire) | 0.455 / 0.305 / 0.246 ns |
+| Arrival spread at the regional gates (trunk report) | <= 200 ps | 112 / 99 / 81 ps (nominal wire) | 17 / 17 / 8 ps |
+| Sustained appends (workload run) | >= 2.0 actions a cycle | 2.000 | 2.000 |
+| Event word to queue entry, uncontended append | <= 17 cycles | 17 worst | 17 worst (RTL) |
+| Static IR drop per rail | <= 3% | 0.31% (3.76 mV) | 0.21% (2.46 mV) |
+| Die area (outline fixed at the freeze) | 3.450e6 to 3.460e6 um2 | 3.4562e6 um2 | 3.4562e6 um2 |
+| Cells, synthesized / placed | planned 62,000, bar 93,000 | 61,311 / 67,523 | 62,786 / 71,126 |
+| LVS | clean | clean | clean |
+| DRC | 0 markers | 0 markers | 0 markers |
+| Scan flush, 16 chains | all flops shift | passed | passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
 ## Release 2.0
 
 Release 2.0 lowers the block's power on the workload, with the function,
@@ -51,55 +126,32 @@ and its flow built through routing there; the checkout then moved to commits
 stage and the GDS again, and to commit 01e602a, which adds the recorded
 figures, before `make signoff` (`runs/r36_release_2_0.rst`).
 
-![Routed layout of release 2.0 (run r36): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout.png)
-
-The table gives the specification's targets against release 1.2 (run r24,
-the ECO's layout, built at commit a3d4267) and release 2.0 (run r36, built
-at commit 01e602a as described above). Power figures are at the typical
-corner and are estimates.
-
-| Target | Limit | Release 1.2 (r24) | Release 2.0 (r36) |
-|---|---|---|---|
-| Workload power, typical (estimate) | <= 42.0 mW | 58.78 mW (r26, its sources through the flow: 58.79) | 31.60 mW |
-| Clock network / flops, in the sign-off run's groups | | 26.59 / 24.30 mW | 13.29 / 9.74 mW |
-| ev_clk leaf buffers / register-level gates / flops' internal power | | 24.15 / 0 / 22.86 mW (r26) | 7.93 / 3.35 / 8.34 mW (r35, the same layout) |
-| ev_clk flop clock pins with an edge in a mean cycle | | 0.569 (r26) | 0.205 (r35) |
-| ev_clk flops behind a register-level gate | | 0 | 5,194 of 6,760 (76.8%) |
-| ev_clk flops behind a regional gate | >= 75% | 93.6% | 93.6% |
-| Idle power, typical (estimate, own script) | | 9.67 mW (r26) | 6.56 mW (r35) |
-| Setup, func, slow / typical / fast | slack >= 0 | +0.132 / +1.921 / +2.463 ns | +0.100 / +1.985 / +2.480 ns |
-| Setup, shift | slack >= 0 | +19.257 / +20.869 / +21.775 ns | +19.177 / +20.858 / +21.742 ns |
-| Hold, func | slack >= 0 | +0.239 / +0.187 / +0.087 ns | +0.301 / +0.180 / +0.105 ns |
-| Hold, shift | slack >= 0 | +0.213 / +0.116 / +0.017 ns | +0.175 / +0.108 / +0.013 ns |
-| Slew, capacitance, fanout | no pin over | none over | none over (clock-pin slew 137.9 ps at typical) |
-| ev_clk insertion delay (trunk report) | <= 3.0 ns | 2.710 / 1.812 / 1.299 ns | 2.765 / 1.828 / 1.343 ns |
-| ev_clk skew (trunk report) | <= 0.6 ns | 0.451 / 0.351 / 0.266 ns | 0.458 / 0.305 / 0.279 ns |
-| Arrival spread at the regional gates | <= 200 ps | 112 / 99 / 81 ps | 26 / 17 / 22 ps |
-| Sustained appends (workload run) | >= 2.0 actions a cycle | 2.000 | 2.000 |
-| Event word to queue entry, uncontended append | <= 17 cycles | 17 worst | 17 worst (RTL) |
-| Static IR drop per rail | <= 3% | 0.31% (3.76 mV) | 0.21% (2.46 mV) |
-| Die area (outline fixed at the freeze) | 3.450e6 to 3.460e6 um2 | 3.4562e6 um2 | 3.4562e6 um2 |
-| Cells, synthesized / placed | planned 62,000, bar 93,000 | 61,311 / 67,523 | 62,786 / 71,126 |
-| LVS | clean | clean | clean |
-| DRC | 0 markers | 0 markers | 0 markers |
-| Scan flush, 16 chains | all flops shift | passed | passed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-
 ## Status
 
 What is closed:
 
+- Release 2.1 is signed off in run r38, one uninterrupted `make signoff` at
+  commit 113303c from an empty build folder, with every target met at every
+  corner and in both modes where it has them, the trunk report's now on
+  each corner's parasitics (table above; trunk report in
+  `runs/excerpts/r37_trunk.txt`, which r38's equals, sign-off in
+  `runs/excerpts/r38_signoff.txt`). The trunk report's test failed against
+  the report of release 2.0 before it passed on release 2.1's, and the
+  report failed on the routed layout when its slow session was handed the
+  nominal file (`runs/excerpts/r37_test_trunk.txt`).
 - Release 2.0 is signed off in run r36 with the power goal met (31.60 mW
-  against 42 mW) and every target of release 1.2 held, each at every corner
-  and in both modes where it has them (table above; trunk report in
-  `runs/excerpts/r36_trunk.txt`, sign-off in `runs/excerpts/r36_signoff.txt`).
+  against 42 mW) and every target of release 1.2 held, the trunk report's
+  read on nominal wire then (`runs/excerpts/r36_trunk.txt`,
+  `runs/excerpts/r36_signoff.txt`).
 - `make record` ran on three candidates in turn (runs r33 to r35); the
   figures of the last, r35 at commit 03f2cb0, whose sign-off run passed
   every check but the left-out drc, are committed in `runs/signoff.csv`,
   and the release run's record check compared its own figures with them
   and passed (17 of 17).
-- The hand-off views of release 2.0 were written and read back by `make
-  views` in run r36; the LEF's pins and the outline are release 1.2's.
+- The hand-off views of release 2.1 were written and read back by `make
+  views` in run r38; their SPEF files equal the trunk report's and the
+  sign-off run's but for the date line (and sign-off's hierarchy divider);
+  the LEF's pins and the outline are release 1.2's.
 - The sources of release 1.2 are folded into `rtl/` and `tb/`; the testbench,
   model, limits and open-item list equal the locked copy (`signoff lock`
   passes), and the bench's run list is release 1.2's, with the port run.
@@ -111,7 +163,7 @@ What is closed:
   section 6.9).
 - The gating plan in the specification (section 6.8), a fresh review of it
   (design review, rows 28 to 33) and the rows found while writing the gates
-  and closing the layout (34 to 37).
+  and closing the layout (34 to 37); row 38, the trunk report's parasitics.
 - The gated RTL passes the locked bench (12 runs), coverage (96.9% of
   branches, 97.8% of lines, with the false arms of the gates' load
   conditions excluded and the reason given) and the mutant bars (28 of 30,
@@ -126,17 +178,14 @@ What is closed:
 
 What is open:
 
-- The release run r36 was not one `make signoff` at a single commit: its
-  clone was made at commit 70fd003 and built through routing there, and the
-  checkout moved to 9ef65a6 and then 03f2cb0 (the repair stage's changes,
-  which made `make` build that stage and the GDS again each time) and to
-  01e602a (the recorded figures) before `make signoff`. The inputs of the
-  stages up to routing are the same at all four commits, and the routed
-  database equalled the candidate's, but an uninterrupted run from an empty
-  folder at the final commit has not been made.
+- The bench's locked list of open items (`tb/pending`) holds a row `trunk`,
+  copied as it stands: it says that the trunk report reads its slow and
+  fast sessions on the nominal extraction. That was true of release 2.0;
+  from commit 113303c the report reads each corner's parasitics (run r38),
+  and the row stays until the locked list drops it.
 - In every session of the repair stage the detailed router leaves about
   three clock nets of the trunk in two pieces without an error (r31, r33
-  to r36), always near the lookup's changed nets. The stage's check finds
+  to r38), always near the lookup's changed nets. The stage's check finds
   them and routes them again, and sign-off then passes, but why the router
   breaks them is not known, and a net that it broke in a way that
   `flow/open_nets.py` reads as joined would still reach sign-off.
@@ -167,8 +216,19 @@ Weaknesses found on the way, listed so that they are not lost:
   14, 94 and 107 under new numbers.
 - The placed check's utilization band is 52.5 to 55% since the outline is
   fixed and the gated netlist fills it to 53.7%.
+- `make test-trunk` writes the trunk wire tables of its two sessions into
+  the folder of the SPEF that it is handed, which is `make trunk`'s, over
+  that report's own tables of the same sessions; the database is the same,
+  so the content is too.
+- The slow corner's margin on the worst ev_clk insertion delay is 0.164 ns
+  (shift mode), and the derated figure, which carries no target, is 2.978
+  ns.
 
 ## Earlier releases
+
+Release 2.0 is rebuilt by `make signoff` at commit 8bec25a (its trunk
+report then reads every corner on the nominal extraction); release 2.1's
+commits build the same layout.
 
 Release 1.2 is the first ECO of release 1.1 (`reg_rdata` at 0 outside a read
 acknowledge), signed off in run r24 and built again in one `make signoff`
@@ -191,8 +251,9 @@ are `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`.
   each finding, and the surviving mutants.
 - `doc/integration.rst`: what chip integration needs: outline, pins, power,
   clocks, port budgets, resets, scan and the hand-off views.
-- `doc/release_2.0.rst`: this release; `doc/release_1.2.rst`,
-  `doc/release_1.1.rst` and `doc/release_1.0.rst`: the earlier ones.
+- `doc/release_2.1.rst`: this release; `doc/release_2.0.rst`,
+  `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`:
+  the earlier ones.
 - `eco/eco1/`: the first ECO's patches, scripts and sign-off configuration,
   the record of release 1.2.
 - `constraints/pin_order.txt`: the pin order, from which the floorplan places
@@ -209,19 +270,19 @@ read release 1.2's units from the history), and the `signoff` command, which
 is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
 signed off. The sign-off configuration is `signoff/sora_evr.toml`. The
 testbench (`tb/`), the model (`model/`), the limits and the list of open
-items (`tb/pending`) are held equal to a locked copy while release 2.0 is
-made.
+items (`tb/pending`) are held equal to a locked copy.
 
 | Command | Result |
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants; the flow through placement with its checks, and the bad cases of the project's scripts; the early sign-off run |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages into `build/`, each rerun when the content of its inputs changes; `eco` repairs negative slack on the routed layout with its own extraction, routes only the nets that it changed (none when it changes nothing), those that the router's check then finds with a violation and those that `flow/open_nets.py` finds in pieces, in the flow variant `eco`, and lists the nets routed again; `finish` streams that variant to GDS |
-| `make signoff` | outside CI: the flow to GDS where its inputs changed, the whole sign-off run, which compares its figures with `runs/signoff.csv`, and beside it the placement checks, the trunk report, the test-enable check, the lockstep tests, the four-state simulation, the scan flush, the TopMetal2 check, the latency bench and the hand-off views with their read-backs; it fails if any of them fails |
+| `make signoff` | outside CI: the flow to GDS where its inputs changed, the whole sign-off run, which compares its figures with `runs/signoff.csv`, and beside it the placement checks, the trunk report and its test on the routed layout, the test-enable check, the lockstep tests, the four-state simulation, the scan flush, the TopMetal2 check, the latency bench and the hand-off views with their read-backs; it fails if any of them fails |
 | `make record` | the sign-off run with `--record` and every check but drc (which gives no recorded figure), once on a release candidate, which renews `runs/signoff.csv` for its commit |
 | `make power`, `make register-activity`, `make idle-power` | the workload power by unit and clock level from the sign-off run's files, the load share of every register group in the workload run of the RTL, and the idle power of the final netlist (typical corner, estimates) |
 | `make gatecheck`, `make lockstep` | every clock gate's test enable from `scan_en` in the synthesized and final netlists; the gated units against release 1.2's, cycle by cycle, with bad cases |
 | `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), into `build/views`, each read back |
-| `make trunk` | the trunk report at every corner and mode |
+| `make trunk` | the trunk report at every corner and mode, each corner on its own parasitics (routed) or its own scaled estimate (placed) |
+| `make test-trunk` | the trunk report on the routed layout with its slow session handed the nominal file, which must fail |
 | `make latency` | the pin-to-queue latency of uncontended appends against the bound of 17 cycles |
 | `make picture` | the layout picture of the newest database |
 | `tb/run.sh` | the testbench runs outside sign-off |
