@@ -34,6 +34,13 @@ build folder, ``make finish`` at 8 threads. Then, on its final database:
   exactly the figures of the report before the change (insertion 2.765 ns,
   skew 0.458 ns, spread 26 ps).
 
+In a scratch copy of commit 99f7d18 whose report compares neither a
+session's factor with its corner nor the capacitance ratio, both tests
+failed: ``tests/check_trunk_report.sh`` with "the report returned 0 on
+nominal slow parasitics, 1 expected", and ``tests/check_trunk_spef.sh`` on
+this database with "the report returned 2 with the nominal file at the slow
+corner, 1 expected".
+
 The nominal SPEF of the report before the change and the typical file of
 the changed report are equal but for their date line, so the per-cut via
 resistance that the shared procedure sets changes nothing here; the

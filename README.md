@@ -171,10 +171,10 @@ What is closed:
   by cycle in the lockstep tests, and every clock gate's test enable comes
   from `scan_en` (`make gatecheck`: 142 gates in the synthesized netlist,
   1,572 in the final one).
-- `.ci/run` passed in a fresh clone with an empty HOME at commits 01e602a
-  and 6f41760 (ci: 3 passed, 0 failed each); 01e602a is the last commit that
-  changes a file that CI reads, and the commits after it change documents
-  and run records alone.
+- `.ci/run` passed in a fresh clone with an empty HOME at commit 99f7d18
+  (ci: 3 passed, 0 failed); 113303c is the last commit that changes a file
+  that CI reads, and the commits after it change documents and run records
+  alone.
 
 What is open:
 
