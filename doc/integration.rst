@@ -207,11 +207,11 @@ comes out of the 2.9 ns output budget for setup or out of the hold margin.
 The insertion delay of ev_clk is held at 3.0 ns or less at every flop and
 SRAM clock pin for that reason. The ev_clk figures of release 2.1 are
 listed below, read without the OCV derate. They are those of the trunk
-report of run r38, read on the final routed database, each corner on its
-own parasitics: the nominal extraction at typical, and its capacitance
-times 1.12 at slow and 0.88 at fast, which are the files that the sign-off
-run of r38 timed (equal to them but for the date line and the hierarchy
-divider). The mean arrival at the port registers is that of the same
+report of run r38 (commit 113303c), read on the final routed database,
+each corner on its own parasitics: the nominal extraction at typical, and
+its capacitance times 1.12 at slow and 0.88 at fast, which are the files
+that the sign-off run of r38 timed (equal to them but for the date line and
+the hierarchy divider). The mean arrival at the port registers is that of the same
 sign-off run's clock check. The README sets release 1.2's figures beside
 them (run r24).
 
@@ -249,9 +249,9 @@ time.
 In shift mode only ``scan_clk`` runs. It reaches the ev_clk mux directly and
 the rx_clk and reg_clk muxes through a delay line of its own, so that the
 three trees arrive together. The rx_clk, reg_clk and scan_clk figures are
-listed below. The two tree offsets are those of the trunk report of run r38,
-each corner on its own parasitics, and the other figures those of its
-sign-off run's clock check.
+listed below. The two tree offsets are those of the trunk report of run r38
+(commit 113303c), each corner on its own parasitics, and the other figures
+those of its sign-off run's clock check.
 
 =====================================================  =======  =====  =======  =====  ===
 Figure (ns)                                            Limit    Slow   Typical  Fast   Run

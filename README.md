@@ -18,7 +18,8 @@ arrival spread at the nine regional gates (200 ps), on the parasitics of
 each corner at which the block is signed off. Up to release 2.0 the trunk
 report, their only check, read the nominal extraction at every corner, so
 its slow figures were slow cells over nominal wire. Its layout is release
-2.0's: RTL, constraints and flow stages are unchanged.
+2.0's: the RTL and constraints are unchanged, and the flow builds the same
+database byte for byte.
 
 - One procedure extracts the routed layout for the whole project
   (`flow/extract.tcl`): the kit's nominal OpenRCX rules, via resistance per
