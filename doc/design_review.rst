@@ -20,7 +20,9 @@ review of the register-level gating plan of release 2.0 (specification,
 section 6.8), which worked its cases on a trial tree of the gated RTL, and
 rows 34 and 35 while the gates were written. Row 38 was found by a check of
 release 2.0's trunk report against the corners at which the block is signed
-off.
+off. Row 39 was found by runs of release 2.0 at its ports
+against the interface and the specification, and changed the documents
+alone.
 
 A finding is serious when the case loses, duplicates or misorders an action or
 event, or misses a requirement's target. It is minor when the loss is limited
@@ -294,6 +296,18 @@ No.  Failing case                                     Severity  Fix             
      insertion delay read 0.057 ns (func) and 0.059             1.12 and 0.88 times the typical session's.
      ns (shift) under the figure at the slow
      corner's parasitics (run r37).
+39   Release 2.0 run at its ports: five entries on    minor     The design is unchanged; the documents state     the channel testbench's insert-length runs,
+     consecutive ticks fired at T + 0, 1, 4, 5 and              what the block does: two fires in four cycles    which print 17 + m (m = 9 to 91); no run was
+     8, not at most two cycles late, and an insert              on consecutive ticks, 17 + m, the cycle E,       made for the other seven cases, whose fix
+     moving m entries let the next action be                    rx_clk edges after a release, reg_clk up to      changed documents alone
+     examined 17 + m cycles after it, not 18 + m.               50 MHz with the minimum resets in reg_clk
+     The documents left six outcomes at the ports               cycles, the phase drift, the lookup's queues
+     open: the cycle E of the pin-to-pulse latency,             before an event drop, and the delay-9 action
+     the clock of "5 cycles after the release", the             that waits in the pending register (Sora-EVR
+     reg_clk frequencies allowed, an rx_clk phase               Interface, sections 2, 4, 5.1, 6 and 7;
+     drift, the events taken before the first drop,             specification, sections 1, 2.4, 2.6 to 2.9,
+     and a delay-9 action that waits in the pending             3.4, 3.9, 8.1 and 8.2).
+     register.
 ===  ===============================================  ========  ===============================================  ===============================================
 
 The review of the first ECO also examined the items below and found no fault

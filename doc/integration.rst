@@ -342,9 +342,9 @@ MAP or ACTION access. Those simulations have ideal synchronizers, so the
 measured figures are not bounds, and the chip must be designed to the derived
 ones. Every figure can move by one cycle with the phase between the clocks,
 so the host controller must follow the four-phase handshake rather than count
-cycles. A chip that runs either clock at another frequency must derive the
-figures again, as the Sora-EVR Event Sequencer Specification, section 2.9,
-does.
+cycles. reg_clk may run at any frequency up to 50 MHz, at which the port is
+timed; at a lower one the figures are derived again from the two periods, as
+the Sora-EVR Event Sequencer Specification, section 2.9, does at 50 MHz.
 
 
 7. Resets
@@ -357,13 +357,15 @@ time. Each must be held for at least its minimum length with every clock
 running, at power-up as well. The minimum lengths of the Sora-EVR Event
 Sequencer Specification, section 8.2, are listed below.
 
-=============  ==============  =======  ============================================================
-Reset          Domain          Minimum  Longest need
-=============  ==============  =======  ============================================================
-``rx_rst_n``   rx_clk          150 ns   elastic buffer flush, 7 cycles
-``ev_rst_n``   ev_clk          400 ns   elastic buffer flush and the register port handshake
-``reg_rst_n``  reg_clk         400 ns   capture in ev_clk and the register port handshake
-=============  ==============  =======  ============================================================
+=============  ==============  ==================  ====================================================
+Reset          Domain          Minimum             Longest need
+=============  ==============  ==================  ====================================================
+``rx_rst_n``   rx_clk          150 ns              elastic buffer flush, 7 cycles
+``ev_rst_n``   ev_clk          400 ns and 20       elastic buffer flush and the register port handshake
+                               reg_clk cycles
+``reg_rst_n``  reg_clk         400 ns and 20       capture in ev_clk and the register port handshake
+                               reg_clk cycles
+=============  ==============  ==================  ====================================================
 
 No port accepts a transfer while the logic behind it is in reset. The effect
 of each reset on every domain is given in the Sora-EVR Interface, section 6.

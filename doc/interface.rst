@@ -40,7 +40,7 @@ Port           Dir  Width  Clock     Edge   Function
 ``scan_in``    in   16     scan_clk  west   scan chain inputs
 ``scan_out``   out  16     scan_clk  west   scan chain outputs
 ``pulse_out``  out  8      ev_clk    north  pulse of channel k on bit k, channel 0 west, output delay 0 to 2.9 ns
-``reg_clk``    in   1      clock     south  register port clock, 50 MHz
+``reg_clk``    in   1      clock     south  register port clock, up to 50 MHz (section 5.1)
 ``reg_req``    in   1      reg_clk   south  request, input delay 0 to 9 ns
 ``reg_wr``     in   1      reg_clk   south  1 for a write, input delay 0 to 9 ns
 ``reg_addr``   in   16     reg_clk   south  word address, input delay 0 to 9 ns
@@ -88,9 +88,14 @@ T = (A + delay) mod 2^24, where A is the sequencer time (SEQ_TIME) of the
 cycle in which its event was decoded. Seen from the pins, an action of delay D
 in an event whose word is at the link pins in ev_clk cycle E raises its pulse
 in cycle E + D + 7, or E + D + 8 when the rx_clk and ev_clk edges nearly
-coincide. The figure is fixed for a given phase, can move by one cycle after
-``rx_rst_n`` or ``ev_rst_n``, and the difference between the rises of two
-pulses always equals the difference of their action times. For an action of time T and width W on
+coincide. E is the ev_clk cycle in which the rx_clk edge that captures the
+word in the pin registers falls. The figure holds while rx_clk keeps the
+phase that it had at the last reset, and can move by one cycle after
+``rx_rst_n`` or ``ev_rst_n``. A drift of a cycle or more that causes no
+underflow or overflow leaves the reader at a fill of 1 to 4, which moves
+every pulse by -1 to +2 cycles until the next reset or LINK_ERROR. The
+difference between the rises of two pulses that fire on time equals the
+difference of their action times. For an action of time T and width W on
 channel k, ``pulse_out[k]`` rises in the cycle after the one in which the
 sequencer time equals T + 1, two cycles after it reaches T, and stays high for
 exactly W cycles. A fire while the pulse is high restarts the width count, so
@@ -103,17 +108,21 @@ is also dropped and flagged late when a refilled word later than the action
 is checked against it and T is no longer ahead of the channel time (section
 7). An action is never dropped at the final write of its insert, because it
 is always ahead of the channel time there (Sora-EVR Event Sequencer
-Specification, section 3.6). The shortest delay that is never late for an
-uncontended event is 9 cycles (Sora-EVR Event Sequencer Specification, section
-2.7). A queued entry
-that is behind the channel time when it fires still fires at once and sets
-LATE.
+Specification, section 3.6). An action whose time equals the sequencer time
+in the cycle of its examination is queued and fires on time unless it must
+wait in the pending register (a refill in flight, or a window change that
+meets a fire), after which it is late. The shortest delay that is never late
+for an uncontended event is 9 cycles (Sora-EVR Event Sequencer Specification,
+section 2.7); the 9-cycle figure holds for a channel on which no such wait
+occurs. A queued entry that is behind the channel time when it fires still
+fires at once and sets LATE.
 
 An entry fires on time when its time is at least four ticks after the entry
 two places ahead of it on the same channel, and it was stored at least four
 cycles before it falls due. Entries spaced two ticks or more apart always meet
 the first condition. Entries on consecutive ticks fire once each and in order,
-the third and later ones up to two cycles late with LATE set.
+two in every four cycles, so the entry k places after the first of the run
+fires 2 x floor(k/2) cycles late, with LATE set from k = 2.
 
 
 5. Register port
@@ -157,6 +166,9 @@ the RTL and the two clock periods (Sora-EVR Event Sequencer Specification,
 section 2.9) and are not measurements. The lower bound holds when each
 synchronizer passes its input at the first edge that samples it, and each one
 whose first flop resolves late adds a cycle, up to the upper bound.
+reg_clk may run at any frequency up to 50 MHz, at which the port is timed;
+the latencies of this section and of section 5.3 are then derived again
+from the two periods.
 
 The measured figures come from the twelve runs of the top-level testbench on
 the sources of release 1.2, at the nominal periods (ev_clk 7.142 ns, reg_clk
@@ -378,9 +390,9 @@ ev_clk reset, and the register port does not acknowledge during reg_clk or
 ev_clk reset. Words that the elastic buffer held when ``rx_rst_n`` or
 ``ev_rst_n`` asserted are lost once. No word is decoded twice, no word
 captured during a reset is decoded, and a link reset never creates an event.
-The first word decoded after either reset was captured at most 5 cycles after
-the release, and no reset sets LINK_ERROR. The map and action-list contents
-survive every reset. A table write in progress lands when ``ev_rst_n``
+The first word decoded after either reset was captured at most 5 rx_clk edges
+after the release, the first edge after the release counting as one, and no
+reset sets LINK_ERROR. The map and action-list contents survive every reset. A table write in progress lands when ``ev_rst_n``
 asserts, because the request is made again after the release, and may or may
 not land when ``reg_rst_n`` asserts. No other table word is changed by any
 reset.
@@ -428,7 +440,10 @@ Action for a channel whose insertion FIFO is full        The lookup holds the ac
                                                          FIFO can then overflow as below.
 Action time not ahead of the channel time when examined  The action is dropped and sets LATE. An action whose time equals the
                                                          sequencer time in the cycle of its examination is one tick ahead of the
-                                                         channel time, so it is queued and fires on time.
+                                                         channel time, so it is queued and fires on time unless it must wait in the
+                                                         pending register (a refill in flight, or a window change that meets a
+                                                         fire), after which it is late. The 9-cycle figure of section 4 holds for a
+                                                         channel on which no such wait occurs.
 Entry exactly due in the window                          It fires on time.
 Fire and push on one channel in one cycle                Both take effect. An action whose window entry would meet the fire in that
                                                          cycle waits one cycle in the pending register. Appends and drops do not
@@ -449,7 +464,10 @@ Action arriving at a queue of 256 SRAM entries           OVERFLOW is set and the
                                                          (Sora-EVR Event Sequencer Specification, section 3.7). The other entries
                                                          fire as queued.
 Event arriving while the event FIFO is full              The event is dropped whole and EVENT_OVERFLOW is set, even when the lookup
-                                                         pops an entry in the same cycle. The link is never stalled.
+                                                         pops an entry in the same cycle. The link is never stalled. Events also
+                                                         wait in the lookup's own queues (three events behind the map and three
+                                                         action-list words), so more than 16 events can be taken after the lookup
+                                                         stalls; an event is dropped when the event FIFO itself holds 16.
 ``rx_rst_n`` in mid-word or mid-event                    The word in transfer is dropped or decoded once, never twice. Events already
                                                          in the event FIFO are executed.
 ``ev_rst_n`` during a register access                    The transfer is kept and acknowledged after the ev_clk side leaves reset, a
@@ -465,5 +483,6 @@ Register access in the first cycle after a reset ends    The request is accepted
                                                          waits.
 Link word in the first cycle after a reset ends          Words are dropped until the buffer writer restarts, four rx_clk edges after
                                                          the release of ``rx_rst_n`` and two after that of ``ev_rst_n``. The first
-                                                         word decoded was captured at most 5 cycles after the release.
+                                                         word decoded was captured at most 5 rx_clk edges after the release, the
+                                                         first edge after the release counting as one.
 =======================================================  ============================================================================

@@ -272,6 +272,10 @@ module evr_channel_tb;
                 insert_cycles = cycle + 1 - insert_start + 1;
                 if (check_insert_length) begin
                     insert_checked++;
+                    // Specification, section 3.4 counts the difference of the
+                    // cycle numbers; the check below counts both end cycles.
+                    $display("insert of %0d moves: write %0d cycles after the examination",
+                             insert_moves, cycle + 1 - insert_start);
                     if (insert_cycles != 18 + insert_moves) begin
                         $display("ERROR: insert took %0d cycles with %0d moves, expected %0d",
                                  insert_cycles, insert_moves, 18 + insert_moves);

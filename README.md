@@ -10,6 +10,28 @@ SG13G2 with ten SRAMs, closed at 140 MHz on `ev_clk` around a planned,
 regionally gated clock trunk, and built from RTL to GDS with
 OpenROAD-flow-scripts and the project's own Tcl.
 
+## Release 2.2
+
+Release 2.2 corrects the Sora-EVR Interface and the Sora-EVR Event Sequencer
+Specification where runs of release 2.0 at its ports found them false or
+silent; the block met the requirements in every case, so only the documents
+change (`doc/release_2.2.rst`, design review row 39). Its design inputs and
+layout are release 2.1's.
+
+- Entries on consecutive ticks fire two in every four cycles: the entry k
+  places after the first of a run fires 2 x floor(k/2) cycles late, with
+  LATE from k = 2 (the documents said at most two cycles).
+- Without a refill the next action is examined 17 + m cycles after an insert
+  that moves m entries (the documents said 18 + m); the channel testbench
+  prints the count for each insert that it checks.
+- Now stated: the cycle E of the pin-to-pulse latency; the first word
+  decoded after a reset within 5 rx_clk edges of the release; reg_clk at any
+  frequency up to 50 MHz, with `ev_rst_n` and `reg_rst_n` held for 400 ns and
+  20 reg_clk cycles; the pulses moving by -1 to +2 cycles after an rx_clk
+  phase drift without underflow or overflow; more than 16 events taken after
+  the lookup stalls; a delay-9 action that waits in the pending register
+  being late.
+
 ## Release 2.1
 
 Release 2.1 reads the three ev_clk targets that the sign-off command does
@@ -252,8 +274,8 @@ are `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`.
   each finding, and the surviving mutants.
 - `doc/integration.rst`: what chip integration needs: outline, pins, power,
   clocks, port budgets, resets, scan and the hand-off views.
-- `doc/release_2.1.rst`: this release; `doc/release_2.0.rst`,
-  `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`:
+- `doc/release_2.2.rst`: this release; `doc/release_2.1.rst`,
+  `doc/release_2.0.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`:
   the earlier ones.
 - `eco/eco1/`: the first ECO's patches, scripts and sign-off configuration,
   the record of release 1.2.
