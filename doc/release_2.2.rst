@@ -61,11 +61,19 @@ The Sora-EVR Design Review lists the cases as row 39.
 The design inputs of release 2.2 are those of release 2.1 (commit 113303c):
 no file of the RTL, the constraints, the flow, the sign-off configuration,
 the testbench or the model has changed, and the only changed test is the
-channel testbench's added print. Release 2.1's sign-off, run r38, therefore
-stands for the layout of release 2.2.
+channel testbench's added print.
+
+Release 2.2 is signed off. Run r39, ``make signoff`` in a fresh clone at
+commit f9f40b3 with an empty build folder and the locked files beside it,
+at 8 threads and uninterrupted, ended SIGNOFF PASS for ``sora_evr`` (30
+checks passed) with every project check passed. Its final database equals
+run r38's byte for byte, its trunk report equals run r37's, and its
+sign-off figures equal release 2.1's: setup +0.100 ns, hold +0.013 ns,
+workload power 31.60 mW (``runs/r39_release_2_2.rst``).
 
 3. Rebuilding
 =============
 
-Release 2.2 is built by ``make signoff`` at its commit, named in the README,
-and builds release 2.1's layout.
+Release 2.2 is built by ``make signoff`` at commit f9f40b3, or at a later
+commit of release 2.2, which changes documents and run records alone. It
+builds release 2.1's layout.

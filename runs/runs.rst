@@ -56,6 +56,7 @@ r35    routed      +0.100    0           +0.013    0           n/r    1,057,380 
 r36    routed      +0.100    0           +0.013    0           0      1,057,380     r36_release_2_0
 r37    routed      n/r       n/r         n/r       0           n/r    n/r           r37_r38_trunk_corners
 r38    routed      +0.100    0           +0.013    0           0      1,057,380     r37_r38_trunk_corners
+r39    routed      +0.100    0           +0.013    0           0      1,057,380     r39_release_2_2
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -99,3 +100,7 @@ a fresh clone, read by the trunk report before and after it reads each
 corner's parasitics. r38 is release 2.1's run, ``make signoff`` in a fresh
 clone at commit 113303c with an empty build folder, uninterrupted; its
 final database equals r37's byte for byte.
+
+r39 is release 2.2's run, ``make signoff`` in a fresh clone at commit f9f40b3
+with an empty build folder, uninterrupted; its final database equals r38's
+byte for byte.

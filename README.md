@@ -32,6 +32,12 @@ layout are release 2.1's.
   the lookup stalls; a delay-9 action that waits in the pending register
   being late.
 
+Release 2.2 is signed off: run r39, `make signoff` in a fresh clone at
+commit f9f40b3 with an empty build folder, uninterrupted, ended SIGNOFF PASS
+(30 checks passed) with every project check passed; its final database
+equals release 2.1's byte for byte and its figures are release 2.1's
+(`runs/r39_release_2_2.rst`). The targets table below holds for it.
+
 ## Release 2.1
 
 Release 2.1 reads the three ev_clk targets that the sign-off command does
@@ -153,6 +159,9 @@ figures, before `make signoff` (`runs/r36_release_2_0.rst`).
 
 What is closed:
 
+- Release 2.2 is signed off in run r39 at commit f9f40b3 (SIGNOFF PASS, 30
+  passed, `runs/excerpts/r39_signoff.txt`); the interface and the
+  specification state the eight cases of design review row 39.
 - Release 2.1 is signed off in run r38, one uninterrupted `make signoff` at
   commit 113303c from an empty build folder, with every target met at every
   corner and in both modes where it has them, the trunk report's now on
@@ -194,10 +203,9 @@ What is closed:
   by cycle in the lockstep tests, and every clock gate's test enable comes
   from `scan_en` (`make gatecheck`: 142 gates in the synthesized netlist,
   1,572 in the final one).
-- `.ci/run` passed in a fresh clone with an empty HOME at commit 99f7d18
-  (ci: 3 passed, 0 failed); 113303c is the last commit that changes a file
-  that CI reads, and the commits after it change documents and run records
-  alone.
+- `.ci/run` passed in a fresh clone with an empty HOME at commit f9f40b3
+  (ci: 3 passed, 0 failed), the last commit that changes a file that CI
+  reads; the commits after it change documents and run records alone.
 
 What is open:
 
@@ -248,6 +256,9 @@ Weaknesses found on the way, listed so that they are not lost:
   ns.
 
 ## Earlier releases
+
+Release 2.1 is rebuilt by `make signoff` at commit 113303c; it has release
+2.2's layout and the documents before release 2.2.
 
 Release 2.0 is rebuilt by `make signoff` at commit 8bec25a (its trunk
 report then reads every corner on the nominal extraction); release 2.1's
