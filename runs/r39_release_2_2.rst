@@ -32,3 +32,10 @@ commit's files in the working checkout before the commit, at FIFO depths 5,
 the six inserts that it checks printed 26, 39, 42, 45, 86 and 108 cycles
 from the examination to the write for 9, 22, 25, 28, 69 and 91 entries
 moved, the same at every depth.
+
+The repair stage's connectivity check found three clock nets of the trunk in
+two pieces in each session and routed them again, as in runs r31 and r33 to
+r38: ev_clk_branch_channel6_1_2, ev_clk_trunk_tree_west_2 and
+ev_clk_trunk_stem_3 (func), ev_clk_branch_channel7_1_0,
+ev_clk_branch_channel6_1_2 and ev_clk_trunk_tree_west_2 (shift); 0 open
+after the second routing in both.

@@ -216,7 +216,7 @@ What is open:
   and the row stays until the locked list drops it.
 - In every session of the repair stage the detailed router leaves about
   three clock nets of the trunk in two pieces without an error (r31, r33
-  to r38), always near the lookup's changed nets. The stage's check finds
+  to r39), always near the lookup's changed nets. The stage's check finds
   them and routes them again, and sign-off then passes, but why the router
   breaks them is not known, and a net that it broke in a way that
   `flow/open_nets.py` reads as joined would still reach sign-off.
