@@ -251,6 +251,11 @@ Weaknesses found on the way, listed so that they are not lost:
   the folder of the SPEF that it is handed, which is `make trunk`'s, over
   that report's own tables of the same sessions; the database is the same,
   so the content is too.
+- Specification, section 8.2 gives the need of `reg_rst_n` as the capture
+  by `reg_rst_n_ev` in 2 reg_clk cycles (40 ns), while `reg_rst_n_ev` is a
+  two-flop synchronizer on ev_clk (section 8.1). The minimum of 400 ns and
+  20 reg_clk cycles covers either reading; the need itself was not worked
+  out again, and the row stands as it was.
 - The slow corner's margin on the worst ev_clk insertion delay is 0.164 ns
   (shift mode), and the derated figure, which carries no target, is 2.978
   ns.
