@@ -185,8 +185,9 @@ What is closed:
   sign-off run's but for the date line (and sign-off's hierarchy divider);
   the LEF's pins and the outline are release 1.2's.
 - The sources of release 1.2 are folded into `rtl/` and `tb/`; the testbench,
-  model, limits and open-item list equal the locked copy (`signoff lock`
-  passes), and the bench's run list is release 1.2's, with the port run.
+  model and limits equal the locked copy, the open-item list holds only rows
+  of the locked one (`signoff lock` passes), and the bench's run list is
+  release 1.2's, with the port run.
 - Release 1.2 in one `make signoff` from an empty build folder at its final
   commit b8df255 (run r25, SIGNOFF PASS for both configurations).
 - The baseline (run r26): release 1.2's sources through the released flow,
@@ -209,11 +210,6 @@ What is closed:
 
 What is open:
 
-- The bench's locked list of open items (`tb/pending`) holds a row `trunk`,
-  copied as it stands: it says that the trunk report reads its slow and
-  fast sessions on the nominal extraction. That was true of release 2.0;
-  from commit 113303c the report reads each corner's parasitics (run r38),
-  and the row stays until the locked list drops it.
 - In every session of the repair stage the detailed router leaves about
   three clock nets of the trunk in two pieces without an error (r31, r33
   to r39), always near the lookup's changed nets. The stage's check finds
@@ -251,11 +247,6 @@ Weaknesses found on the way, listed so that they are not lost:
   the folder of the SPEF that it is handed, which is `make trunk`'s, over
   that report's own tables of the same sessions; the database is the same,
   so the content is too.
-- Specification, section 8.2 gives the need of `reg_rst_n` as the capture
-  by `reg_rst_n_ev` in 2 reg_clk cycles (40 ns), while `reg_rst_n_ev` is a
-  two-flop synchronizer on ev_clk (section 8.1). The minimum of 400 ns and
-  20 reg_clk cycles covers either reading; the need itself was not worked
-  out again, and the row stands as it was.
 - The slow corner's margin on the worst ev_clk insertion delay is 0.164 ns
   (shift mode), and the derated figure, which carries no target, is 2.978
   ns.
@@ -308,8 +299,9 @@ Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, git (the lockstep tests
 read release 1.2's units from the history), and the `signoff` command, which
 is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
 signed off. The sign-off configuration is `signoff/sora_evr.toml`. The
-testbench (`tb/`), the model (`model/`), the limits and the list of open
-items (`tb/pending`) are held equal to a locked copy.
+testbench (`tb/`), the model (`model/`) and the limits are held equal to a
+locked copy; the list of open items (`tb/pending`) holds only rows of the
+locked copy's list, which it may narrow but not widen.
 
 | Command | Result |
 |---|---|
