@@ -186,6 +186,7 @@ test:
 	tests/check_trunk_report.sh
 	BUILD=$(WORK) tests/check_xsim.sh
 	BUILD=$(WORK) tests/check_topmetal2.sh
+	BUILD=$(WORK) tests/check_flag_clear_mutant.sh
 
 # The gated units against release 1.2's, cycle by cycle, and the bad cases
 # that must fail. Both read release 1.2's sources from the git history.
