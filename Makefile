@@ -43,7 +43,7 @@ $(STAMPS)/%.sum: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco finish trunk test-trunk picture check ci-place test gatecheck lockstep power register-activity idle-power test-power xsim scanflush test-scanflush tm2check latency signoff record clean FORCE
+.PHONY: synth floorplan place cts route eco finish trunk test-trunk picture check ci-place test gatecheck lockstep power register-activity idle-power test-power xsim scanflush test-scanflush tm2check antenna latency signoff record clean FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -186,6 +186,7 @@ test:
 	tests/check_trunk_report.sh
 	BUILD=$(WORK) tests/check_xsim.sh
 	BUILD=$(WORK) tests/check_topmetal2.sh
+	BUILD=$(WORK) tests/check_antenna.sh
 	BUILD=$(WORK) tests/check_flag_clear_mutant.sh
 
 # The gated units against release 1.2's, cycle by cycle, and the bad cases
@@ -223,6 +224,11 @@ FINAL_GDS ?= $(or $(wildcard $(ECO_RESULTS)/6_final.gds),$(RESULTS)/6_final.gds)
 tm2check:
 	$(PYTHON_EXE) flow/check_topmetal2.py $(FINAL_GDS) --top sora_evr
 
+# The kit's antenna rules on the final layout, each diode counted only from
+# the layer that joins it to the gate
+antenna:
+	$(PYTHON_EXE) flow/check_antenna.py $(FINAL_GDS) --top sora_evr --out $(WORK)/antenna --threads $(THREADS)
+
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
 
@@ -234,7 +240,7 @@ signoff: $(STAMPS)/finish.done
 	mkdir -p $(WORK)/signoff; \
 	signoff run signoff/sora_evr.toml --out $(WORK)/signoff/full \
 	    > $(WORK)/signoff/full.log 2>&1 & release=$$!; \
-	for check in check trunk test-trunk gatecheck lockstep xsim scanflush tm2check latency views; do \
+	for check in check trunk test-trunk gatecheck lockstep xsim scanflush tm2check antenna latency views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	wait $$release || status=1; \
