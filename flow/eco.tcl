@@ -315,6 +315,10 @@ if {$mode eq "func"} {
 }
 endpoint_hold_repair $eco_hold_margin $eco_setup_floor
 
+# A net split at an SRAM pin or at an SRAM output's gate gets its diode again
+source $::eco_dir/macro_diodes.tcl
+add_macro_diodes eco_diode 0
+
 # -----------------------------------------------------------------------------
 # Legalization of what changed
 # -----------------------------------------------------------------------------

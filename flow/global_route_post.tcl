@@ -19,6 +19,17 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
 
+# Antenna diodes at the SRAMs
+source [file join [file dirname [info script]] macro_diodes.tcl]
+global_route -start_incremental
+add_macro_diodes macro_diode 1
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_macro_diodes.rpt
+global_route -start_incremental
+size_diode_drivers $::env(REPORTS_DIR)/macro_diodes_drivers.rpt
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_diode_drivers.rpt
+
 source [file join [file dirname [info script]] supply_connect.tcl]
 
 estimate_parasitics -global_routing
