@@ -1,19 +1,19 @@
 name,figure,value
 sora_evr,bench_actions_per_cycle,2
 sora_evr,bench_cycles,3531
-sora_evr,cell_area_um2,1.05738e+06
+sora_evr,cell_area_um2,1.0744e+06
 sora_evr,core_area_um2,3.32326e+06
 sora_evr,die_area_um2,3.45616e+06
 sora_evr,excepted_endpoints,532
 sora_evr,exceptions,14
-sora_evr,hold_slack_ns,0.012515
+sora_evr,hold_slack_ns,0.010543
 sora_evr,max_delays_ns,7.142
 sora_evr,period_ns,7.142
-sora_evr,power_mw,31.6002
-sora_evr,setup_slack_ns,0.099751
+sora_evr,power_mw,31.613
+sora_evr,setup_slack_ns,0.068249
 sora_evr,synth_cells,62786
 sora_evr,timed_endpoints,33655
-sora_evr,wire_length_um,3.41476e+06
+sora_evr,wire_length_um,3.42234e+06
 sora_evr-eco1,bench_actions_per_cycle,2
 sora_evr-eco1,bench_cycles,3531
 sora_evr-eco1,cell_area_um2,1.03373e+06
