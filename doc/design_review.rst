@@ -22,7 +22,9 @@ rows 34 and 35 while the gates were written. Row 38 was found by a check of
 release 2.0's trunk report against the corners at which the block is signed
 off. Row 39 was found by runs of release 2.0 at its ports
 against the interface and the specification, and changed the documents
-alone.
+alone. Row 40 was found by a stricter antenna deck on
+the GDS of release 2.2, and row 41 by a mutant of the channel gate enable
+that the testbenches did not catch.
 
 A finding is serious when the case loses, duplicates or misorders an action or
 event, or misses a requirement's target. It is minor when the loss is limited
@@ -308,6 +310,19 @@ No.  Failing case                                     Severity  Fix             
      drift, the events taken before the first drop,             specification, sections 1, 2.4, 2.6 to 2.9,
      and a delay-9 action that waits in the pending             3.4, 3.9, 8.1 and 8.2).
      register.
+40   The GDS of release 2.2 broke the kit's antenna   serious   Every SRAM input and every gate that an SRAM     tests/check_antenna.sh (a diode joined only
+     rule on nine nets into the SRAMs (202 to 229.9             output drives has an antenna diode of its own,   through Metal3 fails, the kit's deck passes
+     against 200 on Metal2 and Metal3, run r41), and            placed before detailed routing, and the repair   it); make antenna on the final GDS in make
+     no check of the project or of sign-off saw it.             on the routed layout gives a split net its       signoff
+     The SRAM abstracts carry part of each pin's                diode again (specification, section 9.6). The
+     metal and gates, and the kit's antenna deck                GDS is checked with a copy of the kit's deck in
+     counts a driver that only a higher metal joins.            which a diffusion counts only from its joining
+                                                                layer. One net is left at 231.0 (run r42).
+41   A channel gate enable that opens for a CONFLICT  serious   The design is unchanged. A testbench at the      tests/unit/sora_evr_flag_clear_tb.sv, run on
+     or OVERFLOW clear only together with the other             ports clears each flag of an idle channel alone  the RTL and on the mutant by
+     one passed every test: the top-level testbench             and checks FLAGS and reg_irq (Sora-EVR           tests/check_flag_clear_mutant.sh in make test
+     clears FLAGS only with every bit set, which                Interface, sections 5.2 and 7).
+     also clears LATE and so opens every gate.
 ===  ===============================================  ========  ===============================================  ===============================================
 
 The review of the first ECO also examined the items below and found no fault

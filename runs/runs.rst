@@ -57,6 +57,8 @@ r36    routed      +0.100    0           +0.013    0           0      1,057,380 
 r37    routed      n/r       n/r         n/r       0           n/r    n/r           r37_r38_trunk_corners
 r38    routed      +0.100    0           +0.013    0           0      1,057,380     r37_r38_trunk_corners
 r39    routed      +0.100    0           +0.013    0           0      1,057,380     r39_release_2_2
+r41    routed      n/r       n/r         n/r       0           n/r    n/r           r41_r43_sram_diodes
+r42    routed      +0.068    0           +0.011    0           n/r    1,074,400     r41_r43_sram_diodes
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -104,3 +106,8 @@ final database equals r37's byte for byte.
 r39 is release 2.2's run, ``make signoff`` in a fresh clone at commit f9f40b3
 with an empty build folder, uninterrupted; its final database equals r38's
 byte for byte.
+
+r41 is release 2.2's flow (commit 48a5964) from the tree on, rebuilt to
+the final layout to run the strict antenna check on it. r42 is release
+2.3's candidate with the SRAM antenna diodes, read by ``make record``
+(every check but drc) and the strict antenna check.
