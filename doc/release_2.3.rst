@@ -59,10 +59,10 @@ cell area                        1.0574e6 um2              1.0744e6 um2
 ===============================  ========================  ========================
 
 The net left is ``net317``, the tie-low net of the channel 1 queue SRAM's
-B_BIST_ADDR[2], [3], [6] and [7], at 231.0 on Metal2. Each of its four pins
-has its own diode within 15 um, and a tie cell lies beside them, so the
-metal that joins the pin's gates to them must lie above Metal2. Its routed
-wire was not inspected. In release 2.2 the same net read 222.7.
+B_BIST_ADDR[2], [3], [6] and [7], at 231.0 on Metal2 (222.7 in release
+2.2). Each pin has its own diode and a tie cell lies beside them, but the
+router joined three of the pins to each other and to a 13.9 um Metal2 riser
+on Metal2 and reached the diodes and the tie cell only through Metal3.
 
 3. Verdict
 ==========

@@ -46,11 +46,13 @@ The net left
 ============
 
 ``net317`` is the tie-low net of the channel 1 queue SRAM's
-B_BIST_ADDR[2], [3], [6] and [7]. Each pin has its own diode, 5 to 15 um
-away, and the tielo cell stands beside them, yet one pin's gates read 231.0
-on Metal2 (222.7 in r41). The metal that joins that pin to the diodes and
-the tie must therefore lie on Metal3 or above. The routed wire of the net
-was not inspected, and no fix was tried.
+B_BIST_ADDR[2], [3], [6] and [7]. Each pin has its own diode, 10 to 15 um
+beyond the pin edge past the halo, and the tielo cell stands beside them,
+yet the gates of pins [2], [3] and [7] read 231.0 on Metal2 (222.7 in
+r41). The routed net, read from a DEF of the final database, shows why:
+those three pins are joined on Metal2 to each other and to a 13.9 um Metal2
+riser (x = 1083.84 um, y = 153.30 to 167.16 um), and that riser reaches the
+four diodes and the tie cell only through Metal3. No fix was tried.
 
 =========================  ==============  ==============
 Figure                     r41             r42
