@@ -229,9 +229,11 @@ What is closed:
   by cycle in the lockstep tests, and every clock gate's test enable comes
   from `scan_en` (`make gatecheck`: 142 gates in the synthesized netlist,
   1,572 in the final one).
-- `.ci/run` passed in a fresh clone with an empty HOME at commit f9f40b3
+- `.ci/run` passed in a fresh clone with an empty HOME at commit c1af3ee
   (ci: 3 passed, 0 failed), the last commit that changes a file that CI
-  reads; the commits after it change documents and run records alone.
+  reads but the open-item list; with the row `antenna` added to that list
+  `signoff lock` passes. The later commits change documents and run
+  records.
 
 What is open:
 
