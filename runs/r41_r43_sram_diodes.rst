@@ -39,8 +39,16 @@ since change no stage input.
   ``runs/signoff.csv``). ``make antenna``: one net left, 12 items
   (``runs/excerpts/r42_antenna.txt``).
 - r43: ``make signoff`` at commit c288658 in the working checkout, whose
-  stages were built from the same file content. It had not ended when this
-  record was written.
+  stages were built from the same file content. After one hour its
+  sign-off run had passed 27 checks, every one but drc and the project
+  checks that end the run (goals, record), and drc was still running.
+  Beside it the placed check, the trunk report (slow insertion 2.834 ns in
+  func and 2.848 ns in shift, skew 0.467 / 0.295 / 0.234 ns, all targets
+  met), its test, the test-enable check (142 and 1,572 gates), the
+  lockstep tests, the four-state simulation, the scan flush and the
+  TopMetal2 check passed, and the antenna check failed on ``net317`` as in
+  r42, so ``make signoff`` fails. The latency bench, the views and drc had
+  not ended when this record was written, and no verdict was read.
 
 The net left
 ============
