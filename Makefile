@@ -30,7 +30,7 @@ INPUTS_place     = flow/place.mk flow/global_place.tcl flow/lookup_region.tcl fl
 INPUTS_cts       = flow/cts.mk flow/cts_trunk.tcl flow/register_gates.tcl flow/cts_repair.tcl flow/clock_network.tcl flow/supply_connect.tcl \
                    flow/shift_hold.tcl constraints/shift.sdc
 INPUTS_route     = flow/route.mk flow/global_route_pre.tcl flow/global_route.tcl flow/global_route_post.tcl flow/macro_diodes.tcl flow/port_buffers.tcl flow/supply_connect.tcl
-INPUTS_eco       = flow/eco.tcl flow/macro_diodes.tcl flow/extract.tcl flow/open_nets.py flow/port_buffers.tcl flow/write_routing.tcl flow/route_changes.py flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco       = flow/eco.tcl flow/macro_diodes.tcl flow/macro_ties.tcl flow/macro_pin_joins.py flow/extract.tcl flow/open_nets.py flow/port_buffers.tcl flow/write_routing.tcl flow/route_changes.py flow/global_route.tcl flow/fastroute.tcl flow/supply_connect.tcl constraints/func.sdc constraints/shift.sdc
 
 # A stage reruns when the content of its inputs changes. The checksum file is
 # rewritten only then, so that its date moves with the content alone.
@@ -178,6 +178,7 @@ ci-place: test check
 test:
 	tests/check_floorplan.sh
 	BUILD=$(WORK) tests/check_open_nets.sh
+	BUILD=$(WORK) tests/check_macro_pin_joins.sh
 	tests/check_gate_test_enable.sh
 	BUILD=$(WORK) tests/check_power_report.sh
 	BUILD=$(WORK) tests/check_register_activity.sh

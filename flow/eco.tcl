@@ -315,6 +315,11 @@ if {$mode eq "func"} {
 }
 endpoint_hold_repair $eco_hold_margin $eco_setup_floor
 
+# Tied SRAM inputs that the route joins to each other below their diodes
+# get ties of their own (macro_ties.tcl)
+source $::eco_dir/macro_ties.tcl
+split_macro_ties [macro_pin_listing $stem joins_before]
+
 # A net split at an SRAM pin or at an SRAM output's gate gets its diode again
 source $::eco_dir/macro_diodes.tcl
 add_macro_diodes eco_diode 0
@@ -615,6 +620,13 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental
   route_changed_nets $block $route_args
 }
+
+# SRAM inputs that the final route joins to other gates below any diode,
+# with an estimated ratio of half the limit or more, are listed; the next
+# session splits those on tie nets, and make antenna judges the last
+set lines [macro_pin_listing $stem joins_after]
+puts "eco: after routing, [llength $lines] SRAM inputs listed on\
+      [llength [lsort -unique [lmap line $lines {lindex $line 0}]]] nets"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
