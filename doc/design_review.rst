@@ -312,12 +312,16 @@ No.  Failing case                                     Severity  Fix             
      register.
 40   The GDS of release 2.2 broke the kit's antenna   serious   Every SRAM input and every gate that an SRAM     tests/check_antenna.sh (a diode joined only
      rule on nine nets into the SRAMs (202 to 229.9             output drives has an antenna diode of its own,   through Metal3 fails, the kit's deck passes
-     against 200 on Metal2 and Metal3, run r41), and            placed before detailed routing, and the repair   it); make antenna on the final GDS in make
-     no check of the project or of sign-off saw it.             on the routed layout gives a split net its       signoff
-     The SRAM abstracts carry part of each pin's                diode again (specification, section 9.6). The
-     metal and gates, and the kit's antenna deck                GDS is checked with a copy of the kit's deck in
-     counts a driver that only a higher metal joins.            which a diffusion counts only from its joining
-                                                                layer. One net is left at 231.0 (run r42).
+     against 200 on Metal2 and Metal3, run r41), and            placed before detailed routing, and the repair   it); tests/check_macro_pin_joins.sh (joined,
+     no check of the project or of sign-off saw it.             on the routed layout gives a split net its       guarded and single pins, the tie split); make
+     The SRAM abstracts carry part of each pin's                diode again. Where the route joins tied SRAM     antenna on the final GDS in make signoff
+     metal and gates, and the kit's antenna deck                inputs to each other below their diodes (run
+     counts a driver that only a higher metal joins.            r42: one net left at 231.0), the repair gives
+                                                                each of them a tie of its own (specification,
+                                                                section 9.6). The GDS is checked with a copy of
+                                                                the kit's deck in which a diffusion counts only
+                                                                from its joining layer; it reports no item in
+                                                                run r44.
 41   A channel gate enable that opens for a CONFLICT  serious   The design is unchanged. A testbench at the      tests/unit/sora_evr_flag_clear_tb.sv, run on
      or OVERFLOW clear only together with the other             ports clears each flag of an idle channel alone  the RTL and on the mutant by
      one passed every test: the top-level testbench             and checks FLAGS and reg_irq (Sora-EVR           tests/check_flag_clear_mutant.sh in make test

@@ -20,6 +20,12 @@ constraints are release 2.2's.
   9.6). Two sg13g2_buf_1 of the action-list byte mask, which drive eight
   A_BM pins each, reached the slew limit with their diodes and are sized
   to sg13g2_buf_2.
+- Where the route joins tied SRAM inputs to each other below their diodes,
+  the repair on the routed layout gives each of them a tie cell of its own
+  (specification, section 9.6). ``flow/macro_pin_joins.py`` lists such
+  inputs with an estimated ratio, and every listed tie net keeps only the
+  input nearest its tie. On release 2.3's route it split 10 tie nets with
+  50 new ties, among them the one net that the diodes had left.
 - ``make antenna``, part of ``make signoff``, runs a copy of the kit's
   antenna deck, made at run time, in which a driver or diode counts only
   from the layer that joins it to the gate. Its test in ``make test`` has a
@@ -41,41 +47,39 @@ cycles.
 ==========
 
 The strict antenna check was run on the final GDS of release 2.2's flow
-(run r41, rebuilt at commit 48a5964) and of release 2.3 (run r42). Each net
-is reported once for each layer from the first one over the limit, and once
-for each of the two gates behind an SRAM pin.
+(run r41, rebuilt at commit 48a5964), of the diodes alone (run r42) and of
+release 2.3 (run r44). The sign-off figures are those of ``make record``
+(runs r39, r42 and r45).
 
-===============================  ========================  ========================
-Figure                           Release 2.2 (r41)         Release 2.3 (r42)
-===============================  ========================  ========================
-nets over 200, strict deck       9                         1
-worst ratio                      229.9 (Metal2)            231.0 (Metal2)
-nets over 220                    4                         1
-antenna diodes at the SRAMs      0                         3,170
-setup, worst (sign-off record)   +0.100 ns                 +0.068 ns
-hold, worst (sign-off record)    +0.013 ns                 +0.011 ns
-workload power (estimate)        31.60 mW                  31.61 mW
-cell area                        1.0574e6 um2              1.0744e6 um2
-===============================  ========================  ========================
+===============================  =================  =================  =================
+Figure                           Release 2.2 (r41)  Diodes (r42)       Release 2.3 (r44)
+===============================  =================  =================  =================
+nets over 200, strict deck       9                  1                  0
+worst ratio                      229.9 (Metal2)     231.0 (Metal2)     none reported
+antenna diodes at the SRAMs      0                  3,170              3,170
+tie cells added by the repair    0                  0                  50
+setup, worst (sign-off record)   +0.100 ns          +0.068 ns          +0.069 ns
+hold, worst (sign-off record)    +0.013 ns          +0.011 ns          +0.011 ns
+workload power (estimate)        31.60 mW           31.61 mW           31.61 mW
+cell area                        1.0574e6 um2       1.0744e6 um2       1.0748e6 um2
+===============================  =================  =================  =================
 
-The net left is ``net317``, the tie-low net of the channel 1 queue SRAM's
-B_BIST_ADDR[2], [3], [6] and [7], at 231.0 on Metal2 (222.7 in release
-2.2). Each pin has its own diode and a tie cell lies beside them, but the
-router joined three of the pins to each other and to a 13.9 um Metal2 riser
-on Metal2 and reached the diodes and the tie cell only through Metal3.
+The net that the diodes left was ``net317``, the tie-low net of the channel
+1 queue SRAM's B_BIST_ADDR[2], [3], [6] and [7]. The router had joined
+three of the pins to each other and to a Metal2 riser, which reached the
+diodes and the tie cell only through Metal3.
 
 3. Verdict
 ==========
 
-Release 2.3 is not signed off. Its layout misses the antenna limit on one
-net (section 2), which ``make antenna`` reports, so ``make signoff`` fails
-on that check whatever the sign-off command's verdict. The miss is listed
-in the open items. The sign-off run of ``make record`` on the candidate
-(commit 658c5d2) passed every check it ran (28, drc left out). The run of
-``make signoff`` on it (r43) had not ended when these notes were written.
+Release 2.3 is signed off only by a ``make signoff`` that passes. The
+strict antenna check passes on its GDS (run r44), and the sign-off run of
+``make record`` on it passed every check it ran (28, drc left out, run
+r45). The run of ``make signoff`` (r46) had not ended when these notes were
+written.
 
 4. Rebuilding
 =============
 
-Release 2.3 is built by ``make signoff`` at commit c288658 or later.
-Release 2.2's layout is built at commit 48a5964.
+Release 2.3 is built by ``make signoff`` at commit d7fb5fa or
+later. Release 2.2's layout is built at commit 48a5964.

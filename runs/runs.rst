@@ -59,6 +59,7 @@ r38    routed      +0.100    0           +0.013    0           0      1,057,380 
 r39    routed      +0.100    0           +0.013    0           0      1,057,380     r39_release_2_2
 r41    routed      n/r       n/r         n/r       0           n/r    n/r           r41_r43_sram_diodes
 r42    routed      +0.068    0           +0.011    0           n/r    1,074,400     r41_r43_sram_diodes
+r44    routed      +0.069    0           +0.011    0           n/r    1,074,770     r44_r46_tie_split
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -111,3 +112,7 @@ r41 is release 2.2's flow (commit 48a5964) from the tree on, rebuilt to
 the final layout to run the strict antenna check on it. r42 is release
 2.3's candidate with the SRAM antenna diodes, read by ``make record``
 (every check but drc) and the strict antenna check.
+
+r44 is the repair stage and the GDS rebuilt on r42's route with the tied
+SRAM inputs split to ties of their own, read by the strict antenna check
+and by ``make record`` (run r45, every check but drc).

@@ -16,21 +16,21 @@ Release 2.3 places an antenna diode (sg13g2_antennanp) at each of the 3,172
 SRAM inputs and gates on SRAM outputs before detailed routing, since the
 GDS of release 2.2 broke the kit's antenna rule on nets into the SRAMs
 that no check saw (`doc/release_2.3.rst`, design review rows 40 and 41).
-`make antenna`, in `make signoff`, now checks the GDS with a copy of the
-kit's deck in which a driver or diode counts only from the layer that
-joins it to the gate, and a testbench at the ports clears each flag of an
-idle channel alone, which a mutant of the channel gate enable had passed.
-The RTL and constraints are release 2.2's.
+Where the route joins tied SRAM inputs to each other below their diodes,
+the repair on the routed layout gives each of them a tie cell of its own
+(10 nets, 50 ties). `make antenna`, in `make signoff`, checks the GDS with
+a copy of the kit's deck in which a driver or diode counts only from the
+layer that joins it to the gate, and reports no item (run r44; nine nets
+over 200 in release 2.2, run r41). A testbench at the ports clears each
+flag of an idle channel alone, which a mutant of the channel gate enable
+had passed. The RTL and constraints are release 2.2's.
 
-Release 2.3 is not signed off. One net still misses the antenna limit:
-`net317`, the tied B_BIST_ADDR pins of the channel 1 queue SRAM, at 231.0
-against 200 on Metal2 (run r42; release 2.2 had nine nets over 200, run
-r41). The sign-off record run on the candidate passed its 28 checks (drc
-left out) with setup +0.068 ns, hold +0.011 ns and 31.61 mW; the release
-run of `make signoff` (r43) had not ended when this was written
-(`runs/r41_r43_sram_diodes.rst`).
+The sign-off record run on release 2.3's layout passed its 28 checks (drc
+left out) with setup +0.069 ns, hold +0.011 ns and 31.61 mW (run r45). The
+release run of `make signoff` (r46) had not ended when this was written
+(`runs/r44_r46_tie_split.rst`).
 
-![Routed layout of release 2.3 (run r42): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout_2_3.png)
+![Routed layout of release 2.3 (run r44): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout_2_3.png)
 
 ## Release 2.2
 
@@ -181,9 +181,11 @@ figures, before `make signoff` (`runs/r36_release_2_0.rst`).
 
 What is closed:
 
-- Release 2.3: 8 of the 9 nets into the SRAMs that broke the antenna rule
-  in release 2.2's GDS are mended by diodes (run r42), and the flag-clear
-  testbench catches the channel gate mutant that passed every earlier test.
+- Release 2.3: the 9 nets into the SRAMs that broke the antenna rule in
+  release 2.2's GDS are mended, 8 by the diodes (run r42) and the last by
+  ties of their own for joined tied SRAM inputs, and `make antenna` reports
+  no item (run r44). The flag-clear testbench catches the channel gate
+  mutant that passed every earlier test.
 - Release 2.2 is signed off in run r39 at commit f9f40b3 (SIGNOFF PASS, 30
   passed, `runs/excerpts/r39_signoff.txt`); the interface and the
   specification state the eight cases of design review row 39.
@@ -237,23 +239,28 @@ What is closed:
 
 What is open:
 
-- `net317` of the channel 1 queue SRAM reads 231.0 against the antenna
-  limit of 200 on Metal2 in `make antenna` (run r42), so `make signoff`
-  fails on that check and release 2.3 is not signed off. The row `antenna`
-  of the open-item list holds it. The sign-off command's own antenna and
-  drc checks do not see this class of fault, since check_antennas stops at
-  the SRAM abstracts and the kit's deck counts a driver that only a higher
-  metal joins; `make antenna` is the project's check for it.
+- The sign-off command's own antenna and drc checks do not see antenna
+  faults at the SRAM edges, since check_antennas stops at the SRAM
+  abstracts and the kit's deck counts a driver that only a higher metal
+  joins. `make antenna` is the project's check for them, outside the
+  sign-off command, and a layout that fails it fails `make signoff`.
+- Only tie nets are split where SRAM inputs share metal below their
+  diodes. A net with another driver and several SRAM inputs (the
+  action-list byte mask, for one) is listed by the repair stage but left
+  to `make antenna`; none was listed in runs r42 and r44. The listing's
+  ratio is an estimate from the LEF's partial metal areas, not the deck's
+  figure.
 - In every session of the repair stage the detailed router leaves about
   three clock nets of the trunk in two pieces without an error (r31, r33
-  to r39 and r41; four in r42), always near the lookup's changed nets. The stage's check finds
+  to r39 and r41; four in r42 and r44), always near the lookup's changed nets. The stage's check finds
   them and routes them again, and sign-off then passes, but why the router
   breaks them is not known, and a net that it broke in a way that
   `flow/open_nets.py` reads as joined would still reach sign-off.
 - The crossbar registers `push_time` carry a load multiplexer now, and the
   routed layout missed setup there by 0.333 ns before the repair stage
   mended it by sizing (design review, row 32). With the SRAM diodes the
-  worst setup before repair is -0.145 ns (r42); that path was not read.
+  worst setup before repair is -0.145 ns (r42 and r44); that path was not
+  read.
 - The synthesized cell count is above the 62,000 planned (specification,
   section 14), within the sign-off bar of 1.5 times that.
 
@@ -344,7 +351,7 @@ copy's row and, under keys of their own, the project's misses.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants; the flow through placement with its checks, the bad cases of the project's scripts, and the flag-clear testbench on the RTL and on its mutant; the early sign-off run |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages into `build/`, each rerun when the content of its inputs changes; `eco` repairs negative slack on the routed layout with its own extraction, routes only the nets that it changed (none when it changes nothing), those that the router's check then finds with a violation and those that `flow/open_nets.py` finds in pieces, in the flow variant `eco`, and lists the nets routed again; `finish` streams that variant to GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages into `build/`, each rerun when the content of its inputs changes; `eco` repairs negative slack on the routed layout with its own extraction, routes only the nets that it changed (none when it changes nothing), those that the router's check then finds with a violation and those that `flow/open_nets.py` finds in pieces, in the flow variant `eco`, and lists the nets routed again; it first gives tied SRAM inputs that the route joins below their diodes ties of their own (`flow/macro_pin_joins.py`, `flow/macro_ties.tcl`); `finish` streams that variant to GDS |
 | `make signoff` | outside CI: the flow to GDS where its inputs changed, the whole sign-off run, which compares its figures with `runs/signoff.csv`, and beside it the placement checks, the trunk report and its test on the routed layout, the test-enable check, the lockstep tests, the four-state simulation, the scan flush, the TopMetal2 check, the antenna check, the latency bench and the hand-off views with their read-backs; it fails if any of them fails |
 | `make record` | the sign-off run with `--record` and every check but drc (which gives no recorded figure), once on a release candidate, which renews `runs/signoff.csv` for its commit |
 | `make power`, `make register-activity`, `make idle-power` | the workload power by unit and clock level from the sign-off run's files, the load share of every register group in the workload run of the RTL, and the idle power of the final netlist (typical corner, estimates) |
