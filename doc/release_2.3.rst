@@ -72,11 +72,14 @@ diodes and the tie cell only through Metal3.
 3. Verdict
 ==========
 
-Release 2.3 is signed off only by a ``make signoff`` that passes. The
-strict antenna check passes on its GDS (run r44), and the sign-off run of
-``make record`` on it passed every check it ran (28, drc left out, run
-r45). The run of ``make signoff`` (r46) had not ended when these notes were
-written.
+Release 2.3 is not signed off yet. The release run, ``make signoff`` at
+commit d7fb5fa in the working checkout (run r46), passed every project
+check, the strict antenna check included, and 29 checks of the sign-off
+run. The sign-off run ended SIGNOFF FAIL because its mutants check stopped
+with its own launch error ("the bench did not start", "Text file busy")
+before it ran any mutant. The mutants check alone, run again on the same
+layout with its own output folder (run r47), passed 2 of 2. A complete
+``make signoff`` that passes is still needed.
 
 4. Rebuilding
 =============

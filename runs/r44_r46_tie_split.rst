@@ -1,5 +1,5 @@
 ===============================================================================
-Runs r44 to r46: ties of their own for joined SRAM inputs
+Runs r44 to r47: ties of their own for joined SRAM inputs
 ===============================================================================
 
 Cause
@@ -42,6 +42,23 @@ Runs
   out (``runs/excerpts/r45_record.txt``). It renewed ``runs/signoff.csv``.
 - r46: ``make signoff`` at commit d7fb5fa in the working checkout, whose
   stages up to the route were built in run r42 from the same file content.
+  Every project check passed: the placed checks, the trunk report (slow
+  insertion 2.834 ns in func and 2.848 ns in shift, skew 0.467 ns) and its
+  test, the test-enable check (142 and 1,572 gates), the lockstep tests,
+  the four-state simulation, the scan flush, the TopMetal2 check, the
+  antenna check (no item, 1,421 s), the latency bench (16 and 17 cycles)
+  and the views. The sign-off run passed 29 checks, drc among them
+  (6,697 s, beside the project checks and a CI run), and ended SIGNOFF
+  FAIL on mutants, which stopped before any mutant ran
+  (``runs/excerpts/r46_signoff.txt``)::
+
+    ERROR mutants      0 of 1 items passed, 272 s
+            error run: the bench did not start: prlimit: failed to execute
+            .../mutants/bench0/test=reset_all,rx_phase=0.95,seed=9.sh: Text file busy
+
+- r47: ``signoff run --only mutants`` on the same layout, own output
+  folder: 2 of 2 items passed, with the known survivors
+  (``runs/excerpts/r47_mutants.txt``).
 
 The repair stage's log (``runs/excerpts/r44_repair.txt``)::
 
@@ -67,6 +84,7 @@ trunk nets mended          4 and 4         4 and 4
 Not checked
 ===========
 
-The estimate is not the deck's figure, and only the deck judges the GDS.
-Nets whose driver is not a tie are listed but not split; none was listed
-in r42 or r44.
+No complete ``make signoff`` has passed on this layout, since r46's
+mutants check did not run. The estimate is not the deck's figure, and only
+the deck judges the GDS. Nets whose driver is not a tie are listed but not
+split; none was listed in r42 or r44.

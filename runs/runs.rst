@@ -60,6 +60,7 @@ r39    routed      +0.100    0           +0.013    0           0      1,057,380 
 r41    routed      n/r       n/r         n/r       0           n/r    n/r           r41_r43_sram_diodes
 r42    routed      +0.068    0           +0.011    0           n/r    1,074,400     r41_r43_sram_diodes
 r44    routed      +0.069    0           +0.011    0           n/r    1,074,770     r44_r46_tie_split
+r46    routed      +0.069    0           +0.011    0           0      1,074,770     r44_r46_tie_split
 =====  ==========  ========  ==========  ========  ==========  =====  ============  ==================
 
 Area is the placed design area (cells and macros). n/r: not reached or not read
@@ -115,4 +116,7 @@ the final layout to run the strict antenna check on it. r42 is release
 
 r44 is the repair stage and the GDS rebuilt on r42's route with the tied
 SRAM inputs split to ties of their own, read by the strict antenna check
-and by ``make record`` (run r45, every check but drc).
+and by ``make record`` (run r45, every check but drc). r46 is release
+2.3's ``make signoff`` in the working checkout at commit d7fb5fa, whose
+sign-off run ended SIGNOFF FAIL on its mutants check's launch error alone;
+r47 ran that check again, which passed.

@@ -25,9 +25,14 @@ over 200 in release 2.2, run r41). A testbench at the ports clears each
 flag of an idle channel alone, which a mutant of the channel gate enable
 had passed. The RTL and constraints are release 2.2's.
 
-The sign-off record run on release 2.3's layout passed its 28 checks (drc
-left out) with setup +0.069 ns, hold +0.011 ns and 31.61 mW (run r45). The
-release run of `make signoff` (r46) had not ended when this was written
+Release 2.3 is not signed off yet. Its release run, `make signoff` at
+commit d7fb5fa in the working checkout (run r46), passed every project
+check, the antenna check included, and 29 checks of the sign-off run with
+setup +0.069 ns, hold +0.011 ns and 31.61 mW, but the sign-off run ended
+SIGNOFF FAIL: its mutants check stopped with its own launch error ("the
+bench did not start: ... Text file busy") before it ran a mutant. That
+check alone, run again on the same layout (r47), passed (2 of 2). A
+complete `make signoff` that passes is still needed
 (`runs/r44_r46_tie_split.rst`).
 
 ![Routed layout of release 2.3 (run r44): channels 0 to 7 in colour, lookup black, front end grey, SRAMs light grey](runs/layout_2_3.png)
@@ -184,8 +189,8 @@ What is closed:
 - Release 2.3: the 9 nets into the SRAMs that broke the antenna rule in
   release 2.2's GDS are mended, 8 by the diodes (run r42) and the last by
   ties of their own for joined tied SRAM inputs, and `make antenna` reports
-  no item (run r44). The flag-clear testbench catches the channel gate
-  mutant that passed every earlier test.
+  no item (runs r44 and r46). The flag-clear testbench catches the channel
+  gate mutant that passed every earlier test.
 - Release 2.2 is signed off in run r39 at commit f9f40b3 (SIGNOFF PASS, 30
   passed, `runs/excerpts/r39_signoff.txt`); the interface and the
   specification state the eight cases of design review row 39.
@@ -231,14 +236,18 @@ What is closed:
   by cycle in the lockstep tests, and every clock gate's test enable comes
   from `scan_en` (`make gatecheck`: 142 gates in the synthesized netlist,
   1,572 in the final one).
-- `.ci/run` passed in a fresh clone with an empty HOME at commit c1af3ee
-  (ci: 3 passed, 0 failed), the last commit that changes a file that CI
-  reads but the open-item list; with the row `antenna` added to that list
-  `signoff lock` passes. The later commits change documents and run
-  records.
+- `.ci/run` passed in a fresh clone with an empty HOME at commit d7fb5fa
+  (ci: 3 passed, 0 failed, 20 min), with the listing and tie-split cases in
+  `make test`. The later commits change documents and run records.
 
 What is open:
 
+- Release 2.3 has no passing `make signoff` yet. In run r46 every check
+  but one passed, and the sign-off run's mutants check stopped with a
+  launch error of the sign-off command ("Text file busy") before any
+  mutant ran; the same check alone passed in run r47. No open-item row is
+  kept for it, since nothing fails under it now. `make signoff` must be
+  run again.
 - The sign-off command's own antenna and drc checks do not see antenna
   faults at the SRAM edges, since check_antennas stops at the SRAM
   abstracts and the kit's deck counts a driver that only a higher metal
